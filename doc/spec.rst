@@ -1,0 +1,614 @@
+Beihai-SDP specification
+========================
+
+Beihai-SDP scores a short sorted query list against a long sorted list held on
+chip. Every lane keeps its own copy of the long list in two SRAMs and
+binary-searches it for the query elements that the dispatcher gives it. On a
+match the lane multiplies the query's BF16 value by the list's BF16 value and
+adds the product to its FP32 partial. At the query's last element the partials
+of the lanes are added in a fixed order into the score.
+
+The block is one flat level, ``sdp``, with top module ``sdp_top`` and the
+parameter ``LANES``. It is built in ASAP7 for 1.0 GHz at SS (0.63 V, 100 C)
+with 5% OCV, and hold also closes at FF. What is seen at the ports and in the
+registers is defined in Beihai-SDP interface. This document gives the
+structure behind it, the rules of its implementation and the derivation of
+its main sizes and margins.
+
+Size and throughput
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - lanes L
+     - 4 (3 to 5 allowed, set by the first synthesis to the count nearest
+       48,000 cells)
+   * - index SRAM, one a lane
+     - fakeram_256x64, 16.72 x 42.0 um, two ascending 32-bit indices a word
+   * - value SRAM, one a lane
+     - fakeram7_256x32, 8.36 x 42.0 um, the matching pair of BF16 values
+   * - list capacity
+     - 512 entries in 256 words
+   * - throughput
+     - L/8 query elements a cycle, 0.5 at four lanes
+   * - list load
+     - 256 write cycles, whatever the length
+   * - element accepted to match decision
+     - at most 19 cycles without contention
+
+A search takes eight probes of two cycles each. A lane runs two searches
+interleaved, so it finishes two elements every 16 cycles, and L lanes finish
+L/8 elements a cycle. The dispatcher spreads elements over the lanes in
+rotation, so queries of every length reach that rate.
+
+The SRAM views of the kit are typical only (clock to output 218 ps, setup
+and hold 50 ps). Timing derates them by 10% at every corner, and every figure
+in this document that rests on them is marked as an estimate.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - module
+     - clock
+     - function
+   * - ``sdp_top``
+     - both
+     - instances, reset synchronizers and the ``LANES`` parameter
+   * - ``sdp_cfg_port``
+     - cfg_clk
+     - register port front end, carries each access to the core as a
+       four-phase handshake
+   * - ``sdp_regs``
+     - clk
+     - register file and counters
+   * - ``sdp_loader``
+     - clk
+     - list stream, writes word k of every lane's two SRAMs in one cycle,
+       pads, keeps the copy of word 0 and the active length
+   * - ``sdp_dispatch``
+     - clk
+     - skid buffer, stream arbitration, element rotation, query descriptors
+       and credits
+   * - ``sdp_lane`` (one a lane)
+     - clk
+     - element FIFO, ``sdp_search``, value read, ``sdp_bf16_mul``,
+       accumulator, query FIFO and partial FIFO
+   * - ``sdp_reduce``
+     - clk
+     - lane rotation and a chain of L-1 ``sdp_fp32_add``
+   * - ``sdp_score_out``
+     - clk
+     - score FIFO and score stream
+   * - ``sdp_sram_index``, ``sdp_sram_value``
+     - clk
+     - SRAM wrappers, hold ``ce_in`` and ``we_in`` low while ``scan_en`` is 1
+   * - ``sdp_clock_gate``
+     - either
+     - clock gate wrapper around ICGx1_ASAP7_75t_L
+   * - ``sdp_sync``, ``sdp_reset_sync``
+     - either
+     - two-flop level synchronizer and three-stage reset synchronizer
+
+Pipeline
+--------
+
+Dispatcher
+~~~~~~~~~~
+
+The query stream enters a two-entry skid buffer, because ``qry_tready`` is
+registered and an element can be accepted in the cycle in which the
+dispatcher decides to stop. The dispatcher keeps one rotation pointer r
+across all queries. Element j of a query goes to physical lane r, and r then
+advances by one modulo L. The value of r at a query's first element is the
+query's first lane s, so element j of the query goes to physical lane
+(s + j) mod L, which is logical lane j mod L.
+
+An element is sent to a lane only when that lane's element FIFO has room. A
+query opens at its first element and takes one credit (see Flow control).
+At the query's last element the dispatcher pushes into every lane's query
+FIFO that lane's running count of elements sent to it, modulo 256, including
+an element sent in the same cycle. It pushes the query's descriptor (first
+lane s and the tag of the last element) into the descriptor FIFO of the
+reducer.
+
+Search lane
+~~~~~~~~~~~
+
+A lane takes elements from its element FIFO in order and gives each to one
+of its two search slots. A search finds the largest word w whose first index
+is at most the key, in eight probes from address bit 7 down. A probe reads
+word base + bit, and base takes the bit if that word's first index is at most
+the key. Every probe also compares the key with both indices of the word it
+reads and records a hit, so the word that ends the search has already been
+checked when the last probe is done.
+
+Word 0 is never read by a search, because every probe reads base + bit with
+a bit of at least 1. The loader keeps a register copy of
+word 0, and the lane compares the key with it to cover a search that sets no
+bit. A hit at entry position p = 2w + h (h selecting the half of the word)
+counts only if p is below the active length. A key of 0xFFFFFFFF never
+matches, because a packet that ends early leaves padding below the active
+length.
+
+The two searches share the index SRAM, the read-data register and the
+compare logic on alternate cycles. In cycle n the SRAM takes one search's
+address, at edge n+1 the data lands in the read-data register, and in cycle
+n+1 the at-most compare and the choice of the next address reach the SRAM
+address pins for edge n+2. The second of these cycles is the probe loop. The
+equality compares write hit registers and stay out of the loop. The phase
+bit that selects the key is a register, and the load address mux is static
+during a search.
+
+Value read, multiplier and accumulator
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On a match the lane reads word w of its value SRAM, which no search uses,
+and selects the half of the hit. The multiplier normalises subnormal BF16
+operands and forms the exact FP32 product. A miss carries no product.
+
+Products enter a four-entry product FIFO. The accumulator adds them into the
+partial one at a time with ``sdp_fp32_add``, whose latency is exactly three
+cycles, so the next product waits until the previous sum returns. At most
+two products reach a lane in any 16 cycles, and four entries are enough. The
+partial of a query starts at +0.
+
+Query close
+~~~~~~~~~~~
+
+The lane counts the elements that it has finished, modulo 256. An element is
+finished when it has missed, or when its product has been added, and
+elements finish in the order in which the lane took them. The lane closes
+the query at the head of its query FIFO when that count equals the head's
+count. It then pushes the partial and its match count (modulo 65536) into
+the partial FIFO and pops the query FIFO. A query that gave the lane no
+element is closed at once with +0 and 0 matches. Partials therefore leave
+every lane in query order. An 8-bit count is unambiguous because a lane
+holds far fewer than 256 unfinished elements.
+
+Reducer
+~~~~~~~
+
+The reducer starts a query when its descriptor is present, every partial
+FIFO holds its partial and the score FIFO has room (see Flow control). It
+maps logical lane k to physical lane (s + k) mod L and adds
+((P0 + P1) + P2) + P3 at four lanes, logical lane 0 first, through a chain of
+L-1 adders of three cycles each. It starts one query a cycle. The match
+counts of the lanes are summed beside the chain, and the tag travels with the
+query. Because of the rotation the score depends only on the query and the
+list, whatever queries came before it.
+
+Score output
+~~~~~~~~~~~~
+
+The reducer writes the score, the tag and the match count into the score
+FIFO, which drives the score stream from its head register.
+
+Flow control
+------------
+
+Nothing after the dispatcher stalls, because a search, a value read and an
+accumulation take a fixed time once started. Room is reserved before work
+enters.
+
+* An element enters a lane only when the lane's element FIFO has room.
+* A query opens only when a credit is free. There are 32 credits, one for
+  each open query, and every lane's query FIFO and partial FIFO hold 32
+  entries, so neither can overflow. A credit is taken when the query's first
+  element is accepted and returned when the reducer pops the query's
+  partials.
+* The reducer starts a query only when the score FIFO has room for it and
+  for every query already in the adder chain.
+
+A low ``sc_tready`` therefore fills the score FIFO, then the partial FIFOs,
+and then holds new queries at the dispatcher through the credits.
+
+The hardest case for the credits is a sustained stream of one-element
+queries at L/8 elements a cycle, which opens one query every 8/L cycles (two
+cycles at four lanes). If a credit is held for T cycles, that stream needs
+T x L/8 credits, so 32 credits carry it without a stall for any T up to
+256/L cycles, 64 at four lanes and 51 at five. For a one-element query T is
+the element's way to its match decision (at most 19 cycles), then the value
+read, the multiplier, one pass through the three-cycle adder, the close and
+the reducer's pop, all without contention. That is well under 51 cycles, so
+the depth of 32 holds at every allowed lane count.
+
+Arithmetic
+----------
+
+The arithmetic rules (exact products, subnormal operands, round to nearest
+even, flushing of sums, zeros of unlike sign, the quiet NaN 0x7FC00000) are
+stated in Beihai-SDP interface, section Function, and are not repeated here.
+The multiplier and every adder of the lanes and the reducer follow them. The
+adder has no reset, no valid and no enable, and its three-cycle latency is
+fixed, so the accumulator and the reducer time their operands by counting.
+
+List load and mode changes
+--------------------------
+
+The rules that are seen at the ports are in Beihai-SDP interface, section
+Load and query. The implementation follows them as described below.
+
+* ``qry_tready`` and ``ld_tready`` are both registers, and the choice between
+  them is made on registered state, so they are never high in the same
+  cycle. A combinational path from ``ld_tvalid`` to ``qry_tready`` would have
+  about 70 ps after both port budgets (see Port budgets) and is not used.
+* ``ld_tready`` rises once the skid buffer is empty, no query is open and
+  every lane is idle.
+* At the first beat the loader copies LIST_LEN into the active length.
+* Beat k is written into word k of every lane's index and value SRAM in one
+  cycle. The load bus is registered once in the loader and once more in each
+  lane before ``wd_in``. Word 0 is also kept in the loader's copy.
+* After the data beats the loader writes padding (index 0xFFFFFFFF, value 0)
+  into every remaining word, so a load always takes 256 write cycles. Beats
+  past the count are accepted and dropped until ``ld_tlast``.
+* ``qry_tready`` stays low until ``ld_tlast`` has been accepted and the 256
+  writes are done, so an excess beat, or the first beat of the next packet,
+  can never change the list while a search runs.
+* Clearing CTRL.ENABLE drops both readies. Elements already accepted finish,
+  and an open query stays open until ENABLE is set again.
+
+Register port
+-------------
+
+``sdp_cfg_port`` registers each request at a rising edge of ``cfg_clk`` into
+its request, write, address and data holding registers, and raises a request
+level to the core. ``sdp_regs`` performs the access and raises an
+acknowledge level, with the read data held, until the request level falls.
+The front end raises ``cfg_ack`` when it sees the acknowledge and drops it
+after the acknowledge falls. All register state is in the core domain.
+
+The holding registers for write, address and data are not reset. A
+configuration reset therefore cannot change an access that the core is
+performing, so a write reaches the core intact or not at all.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - func
+     - shift
+     - use
+   * - ``clk``
+     - 1.0 ns (1.0 GHz)
+     - 10 ns (100 MHz)
+     - core, three streams, 15 scan chains
+   * - ``cfg_clk``
+     - 4.0 ns (250 MHz)
+     - 10 ns (100 MHz)
+     - register port front end, one scan chain
+
+The clocks are asynchronous to each other in both modes, and there are no
+generated clocks. The setup uncertainty is 30 ps and the hold uncertainty
+8 ps on every clock. Mode ``func`` holds ``scan_en`` and ``test_mode`` at 0,
+and mode ``shift`` holds both at 1.
+
+Each clock has one tree from its pin on the south edge. The core tree drives
+the flops, the clock gates and the SRAM clock pins. The SRAM clock pins are
+balanced with the lane registers, because neither half of the probe cycle
+needs skew. An SRAM clock up to about 50 ps early trades margin of the
+compare half for hold at the SRAM inputs and is decided at the first clock
+tree. A late SRAM clock is never used, since it adds to the hold requirement
+of every SRAM input. The clock-pin slew limit is 60 ps at TT, and the port
+registers sit within 30 ps of the mean clock arrival.
+
+Clock gates (ICGx1, through ``sdp_clock_gate``) serve the loader, the
+register file, the counters and each lane's search and accumulator state.
+Every caller ORs its synchronized reset into the enable and connects
+``scan_en`` to ``test_enable``.
+
+Clock domain crossings
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - from
+     - to
+     - crossing
+   * - request level
+     - cfg_clk
+     - clk
+     - two-flop synchronizer
+   * - acknowledge level
+     - clk
+     - cfg_clk
+     - two-flop synchronizer
+   * - write, address, write data
+     - cfg_clk
+     - clk
+     - held, sampled after the synchronized request (mux-hold)
+   * - read data
+     - clk
+     - cfg_clk
+     - held, sampled after the synchronized acknowledge (mux-hold)
+   * - ``rst_n``, ``cfg_rst_n``
+     - port
+     - own clock
+     - three-stage reset synchronizer
+
+The write, address and data registers are stable from before the request
+level rises until the acknowledge is seen low, and the read data is stable
+from before the acknowledge rises until the request falls. The synchronized
+level follows a held bus by at least two edges of the receiving clock, so
+each held bus is bounded to one period of its receiving clock (1.0 ns into
+``clk``, 4.0 ns into ``cfg_clk``) instead of being timed as a synchronous
+path.
+
+Resets
+------
+
+``rst_n`` clears the core and ``cfg_rst_n`` the register port front end.
+What each clears, and what a reset of one domain alone does to a register
+access, is given in Beihai-SDP interface, section Resets.
+
+Each reset port is sampled by its own synchronizer of three plain flops on
+its own clock. The port's level is shifted through the three stages on both
+edges of the reset, so assertion and release both take three clock edges,
+and no flop is asynchronously reset. The synchronized reset is active high
+and used as a synchronous reset by the logic behind it, so every other flop
+is a plain flop that can become a scan flop. It is also ORed into every
+clock gate enable of its domain, so a reset reaches flops behind a closed
+gate. The raw port forces its handshake outputs low at once (``qry_tready``,
+``ld_tready`` and ``sc_tvalid`` by ``rst_n``, ``cfg_ack`` by ``cfg_rst_n``),
+so no port accepts a transfer while the logic behind it is in reset. With
+``test_mode`` at 1 each synchronized reset is the inverted port directly, and
+the synchronizers, which are not scan flops, are bypassed.
+
+Minimum reset length
+~~~~~~~~~~~~~~~~~~~~
+
+A reset that falls just after a clock edge is sampled by the first stage at
+the next edge, up to one period later. It reaches the third stage two edges
+after that, and the synchronous reset clears the logic at the fourth edge.
+The port must stay low until then, because its gating of the handshake
+outputs must not be released before the registers behind them are cleared.
+A reset therefore lasts at least four periods of the clock it must clear.
+
+For ``cfg_rst_n`` that is 4 x 4.0 ns = 16 ns. For ``rst_n`` its own clock
+would need 4 ns, but the core reset also clears the core side of the
+register handshake. The front end reads that acknowledge through a two-flop
+synchronizer on ``cfg_clk`` and must see it low at one clean edge and act on
+it, which by the same count takes four ``cfg_clk`` periods. Both resets
+therefore have the minimum length of 16 ns, and both clocks must run during
+a reset.
+
+Scan
+----
+
+Every flop except the reset synchronizers' becomes an SDFHx1 scan flop. The
+SDFHx1 has only a QN output, so each chain inverts once a flop. There are 16
+chains on ``scan_in[15:0]`` and ``scan_out[15:0]``. Fifteen are on ``clk``,
+balanced within 10% of their mean length, and one is on ``cfg_clk``. Chains
+are stitched in placement order. ``scan_en`` at 1 turns every clock gate on
+and holds the SRAMs' ``ce_in`` and ``we_in`` low, so a shift never reads or
+writes the lists.
+
+Vt
+--
+
+The design is mapped to LVT. SLVT cells are allowed on the paths that need
+them, at most 35% of the cells, a limit set by the die's leakage budget.
+RVT cells replace LVT where the slack allows, to recover leakage.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The core area is the standard-cell area of the synthesized netlist plus the
+macro area, divided by the starting utilization of 0.56, in a rectangle 1.4
+wide to 1 tall. The macro area at four lanes is
+4 x (16.72 + 8.36) x 42.0 = 4,213 um2. The planning estimate of the outline
+is about 156 x 111 um. The outline is frozen at RTL freeze.
+
+SRAM row and channels
+~~~~~~~~~~~~~~~~~~~~~
+
+The SRAMs stand in one row along the north edge, one slice a lane,
+lane 0 at the west. In each slice the index SRAM's pins face east (R180) and
+the value SRAM's pins face west (MX) across one channel, so both have
+``addr_in``, ``ce_in``, ``we_in`` and ``clk`` at the channel's south mouth.
+The SRAMs sit flush with the west, north and east core edges, and slices
+abut pinless edge to pinless edge.
+
+At four lanes the SRAMs take 4 x (16.72 + 8.36) = 100.32 um of the 156 um
+width. The remaining 55.68 um makes four channels of 13.92 um. A channel of
+14 um would need 156.32 um, and at five lanes the row no longer fits, so the
+floorplan is redrawn for five lanes.
+
+The channel carries the SRAM pin wires, the read-data and address registers
+of the probe loop (about 200 registers) and the hold buffers of the SRAM
+inputs, and its utilization is watched on its own. Rows shorter than 14 um
+get no well taps from the stock command, so the channels get their taps by
+script. Each lane's search control, multiplier and accumulator sit directly
+south of its slice. The dispatcher and the score FIFO sit at the west edge
+between their pins, the reducer south-west between the lanes' partials and
+the score FIFO, and the register block at the south edge.
+
+Pin edges
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - pins
+   * - west
+     - query stream and score stream
+     - 133
+   * - north
+     - list load, placed above the channels
+     - 131
+   * - south
+     - register port, clocks, resets and test ports
+     - 111
+   * - east
+     - none
+     - 0
+
+The load bus crosses the SRAMs on M5 to M7, above their obstructions, which
+end at M4.
+
+Power grid and IR drop
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - layers
+     - direction
+     - use
+   * - M1, M2
+     - rows
+     - standard-cell rails
+   * - M5, M6
+     - vertical, horizontal
+     - straps over the core and the SRAMs, whose supply pins are M4 stripes
+   * - M7
+     - vertical
+     - straps at a coarse pitch, joining M6 to M8
+   * - M8, M9
+     - horizontal, vertical
+     - top grid, supply pins on M9
+
+In the ASAP7 technology M6 and M8 are both horizontal, so they never cross
+and no via stack can join them directly. The vertical M7 straps make that
+connection, and their tracks are counted against the load bus and the
+channels. Signals route on M2 to M7, and M8 and M9 carry only power.
+
+Static IR drop is at most 3% on each rail. The analysis takes 1.8 mW for
+each index SRAM and 1.1 mW for each value SRAM, 11.6 mW for the eight at
+four lanes, and the standard-cell power from the activity of the sustained
+workload.
+
+Timing margins
+--------------
+
+Probe loop
+~~~~~~~~~~
+
+The loop starts at the read-data register and ends at the SRAM address pins,
+within one cycle at SS. The figures are estimates until the first routed
+database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - ps
+   * - read-data register, clock to QN
+     - 90
+   * - 32-bit at-most compare
+     - 200
+   * - key and next-address muxes
+     - 100
+   * - wire to the channel's south mouth
+     - 40
+   * - SRAM setup, 50 ps with 10% derate
+     - 55
+   * - OCV on data and clock paths
+     - 40
+   * - setup uncertainty
+     - 30
+   * - total
+     - 555
+   * - margin against 1000 ps
+     - 445
+
+The clock to QN is that of SDFHx1 in the SS LVT library at a 20 ps clock
+slew and about 6 fF of load (the compare, one equality compare and the wire).
+The SRAM setup rests on the typical-only view and is an estimate.
+
+SRAM read half
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - ps
+   * - SRAM clock to output, 218 ps with 10% derate
+     - 240
+   * - wire to the read-data register
+     - 40
+   * - register setup
+     - 30
+   * - OCV on data and clock paths
+     - 40
+   * - setup uncertainty
+     - 30
+   * - total
+     - 380
+   * - margin against 1000 ps
+     - 620
+
+The SRAM clock to output is an estimate from the typical-only view. The
+register setup is that of SDFHx1 in the SS LVT library at the slews of the
+read path.
+
+Hold at the SRAM inputs
+~~~~~~~~~~~~~~~~~~~~~~~
+
+With the SRAM clock balanced, an SRAM input needs 50 ps x 1.1 + 8 ps = 63 ps
+of hold at FF, and a register output changes about 40 ps after the edge. Each
+of the 116 SRAM inputs of a lane (74 on the index SRAM, 42 on the value SRAM)
+therefore needs about 23 ps of added delay, placed in the channel. This is an
+estimate, because the SRAM hold rests on the typical-only view. A late SRAM
+clock would add its lateness to every one of these inputs.
+
+Port budgets
+~~~~~~~~~~~~
+
+Each external delay is taken from the clock period, and the rest, less the
+setup uncertainty, is left for the path inside the block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - clock
+     - external delay
+     - inside the block
+   * - query stream, inputs and ``qry_tready``
+     - clk
+     - 400 ps
+     - 570 ps
+   * - list load, inputs and ``ld_tready``
+     - clk
+     - 500 ps
+     - 470 ps
+   * - score stream, outputs and ``sc_tready``
+     - clk
+     - 450 ps
+     - 520 ps
+   * - register port, each way
+     - cfg_clk
+     - 1.6 ns
+     - 2.37 ns
+   * - test ports in ``func``, each way
+     - clk
+     - 40% of the period
+     - 570 ps
+   * - every port in ``shift``, each way
+     - 10 ns
+     - 40% of the period
+     - 5.97 ns
+
+Every input is driven by BUFx4_ASAP7_75t_L and every output is loaded with
+10 fF. Every output is driven from a register (see Beihai-SDP interface,
+section Ports), so each output budget covers one register, the reset gating
+of the handshake outputs and the wire to the pin. A path from ``ld_tvalid`` to
+``qry_tready`` through logic alone would have 1000 - 500 - 400 - 30 = 70 ps,
+which is why both readies are registers.
