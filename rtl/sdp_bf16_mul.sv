@@ -1,0 +1,121 @@
+module sdp_bf16_mul (
+  input  logic        clk,
+  input  logic [15:0] a,
+  input  logic [15:0] b,
+  output logic [31:0] product
+);
+
+  localparam logic [31:0] QUIET_NAN = 32'h7FC0_0000;
+
+  // classify
+  logic a_exponent_zero;
+  logic b_exponent_zero;
+  logic a_exponent_ones;
+  logic b_exponent_ones;
+  logic a_zero;
+  logic b_zero;
+  logic a_nan;
+  logic b_nan;
+  logic a_inf;
+  logic b_inf;
+
+  assign a_exponent_zero = a[14:7] == 8'd0;
+  assign b_exponent_zero = b[14:7] == 8'd0;
+  assign a_exponent_ones = a[14:7] == 8'hFF;
+  assign b_exponent_ones = b[14:7] == 8'hFF;
+  assign a_zero = a_exponent_zero && a[6:0] == 7'd0;
+  assign b_zero = b_exponent_zero && b[6:0] == 7'd0;
+  assign a_nan = a_exponent_ones && a[6:0] != 7'd0;
+  assign b_nan = b_exponent_ones && b[6:0] != 7'd0;
+  assign a_inf = a_exponent_ones && a[6:0] == 7'd0;
+  assign b_inf = b_exponent_ones && b[6:0] == 7'd0;
+
+  // normalize subnormal operands
+  logic [2:0] a_leading_zeros;
+  logic [2:0] b_leading_zeros;
+  logic [7:0] a_significand;
+  logic [7:0] b_significand;
+  logic [9:0] a_exponent;
+  logic [9:0] b_exponent;
+
+  always_comb begin
+    a_leading_zeros = 3'd6;
+    b_leading_zeros = 3'd6;
+    for (int i = 0; i <= 6; i++) begin
+      if (a[i]) begin
+        a_leading_zeros = 3'(6 - i);
+      end
+      if (b[i]) begin
+        b_leading_zeros = 3'(6 - i);
+      end
+    end
+  end
+
+  assign a_significand = a_exponent_zero ? {a[6:0], 1'b0} << a_leading_zeros : {1'b1, a[6:0]};
+  assign b_significand = b_exponent_zero ? {b[6:0], 1'b0} << b_leading_zeros : {1'b1, b[6:0]};
+  assign a_exponent = a_exponent_zero ? -{7'd0, a_leading_zeros} : {2'd0, a[14:7]};
+  assign b_exponent = b_exponent_zero ? -{7'd0, b_leading_zeros} : {2'd0, b[14:7]};
+
+  // special results
+  logic        special;
+  logic [31:0] special_value;
+  logic        sign;
+
+  assign sign = a[15] ^ b[15];
+  assign special = a_nan || b_nan || a_inf || b_inf || a_zero || b_zero;
+  always_comb begin
+    if (a_nan || b_nan || (a_inf && b_zero) || (b_inf && a_zero)) begin
+      special_value = QUIET_NAN;
+    end else if (a_inf || b_inf) begin
+      special_value = {sign, 8'hFF, 23'd0};
+    end else begin
+      special_value = {sign, 31'd0};
+    end
+  end
+
+  // stage registers
+  logic        stage_special;
+  logic [31:0] stage_special_value;
+  logic        stage_sign;
+  logic [7:0]  stage_a;
+  logic [7:0]  stage_b;
+  logic [9:0]  stage_exponent;
+
+  always_ff @(posedge clk) begin
+    stage_special <= special;
+    stage_special_value <= special_value;
+    stage_sign <= sign;
+    stage_a <= a_significand;
+    stage_b <= b_significand;
+    stage_exponent <= a_exponent + b_exponent - 10'd127;
+  end
+
+  // exact product, normalized by at most one place
+  logic [15:0] significand;
+  logic [9:0]  exponent;
+  logic [22:0] fraction;
+
+  assign significand = stage_a * stage_b;
+  assign exponent = stage_exponent + {9'd0, significand[15]};
+  assign fraction = significand[15] ? {significand[14:0], 8'd0} : {significand[13:0], 9'd0};
+
+  // pack, flushing below the normal range
+  logic [31:0] result;
+
+  always_comb begin
+    if (stage_special) begin
+      result = stage_special_value;
+    end else if (exponent[9] || exponent == 10'd0) begin
+      result = {stage_sign, 31'd0};
+    end else if (exponent >= 10'd255) begin
+      result = {stage_sign, 8'hFF, 23'd0};
+    end else begin
+      result = {stage_sign, exponent[7:0], fraction};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    product <= result;
+  end
+
+endmodule
