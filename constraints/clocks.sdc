@@ -1,0 +1,11 @@
+# core and configuration clocks
+create_clock -name clk -period $core_period [get_ports clk]
+create_clock -name cfg_clk -period $config_period [get_ports cfg_clk]
+
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# Once the tree is built, latencies come from the layout.
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}

@@ -1,0 +1,19 @@
+set constraints [file dirname [file normalize [info script]]]
+
+set core_period 1000
+set config_period 4000
+source [file join $constraints clocks.sdc]
+
+# Functional mode: scan shift and the reset bypass are off.
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+
+source [file join $constraints derates.sdc]
+
+# port budgets in functional mode
+set query_budget 400
+set load_budget 500
+set score_budget 450
+set register_budget 1600
+source [file join $constraints ports.sdc]
+
+source [file join $constraints crossings.sdc]
