@@ -1,0 +1,54 @@
+-include tools/synthesis.mk
+include tools/layout.mk
+
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+NETLIST ?= $(CURDIR)/$(SYNTH_NETLIST)
+SDC ?= $(CURDIR)/constraints/func.sdc
+LAYOUT_DIR := $(CURDIR)/build/layout
+export PLATFORM_DIR NETLIST SDC LAYOUT_DIR
+
+.PHONY: floorplan place cts route final picture FORCE
+
+floorplan: $(LAYOUT_DIR)/floorplan.odb
+place: $(LAYOUT_DIR)/place.odb
+cts: $(LAYOUT_DIR)/cts.odb
+route: $(LAYOUT_DIR)/route.odb
+final: $(LAYOUT_DIR)/sdp.gds
+picture: $(LAYOUT_DIR)/sdp.png
+
+# a stage reruns when the content of its inputs changes, not their dates
+define checksum
+	@mkdir -p $(@D)
+	@sha256sum $(1) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+SETUP := flow/setup.tcl flow/reports.tcl tools/layout.mk $(SDC) $(wildcard constraints/*.sdc)
+FLOORPLAN_INPUTS := $(NETLIST) $(SETUP) flow/floorplan.tcl flow/scan_swap.tcl flow/power_grid.tcl
+PLACE_INPUTS := $(LAYOUT_DIR)/floorplan.odb $(SETUP) flow/place.tcl flow/scan_stitch.tcl
+CTS_INPUTS := $(LAYOUT_DIR)/place.odb $(SETUP) flow/cts.tcl
+ROUTE_INPUTS := $(LAYOUT_DIR)/cts.odb $(SETUP) flow/route.tcl
+FINAL_INPUTS := $(LAYOUT_DIR)/route.odb $(SETUP) flow/final.tcl flow/stream.py
+
+# synthesis runs only when its netlist is missing
+$(LAYOUT_DIR)/floorplan.sum: FORCE $(if $(wildcard $(NETLIST)),,$(NETLIST))
+	$(call checksum,$(FLOORPLAN_INPUTS))
+$(LAYOUT_DIR)/place.sum: $(LAYOUT_DIR)/floorplan.odb FORCE
+	$(call checksum,$(PLACE_INPUTS))
+$(LAYOUT_DIR)/cts.sum: $(LAYOUT_DIR)/place.odb FORCE
+	$(call checksum,$(CTS_INPUTS))
+$(LAYOUT_DIR)/route.sum: $(LAYOUT_DIR)/cts.odb FORCE
+	$(call checksum,$(ROUTE_INPUTS))
+$(LAYOUT_DIR)/final.sum: $(LAYOUT_DIR)/route.odb FORCE
+	$(call checksum,$(FINAL_INPUTS))
+
+$(LAYOUT_DIR)/%.odb: $(LAYOUT_DIR)/%.sum
+	$(LAYPNR) $(LAYPNR_LOG) $(LAYOUT_DIR)/$*.log flow/$*.tcl
+
+$(LAYOUT_DIR)/sdp.gds: $(LAYOUT_DIR)/final.sum
+	$(LAYPNR) $(LAYPNR_LOG) $(LAYOUT_DIR)/final.log flow/final.tcl
+	cd $(LAYOUT_DIR) && $(KLAYOUT_PYTHON) $(CURDIR)/flow/stream.py final.def sdp.gds
+
+$(LAYOUT_DIR)/sdp.png: flow/picture.tcl $(wildcard $(LAYOUT_DIR)/*.def)
+	PICTURE_DEF=$$(ls -t $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/route.def $(LAYOUT_DIR)/cts.def $(LAYOUT_DIR)/place.def 2>/dev/null | head -1) \
+	PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/picture.tcl

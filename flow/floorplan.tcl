@@ -1,0 +1,189 @@
+source [file join [file dirname [info script]] setup.tcl]
+read_netlist
+read_constraints
+set block [ord::get_db_block]
+
+# outline from the synthesized netlist
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set core_target [expr {($cell_area + $macro_area) / 0.56}]
+set site_width 0.054
+set row_height 0.270
+set core_sites [expr {round(sqrt($core_target * 1.4) / $site_width)}]
+set core_rows [expr {round($core_target / ($core_sites * $site_width) / $row_height)}]
+set core_width [expr {$core_sites * $site_width}]
+set core_height [expr {$core_rows * $row_height}]
+
+# the margin holds the pin wires: 40 sites by 8 rows
+set margin_x [expr {40 * $site_width}]
+set margin_y [expr {8 * $row_height}]
+set die_width [expr {$core_width + 2 * $margin_x}]
+set die_height [expr {$core_height + 2 * $margin_y}]
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
+source $platform/openRoad/make_tracks.tcl
+set_layers
+puts [format "outline: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um (%d rows of %d sites), die %.3f x %.3f um, utilization %.1f%%" \
+  $cell_area $macro_area $core_width $core_height $core_rows $core_sites $die_width $die_height \
+  [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+
+# srams by lane: the lane number is the first index after "lane" in the instance path
+proc lane_of {inst} {
+  if {![regexp {lane[^0-9]*([0-9]+)} [$inst getName] -> lane]} {
+    error "no lane index in [$inst getName]"
+  }
+  return $lane
+}
+set index_srams {}
+set value_srams {}
+foreach inst [$block getInsts] {
+  switch [[$inst getMaster] getName] {
+    fakeram_256x64 {dict set index_srams [lane_of $inst] $inst}
+    fakeram7_256x32 {dict set value_srams [lane_of $inst] $inst}
+  }
+}
+set lanes [dict size $index_srams]
+if {$lanes == 0 || [dict size $value_srams] != $lanes} {
+  error "found $lanes index and [dict size $value_srams] value srams"
+}
+
+# slices abut, index sram at the west of each, both pin edges facing the channel
+set core [$block getCoreArea]
+set core_left [$core xMin]
+set core_right [$core xMax]
+set core_top [$core yMax]
+set index_width [[[dict get $index_srams 0] getMaster] getWidth]
+set value_width [[[dict get $value_srams 0] getMaster] getWidth]
+set sram_height [[[dict get $index_srams 0] getMaster] getHeight]
+set channel [expr {($core_right - $core_left) / $lanes - $index_width - $value_width}]
+puts [format "sram row: %d lanes, channel %.3f um" $lanes [microns $channel]]
+if {$channel < [dbu 8.0]} {
+  error "the sram row does not fit the core at $lanes lanes"
+}
+
+# the macro's lowest pin goes on an M4 track, and the row stays below the core's top edge
+set m4_grid [$block findTrackGrid [[ord::get_db_tech] findLayer M4]]
+set m4_origin [lindex [$m4_grid getGridPatternY 0] 0]
+set m4_pitch [lindex [$m4_grid getGridPatternY 0] 2]
+proc pin_centre_y {inst pin orientation} {
+  set master [$inst getMaster]
+  set box [[lindex [[$master findMTerm $pin] getMPins] 0] getBBox]
+  set centre [expr {([$box yMin] + [$box yMax]) / 2}]
+  if {$orientation in {R180 MX}} {
+    return [expr {[$master getHeight] - $centre}]
+  }
+  return $centre
+}
+proc on_track {top inst orientation} {
+  set offset [pin_centre_y $inst {addr_in[0]} $orientation]
+  set lowest [expr {$top - [[$inst getMaster] getHeight]}]
+  set track [expr {(($lowest + $offset - $::m4_origin) / $::m4_pitch) * $::m4_pitch + $::m4_origin}]
+  return [expr {$track - $offset}]
+}
+
+for {set lane 0} {$lane < $lanes} {incr lane} {
+  set slice_left [expr {$core_left + $lane * ($core_right - $core_left) / $lanes}]
+  set slice_right [expr {$core_left + ($lane + 1) * ($core_right - $core_left) / $lanes}]
+  set index [dict get $index_srams $lane]
+  set value [dict get $value_srams $lane]
+  place_macro -macro_name [$index getName] -orientation R180 -exact \
+    -location [list [microns $slice_left] [microns [on_track $core_top $index R180]]]
+  place_macro -macro_name [$value getName] -orientation MX -exact \
+    -location [list [microns [expr {$slice_right - $value_width}]] [microns [on_track $core_top $value MX]]]
+  foreach inst [list $index $value] {
+    $inst setPlacementStatus FIRM
+    set box [$inst getBBox]
+    puts [format "  lane %d %-16s %-4s at %.3f %.3f to %.3f %.3f" $lane [[$inst getMaster] getName] \
+      [$inst getOrient] [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
+  }
+}
+
+# rows and taps; halos leave room for the pin wires at the sram edges
+set tap_master TAPCELL_ASAP7_75t_R
+tapcell -distance 25 -tapcell_master $tap_master -endcap_master $tap_master \
+  -halo_width_x 1.08 -halo_width_y 1.08
+
+# rows in the channels are too short for the stock command: one tap each, in the middle
+set tap_lib [[ord::get_db] findMaster $tap_master]
+set taps_by_row {}
+foreach inst [$block getInsts] {
+  if {[$inst getMaster] eq $tap_lib} {
+    dict lappend taps_by_row [[$inst getBBox] yMin] [[$inst getBBox] xMin]
+  }
+}
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set channel_taps 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set covered 0
+  foreach x [expr {[dict exists $taps_by_row [$box yMin]] ? [dict get $taps_by_row [$box yMin]] : {}}] {
+    if {$x >= [$box xMin] && $x < [$box xMax]} {
+      set covered 1
+      break
+    }
+  }
+  if {$covered} {
+    continue
+  }
+  set middle [expr {([$box xMin] + [$box xMax]) / 2}]
+  set x [expr {[$box xMin] + ($middle - [$box xMin]) / $site_width * $site_width}]
+  set tap [odb::dbInst_create $block $tap_lib channel_tap_$channel_taps]
+  $tap setOrient [$row getOrient]
+  $tap setLocation $x [$box yMin]
+  $tap setPlacementStatus FIXED
+  incr channel_taps
+}
+puts "taps placed in short rows: $channel_taps"
+
+# pins: streams west below the srams, list load north over the channels, the rest south
+proc ports {pattern} {
+  set names {}
+  foreach port [get_ports $pattern] {
+    lappend names [get_full_name $port]
+  }
+  return $names
+}
+set sram_bottom [microns [[[dict get $index_srams 0] getBBox] yMin]]
+set_io_pin_constraint -pin_names [concat [ports qry_*] [ports sc_*]] -region left:0-[expr {$sram_bottom - 2.0}]
+set load_ports [ports ld_*]
+set per_channel [expr {([llength $load_ports] + $lanes - 1) / $lanes}]
+for {set lane 0} {$lane < $lanes} {incr lane} {
+  set west [microns [[[dict get $index_srams $lane] getBBox] xMax]]
+  set east [microns [[[dict get $value_srams $lane] getBBox] xMin]]
+  set group [lrange $load_ports [expr {$lane * $per_channel}] [expr {($lane + 1) * $per_channel - 1}]]
+  set_io_pin_constraint -pin_names $group -region top:[expr {$west + 1.0}]-[expr {$east - 1.0}]
+}
+set core_width_um [microns [expr {[$core xMax] - [$core xMin]}]]
+set register_west [expr {[microns [$core xMin]] + 0.75 * $core_width_um}]
+set_io_pin_constraint -pin_names [ports cfg_*] -region bottom:$register_west-[microns [$core xMax]]
+set_io_pin_constraint -pin_names [concat [ports test_mode] [ports scan_en] [ports rst_n]] -region bottom:*
+
+# the core clock enters at the middle of the south edge, under the lanes
+place_pin -pin_name clk -layer M5 -location [list [microns [expr {([$core xMin] + [$core xMax]) / 2}]] 0] -force_to_die_boundary
+
+# scan ports in pairs: the core chains spread along the south edge to meet their strips, the last chain
+# among the register port pins
+set chain_count [llength [get_ports scan_in*]]
+proc place_scan_pair {i x} {
+  place_pin -pin_name "scan_in\[$i\]" -layer M5 -location [list [expr {$x - 0.5}] 0] -force_to_die_boundary
+  place_pin -pin_name "scan_out\[$i\]" -layer M5 -location [list [expr {$x + 0.5}] 0] -force_to_die_boundary
+}
+for {set i 0} {$i < $chain_count - 1} {incr i} {
+  place_scan_pair $i [expr {[microns [$core xMin]] + ($i + 0.5) * $core_width_um / ($chain_count - 1)}]
+}
+place_scan_pair [expr {$chain_count - 1}] [expr {$register_west + 0.125 * $core_width_um}]
+place_pins -hor_layers M4 -ver_layers M5
+
+source [file join [file dirname [info script]] scan_swap.tcl]
+source [file join [file dirname [info script]] power_grid.tcl]
+write_stage floorplan

@@ -1,0 +1,91 @@
+# utilization of each channel between a lane's srams
+proc report_channels {} {
+  set block [ord::get_db_block]
+  set srams {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend srams [$inst getBBox]
+    }
+  }
+  set srams [lsort -integer -command {apply {{a b} {expr {[$a xMin] - [$b xMin]}}}} $srams]
+  foreach {index value} $srams {
+    set x0 [$index xMax]
+    set x1 [$value xMin]
+    set y0 [$index yMin]
+    set y1 [$index yMax]
+    set area 0
+    set count 0
+    foreach inst [$block getInsts] {
+      set box [$inst getBBox]
+      if {[$inst getMaster] ne "NULL" && ![[$inst getMaster] isBlock] && [$box xMin] >= $x0 && [$box xMax] <= $x1 && [$box yMin] >= $y0 && [$box yMax] <= $y1} {
+        set area [expr {$area + double([$box dx]) * [$box dy]}]
+        incr count
+      }
+    }
+    set rows 0
+    foreach row [$block getRows] {
+      set box [$row getBBox]
+      if {[$box xMin] >= $x0 && [$box xMax] <= $x1 && [$box yMin] >= $y0 && [$box yMax] <= $y1} {
+        set rows [expr {$rows + double([$box dx]) * [$box dy]}]
+      }
+    }
+    puts [format "channel %.1f to %.1f um: %d cells, %.1f%% of its rows" [microns $x0] [microns $x1] $count \
+      [expr {$rows > 0 ? 100.0 * $area / $rows : 0}]]
+  }
+}
+
+# threshold flavours by cell count, fill and taps left out
+proc report_vt_mix {} {
+  set counts {}
+  set total 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(TAPCELL|FILLER|DECAP)} $master] || ![regexp {_ASAP7_75t_(SL|L|R)$} $master -> flavour]} {
+      continue
+    }
+    dict incr counts $flavour
+    incr total
+  }
+  foreach flavour [lsort [dict keys $counts]] {
+    puts [format "threshold %-2s %6d cells, %.1f%%" $flavour [dict get $counts $flavour] [expr {100.0 * [dict get $counts $flavour] / $total}]]
+  }
+}
+
+# static drop at the slow corner, the srams at the specification's power
+proc report_drop {} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    switch [[$inst getMaster] getName] {
+      fakeram_256x64 {set_pdnsim_inst_power -inst [$inst getName] -power 1.8e-3}
+      fakeram7_256x32 {set_pdnsim_inst_power -inst [$inst getName] -power 1.1e-3}
+    }
+  }
+  foreach net {VDD VSS} {
+    check_power_grid -net $net
+    analyze_power_grid -net $net -corner slow -source_type STRAPS
+  }
+}
+
+# the scan enable tree: buffers and the largest fanout
+proc report_scan_enable {} {
+  set block [ord::get_db_block]
+  set nets [list [[$block findBTerm scan_en] getNet]]
+  set buffers 0
+  set widest 0
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    set loads 0
+    foreach pin [$net getITerms] {
+      if {[$pin isInputSignal]} {
+        incr loads
+        set inst [$pin getInst]
+        if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+          incr buffers
+          lappend nets [[$inst findITerm Y] getNet]
+        }
+      }
+    }
+    set widest [expr {max($widest, $loads)}]
+  }
+  puts "scan enable tree: $buffers buffers, largest fanout $widest"
+}

@@ -1,0 +1,91 @@
+set platform $::env(PLATFORM_DIR)
+set layout $::env(LAYOUT_DIR)
+set netlist $::env(NETLIST)
+set_thread_count 4
+
+# physical libraries
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach flavour {L R SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+}
+set sram_masters {fakeram_256x64 fakeram7_256x32}
+foreach master $sram_masters {
+  read_lef $platform/lef/$master.lef
+}
+
+# threshold flavours used by synthesis; scan flops and clock gates are LVT
+set netlist_file [open $netlist]
+set flavours [lsort -unique [concat L [regexp -all -inline {_ASAP7_75t_(?:SL|L|R)\M} [read $netlist_file]]]]
+close $netlist_file
+set flavours [lsort -unique [string map {_ASAP7_75t_ {}} $flavours]]
+puts "threshold flavours from the netlist: $flavours"
+
+# timing libraries, slow and fast
+define_corners slow fast
+set vt_names {L LVT R RVT SL SLVT}
+foreach {corner process} {slow SS fast FF} {
+  foreach flavour $flavours {
+    set vt [dict get $vt_names $flavour]
+    foreach group {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz OA_%s_%s_nldm_211120.lib.gz
+                   SEQ_%s_%s_nldm_220123.lib SIMPLE_%s_%s_nldm_211120.lib.gz} {
+      read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_[format $group $vt $process]
+    }
+  }
+  foreach master $sram_masters {
+    read_liberty -corner $corner $platform/lib/NLDM/$master.lib
+  }
+}
+
+proc read_netlist {} {
+  read_verilog $::netlist
+  link_design sdp_top
+}
+
+proc read_stage {name} {
+  read_db $::layout/$name.odb
+}
+
+proc read_constraints {} {
+  read_sdc $::env(SDC)
+  source $::platform/setRC.tcl
+  # the platform leaves the power layers without resistance, which stops the drop analysis
+  set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.4e-1
+  set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.4e-1
+}
+
+proc set_layers {} {
+  set_routing_layers -signal M2-M7 -clock M4-M7
+}
+
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* ICG* SDFL*}
+
+proc write_stage {name} {
+  write_db $::layout/$name.odb
+  write_def $::layout/$name.def
+  write_verilog $::layout/$name.v
+}
+
+proc microns {value} {
+  return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+proc dbu {value} {
+  return [expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+# the net behind any buffers and inverters
+proc source_net {net} {
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal]} {
+        set driver $pin
+      }
+    }
+    if {$driver eq "" || ![regexp {^(BUF|INV|HB)} [[[$driver getInst] getMaster] getName]]} {
+      return $net
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return $net
+}
