@@ -73,22 +73,53 @@ module sdp_search (
   logic        current_hit;
   logic [8:0]  current_hit_position;
 
-  assign current_searching = searching[phase];
-  assign current_step = step[phase];
-  assign current_probe = probe[phase];
-  assign current_key = key[phase];
   assign current_value = value[phase];
   assign current_reserved = reserved[phase];
   assign current_hit = hit[phase];
   assign current_hit_position = hit_position[phase];
+
+  // The state that the probe loop reads for the search served next is
+  // registered from the other search, which is stable in this cycle, so that
+  // the phase mux stays out of the loop.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      current_searching <= 1'b0;
+    end else begin
+      current_searching <= searching[!phase];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    current_step <= step[!phase];
+    current_probe <= probe[!phase];
+    current_key <= key[!phase];
+  end
 
   // compares on the probed word
   logic at_most;
   logic equal_low;
   logic equal_high;
 
-  assign at_most = data[31:0] <= current_key;
-  assign equal_low = data[31:0] == current_key;
+  // The at-most compare is written as a five-level prefix tree, so that
+  // synthesis keeps it shallow however much slack it sees before layout.
+  logic [31:0] greater [6];
+  logic [31:0] equal [6];
+
+  always_comb begin
+    greater[0] = data[31:0] & ~current_key;
+    equal[0] = ~(data[31:0] ^ current_key);
+    for (int level = 1; level <= 5; level++) begin
+      greater[level] = '0;
+      equal[level] = '0;
+      for (int i = 0; i < (32 >> level); i++) begin
+        greater[level][i] = greater[level-1][2*i+1] || (equal[level-1][2*i+1] && greater[level-1][2*i]);
+        equal[level][i] = equal[level-1][2*i+1] && equal[level-1][2*i];
+      end
+    end
+  end
+
+  assign at_most = !greater[5][0];
+  assign equal_low = equal[5][0];
   assign equal_high = data[63:32] == current_key;
 
   // a search restarts in the cycle of its last compare
