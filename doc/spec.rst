@@ -37,12 +37,17 @@ Size and throughput
    * - list load
      - 256 write cycles, whatever the length
    * - element accepted to match decision
-     - at most 19 cycles without contention
+     - 19 cycles without contention
+   * - element accepted to ``sc_tvalid``, one-element query alone
+     - 41 cycles for a match, 38 for a miss
 
 A search takes eight probes of two cycles each. A lane runs two searches
 interleaved, so it finishes two elements every 16 cycles, and L lanes finish
 L/8 elements a cycle. The dispatcher spreads elements over the lanes in
 rotation, so queries of every length reach that rate.
+
+The two latencies are those of the RTL. The testbench measures the second
+in its ``edges`` run and fails above 41 cycles.
 
 The SRAM views of the kit are typical only (clock to output 218 ps, setup
 and hold 50 ps). Timing derates them by 10% at every corner, and every figure
@@ -101,9 +106,11 @@ Pipeline
 Dispatcher
 ~~~~~~~~~~
 
-The query stream enters a two-entry skid buffer, because ``qry_tready`` is
-registered and an element can be accepted in the cycle in which the
-dispatcher decides to stop. The dispatcher keeps one rotation pointer r
+The query stream enters a two-entry skid buffer (a head and one spare),
+because ``qry_tready`` is registered and an element can be accepted in the
+cycle in which the dispatcher decides to stop. The head is offered to the
+lane that the rotation points at, in the cycle after the element is
+accepted. The dispatcher keeps one rotation pointer r
 across all queries. Element j of a query goes to physical lane r, and r then
 advances by one modulo L. The value of r at a query's first element is the
 query's first lane s, so element j of the query goes to physical lane
@@ -120,7 +127,7 @@ reducer.
 Search lane
 ~~~~~~~~~~~
 
-A lane takes elements from its element FIFO in order and gives each to one
+A lane takes elements from its two-entry element FIFO in order and gives each to one
 of its two search slots. A search finds the largest word w whose first index
 is at most the key, in eight probes from address bit 7 down. A probe reads
 word base + bit, and base takes the bit if that word's first index is at most
@@ -141,18 +148,21 @@ compare logic on alternate cycles. In cycle n the SRAM takes one search's
 address, at edge n+1 the data lands in the read-data register, and in cycle
 n+1 the at-most compare and the choice of the next address reach the SRAM
 address pins for edge n+2. The second of these cycles is the probe loop. The
-equality compares write hit registers and stay out of the loop. The phase
-bit that selects the key is a register, and the load address mux is static
-during a search.
+equality compares write hit registers and stay out of the loop. The key,
+step and probe address that the loop needs for the search served next are
+registered from that search's state one cycle ahead, so the mux between the
+two searches stays out of the loop. The at-most compare is built as a
+five-level prefix tree, and the load address mux is static during a search.
 
 Value read, multiplier and accumulator
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 On a match the lane reads word w of its value SRAM, which no search uses,
 and selects the half of the hit. The multiplier normalises subnormal BF16
-operands and forms the exact FP32 product. A miss carries no product.
+operands and forms the exact FP32 product in two stages. A miss passes the
+same stages without a product.
 
-Products enter a four-entry product FIFO. The accumulator adds them into the
+Every element, product or miss, enters a four-entry product FIFO. The accumulator adds them into the
 partial one at a time with ``sdp_fp32_add``, whose latency is exactly three
 cycles, so the next product waits until the previous sum returns. At most
 two products reach a lane in any 16 cycles, and four entries are enough. The
@@ -162,14 +172,16 @@ Query close
 ~~~~~~~~~~~
 
 The lane counts the elements that it has finished, modulo 256. An element is
-finished when it has missed, or when its product has been added, and
-elements finish in the order in which the lane took them. The lane closes
+finished when it leaves the product FIFO as a miss, or when its product has
+been added. Since every element passes that FIFO, elements finish in the
+order in which the lane took them. The lane closes
 the query at the head of its query FIFO when that count equals the head's
 count. It then pushes the partial and its match count (modulo 65536) into
 the partial FIFO and pops the query FIFO. A query that gave the lane no
 element is closed at once with +0 and 0 matches. Partials therefore leave
 every lane in query order. An 8-bit count is unambiguous because a lane
-holds far fewer than 256 unfinished elements.
+holds fewer than 16 unfinished elements (two in the element FIFO, two
+searches, the value read, the multiplier, the product FIFO and the adder).
 
 Reducer
 ~~~~~~~
@@ -186,8 +198,13 @@ list, whatever queries came before it.
 Score output
 ~~~~~~~~~~~~
 
-The reducer writes the score, the tag and the match count into the score
-FIFO, which drives the score stream from its head register.
+The reducer writes the tag and the match count into the score FIFO in the
+cycle after a query starts, and the score when it leaves the adder chain.
+The head of the FIFO is copied into an output register that drives the
+score stream. The FIFO holds 3L + 1 entries, 13 at four lanes. A slot is
+reserved when the reducer starts a query and released in the cycle after it
+is read, so it is held for 3(L - 1) + 4 cycles when ``sc_tready`` stays high.
+That depth lets the reducer start one query every cycle.
 
 Flow control
 ------------
@@ -212,11 +229,16 @@ The hardest case for the credits is a sustained stream of one-element
 queries at L/8 elements a cycle, which opens one query every 8/L cycles (two
 cycles at four lanes). If a credit is held for T cycles, that stream needs
 T x L/8 credits, so 32 credits carry it without a stall for any T up to
-256/L cycles, 64 at four lanes and 51 at five. For a one-element query T is
-the element's way to its match decision (at most 19 cycles), then the value
-read, the multiplier, one pass through the three-cycle adder, the close and
-the reducer's pop, all without contention. That is well under 51 cycles, so
-the depth of 32 holds at every allowed lane count.
+256/L cycles, 64 at four lanes and 51 at five.
+
+For a one-element query that matches, the credit is taken at the edge that
+accepts the element. The match decision is written 19 edges later. The
+value read and the operand registers take two cycles, the multiplier two,
+the product FIFO one and the adder three, and the lane closes the query and
+shows its partial 29 cycles after acceptance. The reducer starts the query
+in that cycle, and the credit is free for the dispatcher's ready two edges
+later, so T is 31 cycles. The stream then needs 16 credits at four lanes and
+20 at five, and the depth of 32 holds at every allowed lane count.
 
 Arithmetic
 ----------
@@ -301,7 +323,8 @@ of every SRAM input. The clock-pin slew limit is 60 ps at TT, and the port
 registers sit within 30 ps of the mean clock arrival.
 
 Clock gates (ICGx1, through ``sdp_clock_gate``) serve the loader, the
-register file, the counters and each lane's search and accumulator state.
+counters and, in each lane, the read-data register, the state of each
+search, the adder, the accumulator and every entry of the partial FIFO.
 Every caller ORs its synchronized reset into the enable and connects
 ``scan_en`` to ``test_enable``.
 
@@ -340,9 +363,11 @@ The write, address and data registers are stable from before the request
 level rises until the acknowledge is seen low, and the read data is stable
 from before the acknowledge rises until the request falls. The synchronized
 level follows a held bus by at least two edges of the receiving clock, so
-each held bus is bounded to one period of its receiving clock (1.0 ns into
-``clk``, 4.0 ns into ``cfg_clk``) instead of being timed as a synchronous
-path.
+the paths between the clocks are bounded in both directions to one period
+of the faster clock (1.0 ns) instead of being timed as synchronous paths,
+which keeps each held bus well ahead of the level that qualifies it. They
+have no hold check, because the first synchronizer stage takes any phase.
+Each reset port is bounded to two periods of its own clock.
 
 Resets
 ------
@@ -375,12 +400,15 @@ outputs must not be released before the registers behind them are cleared.
 A reset therefore lasts at least four periods of the clock it must clear.
 
 For ``cfg_rst_n`` that is 4 x 4.0 ns = 16 ns. For ``rst_n`` its own clock
-would need 4 ns, but the core reset also clears the core side of the
-register handshake. The front end reads that acknowledge through a two-flop
-synchronizer on ``cfg_clk`` and must see it low at one clean edge and act on
-it, which by the same count takes four ``cfg_clk`` periods. Both resets
-therefore have the minimum length of 16 ns, and both clocks must run during
-a reset.
+would need 4 ns, but the core reset also meets the register handshake. It
+keeps an acknowledge that is already high until the request falls, and lets
+the core repeat the access when it ends, which rewrites the held read data.
+The front end takes in that read data at most four ``cfg_clk`` periods after
+the acknowledge rises (up to one period to sample the level, two
+synchronizer stages, and the edge that captures the data). The core reset
+must last those 16 ns, so that the repeated access cannot change the read
+data while the front end samples it. Both resets therefore have the minimum
+length of 16 ns, and both clocks must run during a reset.
 
 Scan
 ----
@@ -389,7 +417,9 @@ Every flop except the reset synchronizers' becomes an SDFHx1 scan flop. The
 SDFHx1 has only a QN output, so each chain inverts once a flop. There are 16
 chains on ``scan_in[15:0]`` and ``scan_out[15:0]``. Fifteen are on ``clk``,
 balanced within 10% of their mean length, and one is on ``cfg_clk``. Chains
-are stitched in placement order. ``scan_en`` at 1 turns every clock gate on
+are stitched in placement order. The first placement stitched 14,511 scan
+flops into 15 chains of 963 or 964 flops on ``clk`` and one of 53 on
+``cfg_clk``, so a full shift takes 964 cycles of 10 ns. ``scan_en`` at 1 turns every clock gate on
 and holds the SRAMs' ``ce_in`` and ``we_in`` low, so a shift never reads or
 writes the lists.
 
@@ -398,7 +428,9 @@ Vt
 
 The design is mapped to LVT. SLVT cells are allowed on the paths that need
 them, at most 35% of the cells, a limit set by the die's leakage budget.
-RVT cells replace LVT where the slack allows, to recover leakage.
+RVT cells replace LVT where the slack allows, to recover leakage. Synthesis
+mixes the three by slack and leakage, and the first placement held 86% RVT,
+11% LVT and 3% SLVT cells.
 
 Floorplan
 ---------
@@ -409,8 +441,11 @@ Outline
 The core area is the standard-cell area of the synthesized netlist plus the
 macro area, divided by the starting utilization of 0.56, in a rectangle 1.4
 wide to 1 tall. The macro area at four lanes is
-4 x (16.72 + 8.36) x 42.0 = 4,213 um2. The planning estimate of the outline
-is about 156 x 111 um. The outline is frozen at RTL freeze.
+4 x (16.72 + 8.36) x 42.0 = 4,213 um2. The first complete synthesis gave
+41,801 cells and 7,071 um2 of standard cells, so the core is
+(7,071 + 4,213) / 0.56 = 20,150 um2, or 167.94 x 119.88 um, in a die of
+172.26 x 124.20 um. The outline is frozen at RTL freeze, and these figures
+change with the netlist until then.
 
 SRAM row and channels
 ~~~~~~~~~~~~~~~~~~~~~
@@ -422,16 +457,18 @@ the value SRAM's pins face west (MX) across one channel, so both have
 The SRAMs sit flush with the west, north and east core edges, and slices
 abut pinless edge to pinless edge.
 
-At four lanes the SRAMs take 4 x (16.72 + 8.36) = 100.32 um of the 156 um
-width. The remaining 55.68 um makes four channels of 13.92 um. A channel of
-14 um would need 156.32 um, and at five lanes the row no longer fits, so the
-floorplan is redrawn for five lanes.
+At four lanes the SRAMs take 4 x (16.72 + 8.36) = 100.32 um of the
+167.94 um core width. The remaining 67.62 um makes four channels of 16.9 um.
+The channel is what the row leaves, so it narrows if the standard-cell area
+falls, and a floorplan at another lane count is redrawn. The SRAMs keep a
+halo of 1.08 um for their pin wires.
 
 The channel carries the SRAM pin wires, the read-data and address registers
-of the probe loop (about 200 registers) and the hold buffers of the SRAM
-inputs, and its utilization is watched on its own. Rows shorter than 14 um
-get no well taps from the stock command, so the channels get their taps by
-script. Each lane's search control, multiplier and accumulator sit directly
+of the probe loop, the load bus registers of the lane and the hold buffers of
+the SRAM inputs. Its utilization is watched on its own, and the first
+placement filled the two reported channels to 54.5% and 62.7% of their rows.
+The rows in the channels are too short for the stock tap command, so they
+get their taps by script, one a row in the middle. Each lane's search control, multiplier and accumulator sit directly
 south of its slice. The dispatcher and the score FIFO sit at the west edge
 between their pins, the reducer south-west between the lanes' partials and
 the score FIFO, and the register block at the south edge.
@@ -475,23 +512,33 @@ Power grid and IR drop
      - standard-cell rails
    * - M5, M6
      - vertical, horizontal
-     - straps over the core and the SRAMs, whose supply pins are M4 stripes
+     - straps at a pitch of 5.4 um over the core and the SRAMs, whose supply
+       pins are M4 stripes
    * - M7
      - vertical
-     - straps at a coarse pitch, joining M6 to M8
-   * - M8, M9
-     - horizontal, vertical
-     - top grid, supply pins on M9
+     - straps at a pitch of 10.8 um, joining M6 to M8
+   * - M8
+     - horizontal
+     - top grid, pitch 10.8 um
+   * - M9
+     - vertical
+     - top grid and supply pins, pitch 21.6 um
 
 In the ASAP7 technology M6 and M8 are both horizontal, so they never cross
 and no via stack can join them directly. The vertical M7 straps make that
 connection, and their tracks are counted against the load bus and the
-channels. Signals route on M2 to M7, and M8 and M9 carry only power.
+channels. At 10.8 um they take about 11% of the M7 tracks. Signals route on M2 to M7, and M8 and M9 carry only power.
 
 Static IR drop is at most 3% on each rail. The analysis takes 1.8 mW for
 each index SRAM and 1.1 mW for each value SRAM, 11.6 mW for the eight at
 four lanes, and the standard-cell power from the activity of the sustained
 workload.
+
+At the first placement the worst static drop was 1.24% on VDD and 1.42% on
+VSS with the timer's default activity. A pitch of 21.6 um for M7 and M8 gave
+2.84% on VDD, with the worst cells in the top rows of the channels, far from
+an M8 strap, so both were halved. These figures rest on the assumed SRAM
+powers and are estimates until the sign-off analysis.
 
 Timing margins
 --------------
@@ -530,6 +577,12 @@ database.
 The clock to QN is that of SDFHx1 in the SS LVT library at a 20 ps clock
 slew and about 6 fF of load (the compare, one equality compare and the wire).
 The SRAM setup rests on the typical-only view and is an estimate.
+
+The budget is optimistic. The first placement, with ideal clocks, left only
+110 to 141 ps of slack on the loops into the index SRAMs' address pins, with
+86% of the cells in RVT. The phase mux has since been moved out of the loop
+into registers and the at-most compare written as a prefix tree. The slack
+that each lane's loop keeps after routing is recorded at sign-off.
 
 SRAM read half
 ~~~~~~~~~~~~~~
