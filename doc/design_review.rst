@@ -44,7 +44,8 @@ top-level testbench, named by their ``+test`` plusarg.
      - low
      - The multiplier normalises subnormal operands, and only products
        below the normal range become zero.
-     - ``test=subnormal``
+     - ``test=float`` (subnormal operands whose products are normal and
+       whose products underflow)
    * - R4
      - With both readies registered high on an idle engine, a one-element
        query and beat 0 of a list were accepted in one cycle, so lane 0
@@ -55,8 +56,9 @@ top-level testbench, named by their ``+test`` plusarg.
      - The readies are never high together and the choice is made on
        registered state. An element accepted in the cycle in which
        ``ld_tvalid`` rose opens its query, which closes before the load.
-     - ``test=arbitration``, with the assertion that both readies are
-       never high together
+     - ``test=arbitration`` (``ld_tvalid`` raised in each cycle around query
+       boundaries), and the check in every run that both readies are never
+       high together
    * - R5
      - With every clock gate closed on an idle engine, a 16 ns core reset
        reached neither the register file nor the loader, so ENABLE stayed 1
@@ -64,7 +66,7 @@ top-level testbench, named by their ``+test`` plusarg.
        gated clocks stayed unknown.
      - medium
      - The synchronized reset is ORed into every clock gate enable.
-     - ``test=gated_reset``, and the four-state reset simulation
+     - ``test=idle_reset``, and the four-state reset simulation
    * - R6
      - LIST_LEN 0 flagged every empty load as an error, since a packet has at
        least one beat. LIST_LEN 512 sent without ``ld_tlast`` on beat 256
@@ -74,9 +76,9 @@ top-level testbench, named by their ``+test`` plusarg.
      - A load ends at its count (one ignored beat at length 0), queries may
        resume once the 256 writes are done, further beats are dropped up to
        ``ld_tlast``, and STATUS.LOAD_ERROR records it.
-     - ``test=load_lengths`` (0, 1, 2, 511, 512), ``test=load_tlast``
-       (early, late and missing ``ld_tlast``), each followed by queries
-       and a second load
+     - ``test=edges`` (lengths 0, 1, 2, 511 and 512), ``test=framing``
+       (early, late and missing ``ld_tlast``, each followed by queries and
+       a second load)
    * - R7
      - A write of CTRL = 0 registered by the front end 0.1 ns before
        ``cfg_rst_n`` fell was performed in the core, but its acknowledge
@@ -84,8 +86,8 @@ top-level testbench, named by their ``+test`` plusarg.
      - low
      - The specification states that such a request is performed but not
        acknowledged.
-     - ``test=cfg_reset``, with the reset asserted in each cycle of a
-       register transfer and the register read back afterwards
+     - ``test=resets`` (configuration reset in each cycle of a register
+       transfer, then the register read back)
    * - R8
      - In ASAP7 M6 and M8 are both horizontal, so a via stack between M6
        and M8 straps cannot exist, and M8 laid over M6 would need an M7 bar
@@ -101,8 +103,9 @@ top-level testbench, named by their ``+test`` plusarg.
        the stock tap command skips.
      - low
      - The SRAMs sit flush with the west, north and east core edges, slices
-       abut, channels are 13.92 um and get their taps by script. At five
-       lanes the floorplan is redrawn.
+       abut, and each channel takes what the row leaves (16.9 um at the
+       first placement). Channel rows get their taps by script. A floorplan
+       at another lane count is redrawn.
      - placement check (taps within 30 um) and the project's floorplan check
    * - R10
      - A configuration reset registered at the same ``cfg_clk`` edge as a
@@ -113,8 +116,9 @@ top-level testbench, named by their ``+test`` plusarg.
        raw reset only gates ``cfg_ack``, and the write, address and data
        holding registers are not reset, so the write happens intact or not
        at all.
-     - ``test=cfg_reset``, with the reset asserted at the edge of the
-       request and every register read back afterwards
+     - ``test=resets`` (a LIST_LEN write cut by a configuration reset at
+       each cycle offset, then read back in the first cycle after the
+       reset)
    * - R11
      - Dropping excess load beats "while queries run" contradicted the
        exclusive readies, and the first beat of the next packet could change
@@ -122,5 +126,6 @@ top-level testbench, named by their ``+test`` plusarg.
      - high
      - ``qry_tready`` stays low until ``ld_tlast`` is accepted and the 256
        writes are done, and excess beats are dropped in that time.
-     - ``test=load_tlast`` (late ``ld_tlast``), with a second packet sent
-       straight after the first
+     - ``test=framing`` (late and missing ``ld_tlast``, with the next packet
+       sent while the first is still open), and the check in every run that
+       both readies are never high together
