@@ -47,21 +47,31 @@ Pins and edges
    :header-rows: 1
 
    * - edge
+     - layer
      - ports
    * - west
-     - query stream (``qry_*``) and score stream (``sc_*``)
+     - M4
+     - query stream (``qry_*``) and score stream (``sc_*``), below the SRAM
+       row
    * - north
-     - list load (``ld_*``), placed above the channels between the SRAMs
+     - M5
+     - list load (``ld_*``), in four equal groups, one over each channel
+       between a lane's SRAMs
    * - south
-     - register port (``cfg_*``), ``clk``, ``cfg_clk``, ``rst_n``,
-       ``cfg_rst_n``, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - M5
+     - register port with ``cfg_clk`` and ``cfg_rst_n`` in the east quarter,
+       ``clk`` at the middle, ``scan_in`` and ``scan_out`` in pairs spread
+       along the edge (the ``cfg_clk`` chain among the register port pins),
+       ``rst_n``, ``scan_en`` and ``test_mode`` anywhere on the edge
    * - east
+     -
      - none
 
 The query stream is expected to come from a dispatcher that abuts the west
 edge, and the list load from a shared buffer farther off to the north. The
 number of pins on each edge is given in Beihai-SDP specification, section
-Pin edges.
+Pin edges, and the outline in section Outline. The pin positions are set by
+the floorplan script and fixed with the outline.
 
 Clocks and port budgets
 -----------------------
@@ -119,8 +129,8 @@ activity of the sustained workload for the standard cells.
 Not yet delivered
 -----------------
 
-* None of the hand-off views has been built, since the block has not yet been
-  placed and routed.
+* None of the hand-off views has been built. The block has been taken through
+  placement once, and the clock tree, routing and sign-off have not run.
 * The lane count is planned at four and is settled by the first synthesis.
   The outline, pin positions and power pins follow from it and are frozen at
   RTL freeze.

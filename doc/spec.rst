@@ -260,8 +260,9 @@ Load and query. The implementation follows them as described below.
   them is made on registered state, so they are never high in the same
   cycle. A combinational path from ``ld_tvalid`` to ``qry_tready`` would have
   about 70 ps after both port budgets (see Port budgets) and is not used.
-* ``ld_tready`` rises once the skid buffer is empty, no query is open and
-  every lane is idle.
+* ``ld_tready`` rises once the skid buffer is empty, no query is open,
+  every lane is idle and a cycle has passed since the last element went to
+  a lane, because a lane's idle flag shows a push one cycle late.
 * At the first beat the loader copies LIST_LEN into the active length.
 * Beat k is written into word k of every lane's index and value SRAM in one
   cycle. The load bus is registered once in the loader and once more in each
