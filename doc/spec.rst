@@ -174,9 +174,8 @@ Query close
 The lane counts the elements that it has finished, modulo 256. An element is
 finished when it leaves the product FIFO as a miss, or when its product has
 been added. Since every element passes that FIFO, elements finish in the
-order in which the lane took them. The lane closes
-the query at the head of its query FIFO when that count equals the head's
-count. It then pushes the partial and its match count (modulo 65536) into
+order in which the lane took them. The lane closes the query at the head of
+its query FIFO when that count equals the head's count. It then pushes the partial and its match count (modulo 65536) into
 the partial FIFO and pops the query FIFO. A query that gave the lane no
 element is closed at once with +0 and 0 matches. Partials therefore leave
 every lane in query order. An 8-bit count is unambiguous because a lane
@@ -190,7 +189,7 @@ The reducer starts a query when its descriptor is present, every partial
 FIFO holds its partial and the score FIFO has room (see Flow control). It
 maps logical lane k to physical lane (s + k) mod L and adds
 ((P0 + P1) + P2) + P3 at four lanes, logical lane 0 first, through a chain of
-L-1 adders of three cycles each. It starts one query a cycle. The match
+L-1 adders of three cycles each, and can start one query every cycle. The match
 counts of the lanes are summed beside the chain, and the tag travels with the
 query. Because of the rotation the score depends only on the query and the
 list, whatever queries came before it.
@@ -362,9 +361,10 @@ Clock domain crossings
 
 The write, address and data registers are stable from before the request
 level rises until the acknowledge is seen low, and the read data is stable
-from before the acknowledge rises until the request falls. The synchronized
-level follows a held bus by at least two edges of the receiving clock, so
-the paths between the clocks are bounded in both directions to one period
+from before the acknowledge rises until the request falls, unless a core
+reset makes the core repeat the access (see Minimum reset length). The
+synchronized level follows a held bus by at least two edges of the
+receiving clock, so the paths between the clocks are bounded in both directions to one period
 of the faster clock (1.0 ns) instead of being timed as synchronous paths,
 which keeps each held bus well ahead of the level that qualifies it. They
 have no hold check, because the first synchronizer stage takes any phase.
