@@ -33,7 +33,6 @@ module sdp_cfg_port (
   logic        request_synced;
   logic        core_ack;
   logic        take;
-  logic        performed;
   logic [31:0] core_read_data;
 
   // front end
@@ -89,7 +88,7 @@ module sdp_cfg_port (
   );
 
   // core side: the holding registers are sampled only while the synchronized request is high
-  assign take = request_synced && !performed && !access_valid && !rst;
+  assign take = request_synced && !core_ack && !access_valid && !rst;
 
   always_ff @(posedge clk) begin
     if (take) begin
@@ -99,16 +98,15 @@ module sdp_cfg_port (
     end
   end
 
-  // A core reset keeps an acknowledge that is already high until the request falls, so the front end
-  // never sees it drop early, and the access is performed again after the reset.
+  // A core reset drops an access that is not yet performed, which is then taken again after the reset.
+  // An acknowledge that is already high stays high until the request falls, so the front end never
+  // sees it drop early and mistake a later acknowledge for its next request's.
   always_ff @(posedge clk) begin
     if (rst) begin
       access_valid <= 1'b0;
-      performed <= 1'b0;
       core_ack <= core_ack && request_synced;
     end else begin
       access_valid <= take;
-      performed <= access_valid || (performed && request_synced);
       core_ack <= access_valid || (core_ack && request_synced);
     end
   end
