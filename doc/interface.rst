@@ -148,7 +148,7 @@ Ports
    * - ``scan_en``
      - in
      - 1
-     - clk
+     - clk, cfg_clk
      - south
      - scan shift enable
    * - ``test_mode``
@@ -293,7 +293,7 @@ Fields not listed read 0 and ignore writes.
    * - 0
      - ``ID``
      - read
-     - 0x5D50_01LL
+     - 0x5D50_0104 at four lanes
      - 31:16 0x5D50; 15:8 version 1; 7:0 lane count L
    * - 1
      - ``CTRL``
@@ -305,7 +305,8 @@ Fields not listed read 0 and ignore writes.
      - ``LIST_LEN``
      - read, write
      - 0
-     - 9:0 length of the next list; a write above 512 stores 512
+     - 9:0 length of the next list; a write stores the smaller of
+       ``cfg_wdata`` (all 32 bits, unsigned) and 512
    * - 3
      - ``STATUS``
      - read, write 1 to clear bit 0
@@ -353,18 +354,23 @@ same cycle, and both are low while ENABLE is 0.
   low from the next cycle. An element accepted in the cycle in which
   ``ld_tvalid`` rose opens its query, and the load then waits until that
   query's last element has been accepted.
+* When ``ld_tvalid`` rises while a query is open, ``qry_tready`` stays as it
+  is until that query's last element has been accepted, and is low from the
+  next cycle.
 * ``ld_tready`` rises once no query is open and every lane has finished its
   searches. Scores of earlier queries can still be in the block.
 * At the first beat, LIST_LEN is copied into ACTIVE_LEN. Writes to LIST_LEN
-  during a load do not change the list in use.
-* The load writes ceil(LIST_LEN/2) beats of data, and index 0xFFFFFFFF with
-  value 0 into every other slot, in 256 write cycles. The slot after the last
-  entry of an odd length is padded too. A LIST_LEN of 0 expects one beat,
-  whose data is ignored.
-* A packet whose ``ld_tlast`` comes before beat ceil(LIST_LEN/2) (or beat 1
-  at length 0) is padded from its last beat on. A packet that has more beats
-  is written up to the count, and the beats after it are accepted and dropped
-  up to ``ld_tlast``. Both set STATUS.LOAD_ERROR.
+  during a load do not change the list in use. A LIST_LEN write in the cycle
+  of the first beat leaves the old value in ACTIVE_LEN.
+* Beats are numbered from 0. The expected packet has N = ceil(LIST_LEN/2)
+  beats, or one beat at LIST_LEN 0, whose data is ignored. The load writes
+  beats 0 to N-1 as data, and index 0xFFFFFFFF with value 0 into every other
+  slot, in 256 write cycles. The slot after the last entry of an odd length
+  is padded too.
+* A packet whose ``ld_tlast`` comes on a beat before beat N-1 is written up to
+  and including that beat, and padded after it. A packet that has more than N
+  beats is written up to beat N-1, and the beats after it are accepted and
+  dropped up to ``ld_tlast``. Both set STATUS.LOAD_ERROR.
 * ``ld_tready`` is low from the cycle after ``ld_tlast`` is accepted.
   ``qry_tready`` can rise once ``ld_tlast`` has been accepted and all 256
   writes are done.
@@ -418,17 +424,19 @@ outputs low at once.
      - ``cfg_ack``
      - 16 ns
 
-The outputs stay low until the synchronizer releases the reset, a few cycles
-of its clock after the port rises. After the core reset every element
+The outputs stay low until the synchronizer releases the reset, at the third
+rising edge of its clock after the port rises. A transfer can take place at
+the first edge after that. After the core reset every element
 misses until a list is loaded, since ACTIVE_LEN is 0.
 
 A core reset alone does not lose a register request. A request that is
 waiting, or under way in the core, is performed after the core reset ends
 and is acknowledged as usual.
 
-A configuration reset alone clears the front end. A request that the front
-end has already passed to the core is performed intact in the core but never
-acknowledged. A request that the front end has not yet registered is not
+A configuration reset alone clears the front end. The synchronized reset
+takes effect three ``cfg_clk`` edges after ``cfg_rst_n`` falls, so a request
+registered at any of those edges, or earlier, is passed to the core and
+performed intact, but never acknowledged. A request raised later is not
 performed. The requester must drop ``cfg_req`` during the reset.
 
 With ``test_mode`` high the reset ports drive the logic directly, and the

@@ -130,7 +130,7 @@ class Engine:
         self.slots = [(PAD_INDEX, 0)] * CAPACITY
 
     def write_list_len(self, data):
-        self.list_len = min(data & 0x3FF, CAPACITY)
+        self.list_len = min(data & 0xFFFFFFFF, CAPACITY)
         return self.list_len
 
     def expected_beats(self):

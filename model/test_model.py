@@ -242,7 +242,7 @@ def check_load_rules():
 
     # LIST_LEN keeps bits 9:0 and saturates at 512
     engine = sdp_model.Engine(4)
-    for data, stored in ((1000, 512), (512, 512), (511, 511), (0x400, 0), (0x7FF, 512)):
+    for data, stored in ((1000, 512), (512, 512), (511, 511), (0x400, 512), (0x7FF, 512), (0x10000, 512), (0xFFFFFFFF, 512)):
         checks += 1
         if engine.write_list_len(data) != stored:
             failures.append('LIST_LEN write %#x stored %d, expected %d' % (data, engine.list_len, stored))
