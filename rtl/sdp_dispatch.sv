@@ -61,6 +61,7 @@ module sdp_dispatch #(
   logic                  skid_valid_next;
   logic                  pop;
 
+  // the rotation pointer is kept both binary, for the descriptor, and one-hot, for the short pop path to the lanes
   logic [LANE_BITS-1:0]  lane_next;
   logic [LANES-1:0]      lane_select;
   logic [LANES-1:0][7:0] lane_count;
@@ -125,12 +126,6 @@ module sdp_dispatch #(
   end
 
   // element rotation: one rotation across queries, so element j of a query goes to lane (s + j) mod L
-  always_comb begin
-    for (int i = 0; i < LANES; i++) begin
-      lane_select[i] = lane_next == LANE_BITS'(i);
-    end
-  end
-
   assign elem_valid = head_valid ? lane_select & elem_ready : '0;
   assign elem_index = head_data[31:0];
   assign elem_value = head_data[47:32];
@@ -145,11 +140,13 @@ module sdp_dispatch #(
   always_ff @(posedge clk) begin
     if (rst) begin
       lane_next <= '0;
+      lane_select <= LANES'(1);
       lane_count <= '0;
       dispatch_first <= 1'b1;
       first_lane <= '0;
     end else if (pop) begin
       lane_next <= lane_next == LANE_BITS'(LANES - 1) ? '0 : lane_next + 1'b1;
+      lane_select <= {lane_select[LANES-2:0], lane_select[LANES-1]};
       lane_count <= qend_count;
       dispatch_first <= head_last;
       if (dispatch_first) begin
