@@ -64,11 +64,11 @@ EQCHECK_THREADS ?= $(SYNTH_THREADS)
 eqcheck: $(EQCHECK_NETLIST)
 	mkdir -p $(EQCHECK_DIR)
 	real=$$(realpath $(EQCHECK_DIR)) && \
-	rm -rf $$real/* && \
-	EQCHECK_THREADS=$(EQCHECK_THREADS) tclsh tools/eqcheck/job.tcl $$real $(realpath $(EQCHECK_NETLIST)) \
-	  $(realpath $(SYNTH_DIR))/stages $(EQCHECK_SCAN) $(SYNTH_LIBS) && \
+	rm -rf $$real/* && mkdir -p $$real/in && \
 	gatesyn ref --top sdp_top -G LANES=$(LANES) $(foreach lib,$(SYNTH_LIBS),--lib $(lib)) \
 	  $(if $(filter 1,$(EQCHECK_SCAN)),--remove-port scan_out) \
 	  --findings $$real/in/ref.findings -o $$real/in/ref.v $(RTL_FILES) > $$real/ref.log 2>&1 && \
+	EQCHECK_THREADS=$(EQCHECK_THREADS) tclsh tools/eqcheck/job.tcl $$real $(realpath $(EQCHECK_NETLIST)) \
+	  $(realpath $(SYNTH_DIR))/stages $(EQCHECK_SCAN) $(SYNTH_LIBS) && \
 	cd $$real && eqcheck --config job.yaml > eqcheck.out 2>&1; \
 	status=$$?; tail -5 $$real/eqcheck.out; exit $$status

@@ -3,8 +3,6 @@ set libraries [lrange $argv 4 end]
 
 # The checker refuses inputs in its own working folder, so they go one folder below it.
 set in [file join $folder in]
-file delete -force $in
-file mkdir $in
 
 # A scan netlist loses its scan outputs, which the RTL ties low, and is compared with scan_en held at 0.
 set channel [open $netlist]
@@ -32,7 +30,20 @@ puts $job "verilog_design1_top: 'sdp_top'"
 puts $job "verilog_design2_top: 'sdp_top'"
 puts $job "liberty_files: \[[join $quoted {, }]\]"
 puts $job "mode: replace"
-puts $job "golden_x: free"
+# An x that the RTL leaves open (a read past the end of a memory, say) may take any value in the netlist.
+# Such findings of the reference are printed, so that each stays in sight.
+set open_values {}
+set channel [open [file join $in ref.findings]]
+foreach line [split [read $channel] \n] {
+  if {[regexp {^(\S+)} $line -> kind] && ($kind in {x undriven full_case parallel_case} || [string match "*pass the end*" $line])} {
+    lappend open_values $line
+  }
+}
+close $channel
+foreach line $open_values {
+  puts "reference: $line"
+}
+puts $job "golden_x: [expr {[llength $open_values] ? {dont_care} : {free}}]"
 puts $job "coarse_cells: true"
 puts $job "clock: \['clk', 'cfg_clk'\]"
 # Two asynchronous clocks: the pulse rule does not apply, and crossings are left to the crossing check.
