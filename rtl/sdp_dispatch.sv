@@ -52,13 +52,14 @@ module sdp_dispatch #(
   logic                  load_wait_next;
   logic                  recent_push;
 
+  logic [1:0][64:0]      entry;
+  logic                  write_pointer;
+  logic                  read_pointer;
+  logic [1:0]            count;
+  logic [1:0]            count_next;
   logic                  head_valid;
   logic [63:0]           head_data;
   logic                  head_last;
-  logic                  skid_valid;
-  logic [63:0]           skid_data;
-  logic                  skid_last;
-  logic                  skid_valid_next;
   logic                  pop;
 
   // the rotation pointer is kept both binary, for the descriptor, and one-hot, for the short pop path to the lanes
@@ -84,18 +85,17 @@ module sdp_dispatch #(
     end
   end
 
-  // skid buffer
+  // skid buffer of two entries; the port writes the free entry at the write pointer, and a pop
+  // moves only the read pointer, so neither the port nor the lanes reach the 65-bit data enables
+  assign head_valid = count != 2'd0;
+  assign head_data = entry[read_pointer][63:0];
+  assign head_last = entry[read_pointer][64];
   assign pop = head_valid && (lane_select & elem_ready) != '0;
-  assign skid_valid_next = head_valid && !pop && (skid_valid || accept);
+  assign count_next = count + {1'b0, accept} - {1'b0, pop};
 
   always_ff @(posedge clk) begin
-    if (!head_valid || pop) begin
-      head_data <= skid_valid ? skid_data : qry_tdata;
-      head_last <= skid_valid ? skid_last : qry_tlast;
-    end
-    if (head_valid && !pop && !skid_valid) begin
-      skid_data <= qry_tdata;
-      skid_last <= qry_tlast;
+    if (count != 2'd2) begin
+      entry[write_pointer] <= {qry_tlast, qry_tdata};
     end
   end
 
@@ -107,20 +107,24 @@ module sdp_dispatch #(
       open_count <= '0;
       load_wait <= 1'b0;
       load_grant <= 1'b0;
-      head_valid <= 1'b0;
-      skid_valid <= 1'b0;
+      write_pointer <= 1'b0;
+      read_pointer <= 1'b0;
+      count <= 2'd0;
       recent_push <= 1'b0;
     end else begin
-      ready <= enable && !load_wait_next && !skid_valid_next && (!at_boundary_next || open_count_next < COUNT_BITS'(QUERY_DEPTH));
+      ready <= enable && !load_wait_next && count_next != 2'd2 && (!at_boundary_next || open_count_next < COUNT_BITS'(QUERY_DEPTH));
       at_boundary <= at_boundary_next;
       open_count <= open_count_next;
       load_wait <= load_wait_next;
       // a lane's idle may show a push one cycle late, so the grant waits a cycle after the last push
-      load_grant <= load_wait && !load_done && !head_valid && !skid_valid && !recent_push && lanes_idle == '1;
-      if (!head_valid || pop) begin
-        head_valid <= skid_valid || accept;
+      load_grant <= load_wait && !load_done && count == 2'd0 && !recent_push && lanes_idle == '1;
+      if (accept) begin
+        write_pointer <= !write_pointer;
       end
-      skid_valid <= skid_valid_next;
+      if (pop) begin
+        read_pointer <= !read_pointer;
+      end
+      count <= count_next;
       recent_push <= pop;
     end
   end
@@ -141,16 +145,24 @@ module sdp_dispatch #(
     if (rst) begin
       lane_next <= '0;
       lane_select <= LANES'(1);
-      lane_count <= '0;
       dispatch_first <= 1'b1;
       first_lane <= '0;
     end else if (pop) begin
       lane_next <= lane_next == LANE_BITS'(LANES - 1) ? '0 : lane_next + 1'b1;
       lane_select <= {lane_select[LANES-2:0], lane_select[LANES-1]};
-      lane_count <= qend_count;
       dispatch_first <= head_last;
       if (dispatch_first) begin
         first_lane <= lane_next;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < LANES; i++) begin
+      if (rst) begin
+        lane_count[i] <= 8'd0;
+      end else if (elem_valid[i]) begin
+        lane_count[i] <= lane_count[i] + 8'd1;
       end
     end
   end
@@ -179,6 +191,6 @@ module sdp_dispatch #(
     end
   end
 
-  assign queries_open = open_count != '0 || head_valid || skid_valid;
+  assign queries_open = open_count != '0 || head_valid;
 
 endmodule
