@@ -429,9 +429,11 @@ rising edge of its clock after the port rises. A transfer can take place at
 the first edge after that. After the core reset every element
 misses until a list is loaded, since ACTIVE_LEN is 0.
 
-A core reset alone does not lose a register request. A request that is
-waiting, or under way in the core, is performed after the core reset ends
-and is acknowledged as usual.
+A core reset alone does not lose a register request. A request that the
+core has not yet performed when the reset asserts is performed after the
+reset ends and is acknowledged as usual. A request that the core has already
+performed is not repeated. Its acknowledge stays high until ``cfg_req``
+falls, and the reset clears whatever it wrote.
 
 A configuration reset alone clears the front end. The synchronized reset
 takes effect three ``cfg_clk`` edges after ``cfg_rst_n`` falls, so a request

@@ -9,10 +9,7 @@ module sdp_regs #(
   input  logic             access_valid,
   input  logic             access_write,
   input  logic [5:0]       access_addr,
-  // no register has a writable field above bit 9
-  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [31:0]      access_wdata,
-  /* verilator lint_on UNUSEDSIGNAL */
   output logic [31:0]      access_rdata,
 
   // control
@@ -60,7 +57,7 @@ module sdp_regs #(
   assign write_list_len = write && access_addr == LIST_LEN;
   assign write_status = write && access_addr == STATUS;
   assign clear = write_ctrl && access_wdata[1];
-  assign list_len_written = access_wdata[9:0] > 10'd512 ? 10'd512 : access_wdata[9:0];
+  assign list_len_written = access_wdata > 32'd512 ? 10'd512 : access_wdata[9:0];
 
   // register file
   logic file_clk;
