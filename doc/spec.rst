@@ -361,8 +361,7 @@ Clock domain crossings
 
 The write, address and data registers are stable from before the request
 level rises until the acknowledge is seen low, and the read data is stable
-from before the acknowledge rises until the request falls, unless a core
-reset makes the core repeat the access (see Minimum reset length). The
+from before the acknowledge rises until the request falls. The
 synchronized level follows a held bus by at least two edges of the
 receiving clock, so the paths between the clocks are bounded in both directions to one period
 of the faster clock (1.0 ns) instead of being timed as synchronous paths,
@@ -401,15 +400,14 @@ outputs must not be released before the registers behind them are cleared.
 A reset therefore lasts at least four periods of the clock it must clear.
 
 For ``cfg_rst_n`` that is 4 x 4.0 ns = 16 ns. For ``rst_n`` its own clock
-would need 4 ns, but the core reset also meets the register handshake. It
-keeps an acknowledge that is already high until the request falls, and lets
-the core repeat the access when it ends, which rewrites the held read data.
-The front end takes in that read data at most four ``cfg_clk`` periods after
-the acknowledge rises (up to one period to sample the level, two
-synchronizer stages, and the edge that captures the data). The core reset
-must last those 16 ns, so that the repeated access cannot change the read
-data while the front end samples it. Both resets therefore have the minimum
-length of 16 ns, and both clocks must run during a reset.
+needs 4 ns. The core side of the register handshake does not lengthen it. A
+core reset drops an access that the core has taken but not yet performed,
+and the access is taken again once the reset ends, because the request
+level is still high. An acknowledge that is already high is kept until the
+request falls, so the front end never sees it drop early. The specification
+still sets 16 ns for ``rst_n``, the same figure as for ``cfg_rst_n``, so that
+one minimum serves both resets and a reset of both domains together. Both
+clocks must run during a reset.
 
 Scan
 ----
