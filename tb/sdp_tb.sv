@@ -147,6 +147,7 @@ module sdp_tb;
   longint      load_first_cycle = -100000;
   longint      load_last_cycle = -100000;
   longint      load_paused_cycles = 0;
+  longint      load_writes_end = -100000;
 
   // expected scores
   logic [63:0] expected_scores [$];
@@ -256,10 +257,15 @@ module sdp_tb;
       load_beats = 0;
       load_first_cycle = cycle;
       load_paused_cycles = 0;
+      load_writes_end = cycle + 256;
       for (int position = 0; position < CAPACITY; position++) begin
         list_index[position] = PAD_INDEX;
         list_value[position] = 16'd0;
       end
+    end
+    // the padding after a beat can follow it in word order
+    if ((load_beats < load_data_beats || last) && cycle + 256 - load_beats > load_writes_end) begin
+      load_writes_end = cycle + 256 - load_beats;
     end
     if (load_beats < load_data_beats) begin
       list_index[2 * load_beats] = data[31:0];
@@ -613,6 +619,7 @@ module sdp_tb;
     load_active = 1'b0;
     load_first_cycle = -100000;
     load_last_cycle = -100000;
+    load_writes_end = -100000;
     active_len = 0;
     model_list_len = 0;
     model_enable = 1'b0;
@@ -688,7 +695,7 @@ module sdp_tb;
   function automatic bit is_quiet();
     longint settle;
     // the 256 writes pause while ENABLE is 0
-    settle = load_first_cycle + 256 + load_paused_cycles;
+    settle = load_writes_end + load_paused_cycles;
     if (load_last_cycle > settle) begin
       settle = load_last_cycle;
     end
@@ -1012,6 +1019,10 @@ module sdp_tb;
     write_register(REG_LIST_LEN, CAPACITY);
     push_beats(256, 255);
     wait_quiet("workload load");
+    if (load_last_cycle - load_first_cycle != 255) begin
+      fail($sformatf("a load of 256 beats without gaps took %0d cycles from its first to its last beat",
+                     load_last_cycle - load_first_cycle + 1));
+    end
     clear_counters_quiet();
 
     window_open = 1'b1;
@@ -1030,6 +1041,9 @@ module sdp_tb;
     $display("FIGURE elements %0d", window_elements);
     $display("FIGURE cycles %0d", cycles);
     $display("throughput %0.4f of L/8", 8.0 * window_elements / (lanes * cycles));
+    if (8.0 * window_elements / (lanes * cycles) < 0.99) begin
+      fail($sformatf("sustained one-element queries reached %0.4f of L/8 elements a cycle", 8.0 * window_elements / (lanes * cycles)));
+    end
     check_counters("workload");
     check_status("workload");
   endtask
@@ -1042,7 +1056,7 @@ module sdp_tb;
     int queries;
 
     start_engine();
-    for (int round = 0; round < 8; round++) begin
+    for (int round = 0; round < 12; round++) begin
       query_gap_percent = $urandom_range(60);
       load_gap_percent = $urandom_range(40);
       score_ready_percent = $urandom_range(100, 15);
@@ -1073,6 +1087,15 @@ module sdp_tb;
           repeat (2) begin
             wait_cycles($urandom_range(200));
             expect_register(REG_ID, ID_VALUE | 32'(lanes), "ID during traffic");
+          end
+        end
+        begin
+          // scores held long enough to fill every FIFO behind them
+          if (round % 4 == 2) begin
+            wait_cycles($urandom_range(100, 10));
+            score_ready_percent = 0;
+            wait_cycles(900);
+            score_ready_percent = $urandom_range(100, 50);
           end
         end
       join
@@ -1118,8 +1141,7 @@ module sdp_tb;
     wait_quiet($sformatf("edge queries of %0d", length));
   endtask
 
-  task automatic measure_latency(input logic [31:0] key, input string what);
-    longint latency;
+  task automatic measure_latency(input logic [31:0] key, input string what, output longint latency);
     wait_quiet("latency");
     score_ready_percent = 100;
     wait_cycles(4);
@@ -1134,6 +1156,10 @@ module sdp_tb;
   endtask
 
   task automatic test_edges();
+    longint hit_latency;
+    longint miss_latency;
+    longint latency;
+
     start_engine();
     query_gap_percent = 10;
     score_ready_percent = 80;
@@ -1152,10 +1178,25 @@ module sdp_tb;
     end
     wait_quiet("long query");
 
-    measure_latency(send_index[0], "hit in word 0");
-    measure_latency(send_index[511], "hit in word 255");
-    measure_latency(send_index[200] + 1, "miss");
-    measure_latency(PAD_INDEX, "padding key");
+    // a search, a value read and an accumulation take a fixed time
+    measure_latency(send_index[0], "hit in word 0", hit_latency);
+    measure_latency(send_index[511], "hit in word 255", latency);
+    if (latency != hit_latency) begin
+      fail($sformatf("isolated hits took %0d and %0d cycles", hit_latency, latency));
+    end
+    measure_latency(send_index[301], "hit in word 150", latency);
+    if (latency != hit_latency) begin
+      fail($sformatf("isolated hits took %0d and %0d cycles", hit_latency, latency));
+    end
+    measure_latency(send_index[200] + 1, "miss", miss_latency);
+    measure_latency(PAD_INDEX, "padding key", latency);
+    if (latency != miss_latency) begin
+      fail($sformatf("isolated misses took %0d and %0d cycles", miss_latency, latency));
+    end
+    measure_latency(send_index[511] + 1, "miss above the list", latency);
+    if (latency != miss_latency) begin
+      fail($sformatf("isolated misses took %0d and %0d cycles", miss_latency, latency));
+    end
     check_counters("edges");
   endtask
 
