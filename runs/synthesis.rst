@@ -149,7 +149,11 @@ Constraints
 constraints read again with ``clock_tree_built`` set, as sign-off reads them.
 In mode ``shift`` OpenSTA reports 7,000 unconstrained endpoints: a clock gate
 whose test enable is held at 1 passes no rising edge in OpenSTA, so the
-registers behind the gates are unclocked there. Sign-off times them.
+registers behind the gates are unclocked there. Sign-off times them: its early
+run on the same netlist (``signoff run signoff/sdp.toml --early
+build/synth/sdp.v``) passed the checks sdc, constrained and exceptions in both
+modes at all three corners, with no unconstrained endpoint in either mode. It
+notes that the two resets are timed by their bound alone, as intended.
 
 Equivalence
 -----------
