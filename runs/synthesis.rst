@@ -164,6 +164,12 @@ seconds. The reference has open values where ``sdp_score_out`` reads its
 compared as don't-care. Before that setting the check ran 13 minutes and ended
 without a verdict.
 
+The routed netlist that the layout flow made from this synthesis, with its scan
+chains stitched, clock tree and hold buffers, also proved equal to the RTL, in
+18 seconds (``make eqcheck EQCHECK_NETLIST=build/layout/final.v
+EQCHECK_SCAN=1``). That job holds ``scan_en`` at 0 and leaves the scan outputs
+out of both designs.
+
 Not run
 -------
 
