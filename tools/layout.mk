@@ -2,6 +2,11 @@
 LAYPNR = laypnr -threads 4 -no_init -no_splash -exit
 LAYPNR_LOG = -log
 
+# Bounds of laypnr's tree builder, which flow/cts.tcl passes on: a slew aim at the registers' clock pins
+# under the 60 ps limit, and a skew bound, without which the builder spends skew on timing.
+CLOCK_TREE_BOUNDS = -max_slew 55 -max_skew 30
+export CLOCK_TREE_BOUNDS
+
 # pictures and DEF reading in OpenROAD itself
 OPENROAD = openroad -no_init -no_splash -exit
 
