@@ -89,3 +89,24 @@ proc report_scan_enable {} {
   }
   puts "scan enable tree: $buffers buffers, largest fanout $widest"
 }
+
+# slew at the clock pins of registers, clock gates and srams, at the slow corner
+proc report_clock_pin_slew {limit} {
+  set worst 0.0
+  set worst_pin ""
+  set over 0
+  foreach pin [get_pins -hierarchical * -filter "is_clock == 1 && direction == input"] {
+    set slew [get_property $pin slew_max]
+    if {$slew eq ""} {
+      continue
+    }
+    if {$slew > $worst} {
+      set worst $slew
+      set worst_pin [get_full_name $pin]
+    }
+    if {$slew > $limit} {
+      incr over
+    }
+  }
+  puts [format "clock pin slew: worst %.1f ps at %s, %d pins over %.0f ps" $worst $worst_pin $over $limit]
+}

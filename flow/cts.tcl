@@ -1,0 +1,248 @@
+source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] reports.tcl]
+read_stage place
+read_constraints
+set_layers
+set block [ord::get_db_block]
+
+# The clock is routed on M5 and above, so the estimate takes M5's resistance rather than the platform's average.
+set_wire_rc -clock -layer M5
+
+# The tree builder would give the SRAMs a macro tree of their own, clocked well apart from the lane
+# registers. Their clock pins are taken off the net here and joined to the register tree below.
+set sram_clock_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set pin [$inst findITerm clk]
+    dict set sram_clock_pins $inst $pin
+    $pin disconnect
+  }
+}
+set sram_names [lmap inst [dict keys $sram_clock_pins] {get_full_name [get_cells [$inst getName]]}]
+
+# One tree a clock from its port on the south edge. The clock pins' limit is 60 ps at the typical corner;
+# the tree is built under it at the slow one, and leaves of 32 pins keep wide gated clusters under it too.
+clock_tree_synthesis -sink_clustering_size 32 {*}$::env(CLOCK_TREE_BOUNDS)
+estimate_parasitics -placement
+
+# arrivals at the slow corner are late ones, at the fast corner early ones
+proc clock_arrival {pin corner} {
+  if {$corner eq "slow"} {
+    return [get_property $pin arrival_max_rise]
+  }
+  return [get_property $pin arrival_min_rise]
+}
+
+proc mean_arrival {pins corner} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [clock_arrival $pin $corner]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+# the lane registers of an sram: those that drive its inputs and those that take its read data
+proc lane_register_clocks {inst} {
+  set cell [get_cells [$inst getName]]
+  set clocks {}
+  foreach pin [get_fanin -to [get_pins -of_objects $cell -filter "direction == input"] -startpoints_only] {
+    if {[get_property $pin is_clock]} {
+      lappend clocks $pin
+    }
+  }
+  foreach pin [get_fanout -from [get_pins -of_objects $cell -filter "direction == output"] -endpoints_only] {
+    foreach clock [get_pins -of_objects [get_property $pin instance] -filter "is_clock == 1"] {
+      lappend clocks $clock
+    }
+  }
+  return [lmap pin [lsort -unique $clocks] {
+    expr {[get_full_name [get_property $pin instance]] in $::sram_names ? [continue] : $pin}
+  }]
+}
+
+# nets of the core tree ahead of every clock gate, and their buffers
+set tree_nets {}
+set leaf_buffers {}
+set queue [list [[$block findBTerm clk] getNet]]
+while {[llength $queue]} {
+  set net [lindex $queue 0]
+  set queue [lrange $queue 1 end]
+  dict set tree_nets $net 1
+  foreach pin [$net getITerms] {
+    if {![$pin isInputSignal]} {
+      continue
+    }
+    set inst [$pin getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(BUF|INV)} $master] && [$pin getMTerm] ne "NULL" && [[$pin getMTerm] getName] eq "A"} {
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL" && ![dict exists $tree_nets $output]} {
+        lappend queue $output
+      }
+    } elseif {[regexp {^SDFH|^DFF} $master]} {
+      set driver [$net getFirstOutput]
+      if {$driver ne "NULL"} {
+        dict set leaf_buffers [$driver getInst] $net
+      }
+    }
+  }
+}
+puts "core tree: [dict size $tree_nets] nets ahead of the clock gates, [dict size $leaf_buffers] leaf buffers"
+
+# Each SRAM gets a buffer of its own beside the leaf buffer near its clock pin whose registers arrive
+# closest to the lane registers' mean, fed from that leaf buffer's input, so that the SRAM takes the edge
+# at the leaf level with its lane.
+set clock_buffer_sizes {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx10_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
+foreach inst [dict keys $sram_clock_pins] {
+  set pin [dict get $sram_clock_pins $inst]
+  set lane_clocks [lane_register_clocks $inst]
+  set target [mean_arrival $lane_clocks slow]
+  set pin_box [$pin getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set best ""
+  set best_cost 0
+  dict for {leaf leaf_net} $leaf_buffers {
+    set box [$leaf getBBox]
+    set distance [microns [expr {abs([$box xMin] - $pin_x) + abs([$box yMin] - $pin_y)}]]
+    if {$distance > 25.0} {
+      continue
+    }
+    set sinks {}
+    foreach sink [$leaf_net getITerms] {
+      if {[$sink isInputSignal]} {
+        lappend sinks [get_pins [$sink getName]]
+      }
+    }
+    # half a picosecond a micron keeps the buffer's wire to the SRAM short
+    set cost [expr {abs([mean_arrival $sinks slow] - $target) + 0.5 * $distance}]
+    if {$best eq "" || $cost < $best_cost} {
+      set best $leaf
+      set best_cost $cost
+    }
+  }
+  if {$best eq ""} {
+    error "no leaf buffer of the core tree within 25 um of [$inst getName]"
+  }
+  set feed [[$best findITerm A] getNet]
+  $pin connect $feed
+  set buffer [insert_buffer -buffer_cell [[$best getMaster] getName] -load_pins [list [get_pins [$pin getName]]] \
+    -location [list [microns $pin_x] [microns [expr {$pin_y - [dbu 1.0]}]]] \
+    -buffer_name sram_clock_buffer -net_name sram_clock]
+
+  # The SRAM's pin loads its buffer more than a cluster of registers does, so the size that brings it closest
+  # to the lane at both corners is kept.
+  set lane_fast [mean_arrival $lane_clocks fast]
+  set sram_pin [get_pins [$pin getName]]
+  set best_size ""
+  foreach size $clock_buffer_sizes {
+    replace_cell $buffer $size
+    set offset [expr {abs([clock_arrival $sram_pin slow] - $target) + abs([clock_arrival $sram_pin fast] - $lane_fast)}]
+    if {$best_size eq "" || $offset < $best_offset} {
+      set best_size $size
+      set best_offset $offset
+    }
+  }
+  replace_cell $buffer $best_size
+  puts [format "%s: %d lane registers at %.1f ps, fed beside %s, %s" [$inst getName] [llength $lane_clocks] $target \
+    [$best getName] $best_size]
+}
+detailed_placement
+estimate_parasitics -placement
+
+# the sram clock against its lane registers
+proc report_sram_clocks {} {
+  foreach inst [dict keys $::sram_clock_pins] {
+    set pin [get_pins [[dict get $::sram_clock_pins $inst] getName]]
+    set lane_clocks [lane_register_clocks $inst]
+    set line [format "sram clock %-36s" [$inst getName]]
+    foreach corner {slow fast} {
+      set sram [clock_arrival $pin $corner]
+      set lane [mean_arrival $lane_clocks $corner]
+      append line [format "  %s: pin %.1f ps, lane %.1f ps, offset %+.1f ps" $corner $sram $lane [expr {$sram - $lane}]]
+    }
+    puts $line
+  }
+}
+report_sram_clocks
+report_clock_latency
+report_clock_skew
+report_clock_skew -hold
+
+# Port budgets count from the tree's mean arrival once it is built, so the constraints are read again.
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+
+# setup and hold at both corners; the hold margin covers the change from estimated to extracted wires
+set before [lmap inst [$block getInsts] {$inst getName}]
+repair_timing -setup -hold -hold_margin 10
+detailed_placement
+check_placement -verbose
+global_connect
+
+# hold buffers: the new buffers, and those of them that lead to an sram input
+set new_buffers {}
+set old_names [dict create {*}[concat {*}[lmap name $before {list $name 1}]]]
+foreach inst [$block getInsts] {
+  if {![dict exists $old_names [$inst getName]] && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+    dict set new_buffers $inst 1
+  }
+}
+proc buffers_ahead_of {pins} {
+  set count 0
+  foreach pin $pins {
+    set net [$pin getNet]
+    while {$net ne "NULL"} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || ![dict exists $::new_buffers [$driver getInst]]} {
+        break
+      }
+      incr count
+      set net [[[$driver getInst] findITerm A] getNet]
+    }
+  }
+  return $count
+}
+set sram_inputs {}
+foreach inst [dict keys $sram_clock_pins] {
+  foreach pin [$inst getITerms] {
+    if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} {
+      lappend sram_inputs $pin
+    }
+  }
+}
+set sram_input_buffers [buffers_ahead_of $sram_inputs]
+set scan_inputs {}
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    lappend scan_inputs [$inst findITerm SI]
+  }
+}
+set scan_input_buffers [buffers_ahead_of $scan_inputs]
+puts "buffers added by timing repair: [dict size $new_buffers], $sram_input_buffers of them ahead of sram inputs,\
+  $scan_input_buffers ahead of scan inputs"
+
+# reports
+estimate_parasitics -placement
+report_sram_clocks
+report_clock_pin_slew 60
+report_clock_latency
+report_clock_skew
+report_clock_skew -hold
+report_tns -digits 1
+report_wns -digits 1
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_checks -path_delay max -group_path_count 5 -format end
+report_checks -path_delay min -group_path_count 5 -format end
+report_checks -path_delay max -fields {slew cap fanout} -digits 1
+report_checks -path_delay min -fields {slew cap fanout} -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_design_area
+report_channels
+report_vt_mix
+write_stage cts
