@@ -13,8 +13,8 @@ floorplan: $(LAYOUT_DIR)/floorplan.odb
 place: $(LAYOUT_DIR)/place.odb
 cts: $(LAYOUT_DIR)/cts.odb
 route: $(LAYOUT_DIR)/route.odb
-final: $(LAYOUT_DIR)/sdp.gds
-picture: $(LAYOUT_DIR)/sdp.png
+final: $(LAYOUT_DIR)/final.gds
+picture: runs/layout.png
 
 # a stage reruns when the content of its inputs changes, not their dates
 define checksum
@@ -45,10 +45,10 @@ $(LAYOUT_DIR)/final.sum: $(LAYOUT_DIR)/route.odb FORCE
 $(LAYOUT_DIR)/%.odb: $(LAYOUT_DIR)/%.sum
 	$(LAYPNR) $(LAYPNR_LOG) $(LAYOUT_DIR)/$*.log flow/$*.tcl
 
-$(LAYOUT_DIR)/sdp.gds: $(LAYOUT_DIR)/final.sum
+$(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/final.sum
 	$(LAYPNR) $(LAYPNR_LOG) $(LAYOUT_DIR)/final.log flow/final.tcl
-	cd $(LAYOUT_DIR) && $(KLAYOUT_PYTHON) $(CURDIR)/flow/stream.py final.def sdp.gds
+	cd $(LAYOUT_DIR) && $(KLAYOUT_PYTHON) $(CURDIR)/flow/stream.py final.def final.gds
 
-$(LAYOUT_DIR)/sdp.png: flow/picture.tcl $(wildcard $(LAYOUT_DIR)/*.def)
-	PICTURE_DEF=$$(ls -t $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/route.def $(LAYOUT_DIR)/cts.def $(LAYOUT_DIR)/place.def 2>/dev/null | head -1) \
-	PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/picture.tcl
+# the README's picture, from the final layout
+runs/layout.png: $(LAYOUT_DIR)/final.gds flow/picture.tcl
+	PICTURE_DEF=$(LAYOUT_DIR)/final.def PICTURE_PNG=$(CURDIR)/$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/picture.tcl

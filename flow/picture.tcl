@@ -8,9 +8,10 @@ foreach master {fakeram_256x64 fakeram7_256x32} {
 }
 read_def $::env(PICTURE_DEF)
 
-# cells and macros, with the supply straps left out since they would hide them
-save_image -resolution 0.1 \
+# cells, macros and signal wires; supply straps and fill would hide them
+save_image -resolution 0.3 \
   -display_option {Nets/Power false} -display_option {Nets/Ground false} \
   -display_option {Layers/M8 false} -display_option {Layers/M9 false} \
   -display_option {Layers/V7 false} -display_option {Layers/V8 false} \
+  -display_option [list "Instances/Physical/Fill cell" false] \
   $::env(PICTURE_PNG)
