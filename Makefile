@@ -1,4 +1,8 @@
--include tools/synthesis.mk
+# four lanes, the count nearest the planned size (see the synthesis record in runs/)
+LANES ?= 4
+export LANES
+
+include tools/synthesis.mk
 include tools/layout.mk
 
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
@@ -52,3 +56,14 @@ $(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/final.sum
 # the README's picture, from the final layout
 runs/layout.png: $(LAYOUT_DIR)/final.gds flow/picture.tcl
 	PICTURE_DEF=$(LAYOUT_DIR)/final.def PICTURE_PNG=$(CURDIR)/$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/picture.tcl
+
+# landing checks, as the continuous integration runs them
+.PHONY: ci signoff
+ci:
+	bash scripts/ci.sh
+
+# the whole sign-off from a clean build: layout to GDS, the sign-off command and the project's own checks
+SIGNOFF_OUT ?= build/signoff/sdp
+signoff: final
+	signoff run signoff/sdp.toml --out $(SIGNOFF_OUT) -j 8; status=$$?; \
+	$(MAKE) checks || status=1; exit $$status
