@@ -53,7 +53,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 10,
+    "seconds": 4,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",

@@ -1247,6 +1247,30 @@ module sdp_tb;
     end
     query_release_cycle = 0;
     load_release_cycle = 0;
+
+    // the last element reaches each lane long after the others, and a load waits behind it
+    query_gap_percent = 0;
+    for (int phase = 0; phase < 2 * lanes; phase++) begin
+      longint accepted;
+      wait_quiet("late element");
+      current = 1 - current;
+      for (int entry = 0; entry < 16; entry++) begin
+        send_index[entry] = keys[entry];
+        send_value[entry] = values[current][entry];
+      end
+      accepted = count_elements;
+      for (int element = 0; element < phase % lanes; element++) begin
+        push_element(keys[$urandom_range(15)], random_bf16(0), 16'd0, element == phase % lanes - 1);
+      end
+      for (int element = 0; element < lanes - 1; element++) begin
+        push_element(keys[$urandom_range(15)], random_bf16(0), 16'd0, 1'b0);
+      end
+      wait_elements(accepted + phase % lanes + lanes - 1);
+      wait_cycles(12);
+      push_element(keys[$urandom_range(15)], 16'h3F80, 16'(phase), 1'b1);
+      push_beats(8, 7);
+    end
+    wait_quiet("late element");
     check_status("arbitration");
     check_counters("arbitration");
   endtask
@@ -1296,6 +1320,21 @@ module sdp_tb;
     framing_queries(40);
     wait_quiet("early tlast queries");
     second_load(33, "after early tlast");
+
+    // early tlast at full length leaves padding below the active length
+    make_list(512, 1, 0);
+    write_register(REG_LIST_LEN, 512);
+    push_beats(100, 99);
+    wait_quiet("early tlast at 512");
+    expect_load_error("early tlast at 512");
+    for (int query = 0; query < 8 * lanes; query++) begin
+      push_element(PAD_INDEX, 16'h3F80, 16'hD000 + 16'(query), 1'b1);
+    end
+    for (int element = 0; element < 2 * lanes; element++) begin
+      push_element(PAD_INDEX, 16'h3F80, 16'hD100, element == 2 * lanes - 1);
+    end
+    framing_queries(200);
+    wait_quiet("early tlast at 512 queries");
 
     // late tlast
     make_list(10, 0, 0);
@@ -1488,6 +1527,34 @@ module sdp_tb;
     end
     float_element(8, 16'h3F80, 1'b1);
     wait_quiet("float directed");
+
+    // a zero partial meets a zero product of the other sign, on every physical lane
+    for (int prefix = 0; prefix < lanes; prefix++) begin
+      for (int element = 0; element < prefix; element++) begin
+        float_element(0, 16'h3F80, element == prefix - 1);
+      end
+      float_element(16, 16'h3F80, 1'b0);
+      for (int element = 1; element < lanes; element++) begin
+        float_element(19, 16'h3F80, 1'b0);
+      end
+      float_element(3, 16'h0000, 1'b0);
+      for (int element = 1; element < lanes; element++) begin
+        float_element(7, 16'h3F80, element == lanes - 1);
+      end
+    end
+    for (int prefix = 0; prefix < lanes; prefix++) begin
+      for (int element = 0; element < prefix; element++) begin
+        float_element(0, 16'h3F80, element == prefix - 1);
+      end
+      for (int element = 0; element < lanes; element++) begin
+        float_element(19, 16'h3F80, 1'b0);
+      end
+      for (int element = 0; element < lanes; element++) begin
+        float_element(7, 16'h3F80, 1'b0);
+      end
+      float_element(15, 16'h3F80, 1'b1);
+    end
+    wait_quiet("float zeros");
 
     // random values with many specials
     for (int round = 0; round < 4; round++) begin
@@ -1994,6 +2061,45 @@ module sdp_tb;
     traffic(40);
     wait_quiet("after both idle resets");
     check_counters("after both idle resets");
+
+    // test_mode at 1 takes the reset ports directly; it changes only while both resets are held
+    between_edges();
+    fork
+      core_reset_assert();
+      cfg_reset_assert();
+    join
+    test_mode = 1'b1;
+    #(16.0 - 0.001);
+    fork
+      core_reset_release();
+      cfg_reset_release();
+    join
+    check_reset_values("reset with test_mode at 1");
+    enable_engine();
+    load_list(200, 0);
+    traffic(30);
+    wait_quiet("test mode");
+    check_counters("test mode");
+    between_edges();
+    core_reset_pulse(16.0);
+    recover_after_core_reset("core reset with test_mode at 1", 1'b0);
+    write_register(REG_LIST_LEN, 45);
+    between_edges();
+    cfg_reset_pulse(16.0);
+    expect_register(REG_LIST_LEN, 32'd45, "configuration reset with test_mode at 1");
+    expect_register(REG_CTRL, 32'd1, "configuration reset with test_mode at 1");
+    between_edges();
+    fork
+      core_reset_assert();
+      cfg_reset_assert();
+    join
+    test_mode = 1'b0;
+    #(16.0 - 0.001);
+    fork
+      core_reset_release();
+      cfg_reset_release();
+    join
+    check_reset_values("back from test_mode");
   endtask
 
   // case files from the model
