@@ -1554,6 +1554,21 @@ module sdp_tb;
       end
       float_element(15, 16'h3F80, 1'b1);
     end
+    // a zero product added to the smallest normal partial, on every physical lane
+    for (int prefix = 0; prefix < lanes; prefix++) begin
+      for (int element = 0; element < prefix; element++) begin
+        float_element(0, 16'h3F80, element == prefix - 1);
+      end
+      float_element(20, 16'h3F80, 1'b0);
+      for (int element = 1; element < lanes; element++) begin
+        float_element(7, 16'h3F80, 1'b0);
+      end
+      float_element(15, 16'h3F80, 1'b0);
+      for (int element = 1; element < lanes; element++) begin
+        float_element(16, 16'h3F80, 1'b0);
+      end
+      float_element(4, 16'h3F80, 1'b1);
+    end
     wait_quiet("float zeros");
 
     // random values with many specials
