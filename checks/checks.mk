@@ -1,0 +1,163 @@
+CHECK_DIR = build/checks
+CHECK_PLATFORM ?= $(FLOW_HOME)/platforms/asap7
+CHECK_LAYOUT_DIR ?= build/layout
+CHECK_SYNTH_NETLIST ?= $(or $(SYNTH_NETLIST),build/synth/sdp.v)
+CHECK_OPENROAD = openroad -no_init -no_splash -threads 4 -exit
+CHECK_STA = sta -no_init -no_splash -threads 4 -exit
+CHECK_MODELS = $(CHECK_DIR)/models/cells.v
+SRAM_MODELS = tb/fakeram_256x64.sv tb/fakeram7_256x32.sv
+CHECK_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
+
+.PHONY: checks check-xreset check-probe-loop check-vt check-floorplan check-scan
+.PHONY: check-selftests check-xreset-selftest check-probe-loop-selftest check-vt-selftest
+.PHONY: check-floorplan-selftest check-scan-selftest
+
+# every check on the final layout; each runs even when an earlier one fails
+checks:
+	@status=0; \
+	for check in xreset probe-loop vt floorplan scan; do \
+	  $(CHECK_MAKE) check-$$check XRESET_NETLIST=$(CHECK_LAYOUT_DIR)/final.v \
+	    LAYOUT=$(CHECK_LAYOUT_DIR)/final.def SCAN_NETLIST=$(CHECK_LAYOUT_DIR)/final.v || status=1; \
+	done; \
+	if [ $$status = 0 ]; then echo "checks PASS"; else echo "checks FAIL"; fi; exit $$status
+
+check-selftests:
+	@status=0; \
+	for check in xreset probe-loop vt floorplan scan; do \
+	  $(CHECK_MAKE) check-$$check-selftest || status=1; \
+	done; exit $$status
+
+# a self-test passes when its check fails on the damaged copy
+define expect_failure
+	@if $(CHECK_MAKE) $(1) > $(2) 2>&1; then \
+	  tail -3 $(2); echo "$(1) on a damaged copy: PASSED, so the self-test FAILS"; exit 1; \
+	else \
+	  tail -4 $(2); echo "$(1) on a damaged copy: FAILED as it must, self-test PASS"; \
+	fi
+endef
+
+# platform cell models for the simulator, all three threshold flavours
+$(CHECK_MODELS): checks/cell_models.py
+	python3 checks/cell_models.py $(CHECK_PLATFORM)/verilog $@
+
+# four-state reset: the RTL, and a netlist when one is given
+XRESET_RTL ?= rtl
+XRESET_OUT ?= $(CHECK_DIR)/xreset
+ifeq ($(origin NETLIST),command line)
+XRESET_NETLIST ?= $(NETLIST)
+endif
+XRESET_NETLIST ?=
+
+check-xreset: $(CHECK_MODELS)
+	@mkdir -p $(XRESET_OUT)
+	@status=0; \
+	ls $(XRESET_RTL)/*.sv $(SRAM_MODELS) $(CHECK_MODELS) checks/xreset_tb.sv > $(XRESET_OUT)/rtl.f || status=1; \
+	$(call check_simulate_rtl,$(XRESET_OUT)/rtl.f,xreset_tb,1) > $(XRESET_OUT)/rtl.log 2>&1 \
+	  && grep -q '^XRESET PASS' $(XRESET_OUT)/rtl.log || status=1; \
+	echo "rtl ($(XRESET_RTL)): $$(grep -m1 '^xreset:' $(XRESET_OUT)/rtl.log || tail -1 $(XRESET_OUT)/rtl.log)"; \
+	grep -m3 'ERROR' $(XRESET_OUT)/rtl.log; \
+	if [ -n "$(XRESET_NETLIST)" ]; then \
+	  ls $(XRESET_NETLIST) $(SRAM_MODELS) $(CHECK_MODELS) checks/xreset_tb.sv > $(XRESET_OUT)/netlist.f || status=1; \
+	  $(call check_simulate_netlist,$(XRESET_OUT)/netlist.f,xreset_tb,1) > $(XRESET_OUT)/netlist.log 2>&1 \
+	    && grep -q '^XRESET PASS' $(XRESET_OUT)/netlist.log || status=1; \
+	  echo "netlist ($(XRESET_NETLIST)): $$(grep -m1 '^xreset:' $(XRESET_OUT)/netlist.log || tail -1 $(XRESET_OUT)/netlist.log)"; \
+	  grep -m3 'ERROR' $(XRESET_OUT)/netlist.log; \
+	fi; \
+	if [ $$status = 0 ]; then \
+	  echo "check-xreset PASS: no control output unknown after reset, RTL$(if $(XRESET_NETLIST), and $(XRESET_NETLIST))"; \
+	else \
+	  echo "check-xreset FAIL: a control output unknown or a run that did not finish (logs in $(XRESET_OUT))"; \
+	fi; exit $$status
+
+check-xreset-selftest:
+	@mkdir -p $(CHECK_DIR)/selftest/xreset
+	@python3 checks/damage.py reset rtl $(CHECK_DIR)/selftest/xreset/rtl
+	$(call expect_failure,check-xreset XRESET_RTL=$(CHECK_DIR)/selftest/xreset/rtl XRESET_NETLIST= \
+	  XRESET_OUT=$(CHECK_DIR)/selftest/xreset,$(CHECK_DIR)/selftest/xreset.log)
+
+# post-route setup slack of each lane's probe loop at the slow corner
+PROBE_NETLIST ?= $(CHECK_LAYOUT_DIR)/final.v
+PROBE_SPEF ?= $(CHECK_LAYOUT_DIR)/final.spef
+PROBE_SDC ?= constraints/func.sdc
+PROBE_OUT ?= $(CHECK_DIR)/probe_loop.txt
+
+check-probe-loop:
+	@mkdir -p $(dir $(PROBE_OUT))
+	@rm -f $(PROBE_OUT)
+	@PLATFORM_DIR=$(CHECK_PLATFORM) NETLIST=$(PROBE_NETLIST) SPEF=$(PROBE_SPEF) SDC=$(PROBE_SDC) \
+	  OUTPUT=$(PROBE_OUT) $(CHECK_STA) checks/probe_loop.tcl > $(PROBE_OUT:.txt=.log) 2>&1; \
+	status=$$?; \
+	grep -E '^lane|^PROBE LOOP|^Error' $(PROBE_OUT:.txt=.log); \
+	if [ $$status = 0 ] && grep -q '^PROBE LOOP PASS' $(PROBE_OUT:.txt=.log); then \
+	  echo "check-probe-loop PASS ($(PROBE_OUT)), worst: lane $$(grep '^lane' $(PROBE_OUT) | sort -t' ' -k5 -g | head -1 | cut -d' ' -f2,5,6 | tr -d ':')"; \
+	else \
+	  echo "check-probe-loop FAIL: a lane negative or missing, or the timer did not finish (log $(PROBE_OUT:.txt=.log))"; \
+	  exit 1; \
+	fi
+
+check-probe-loop-selftest:
+	@python3 checks/damage.py period constraints $(CHECK_DIR)/selftest/probe/constraints 700
+	$(call expect_failure,check-probe-loop PROBE_SDC=$(CHECK_DIR)/selftest/probe/constraints/func.sdc \
+	  PROBE_OUT=$(CHECK_DIR)/selftest/probe/probe_loop.txt,$(CHECK_DIR)/selftest/probe.log)
+
+# threshold mix of the final netlist
+VT_NETLIST ?= $(CHECK_LAYOUT_DIR)/final.v
+
+check-vt:
+	@if python3 checks/vt_mix.py $(VT_NETLIST) checks/targets.tcl; then \
+	  echo "check-vt PASS ($(VT_NETLIST))"; \
+	else \
+	  echo "check-vt FAIL ($(VT_NETLIST))"; exit 1; \
+	fi
+
+check-vt-selftest:
+	@mkdir -p $(CHECK_DIR)/selftest
+	@python3 checks/damage.py slvt $(VT_NETLIST) $(CHECK_DIR)/selftest/slvt.v
+	$(call expect_failure,check-vt VT_NETLIST=$(CHECK_DIR)/selftest/slvt.v,$(CHECK_DIR)/selftest/vt.log)
+
+# floorplan, pins, srams, scan chains and routing layers of a placed or final layout
+LAYOUT ?= $(CHECK_LAYOUT_DIR)/place.def
+FLOORPLAN_LOG ?= $(CHECK_DIR)/floorplan/$(notdir $(LAYOUT:.def=.log))
+
+check-floorplan:
+	@mkdir -p $(dir $(FLOORPLAN_LOG))
+	@PLATFORM_DIR=$(CHECK_PLATFORM) LAYOUT=$(LAYOUT) TARGETS=checks/targets.tcl NETLIST=$(CHECK_SYNTH_NETLIST) \
+	  FLOW_DIR=flow $(CHECK_OPENROAD) checks/floorplan.tcl > $(FLOORPLAN_LOG) 2>&1; \
+	status=$$?; \
+	grep -E '^(ok|FAIL) |^FLOORPLAN|^\[ERROR|^Error' $(FLOORPLAN_LOG); \
+	if [ $$status = 0 ] && grep -q '^FLOORPLAN PASS' $(FLOORPLAN_LOG); then \
+	  echo "check-floorplan PASS ($(LAYOUT))"; \
+	else \
+	  echo "check-floorplan FAIL ($(LAYOUT), log $(FLOORPLAN_LOG))"; exit 1; \
+	fi
+
+check-floorplan-selftest:
+	@mkdir -p $(CHECK_DIR)/selftest
+	@python3 checks/damage.py layout $(LAYOUT) $(CHECK_DIR)/selftest/layout.def
+	$(call expect_failure,check-floorplan LAYOUT=$(CHECK_DIR)/selftest/layout.def \
+	  FLOORPLAN_LOG=$(CHECK_DIR)/selftest/floorplan/layout.log,$(CHECK_DIR)/selftest/floorplan.log)
+
+# scan shift through every chain of a netlist
+SCAN_NETLIST ?= $(CHECK_LAYOUT_DIR)/final.v
+SCAN_OUT ?= $(CHECK_DIR)/scan
+
+check-scan: $(CHECK_MODELS)
+	@mkdir -p $(SCAN_OUT)
+	@status=0; \
+	python3 checks/scan_chains.py $(SCAN_NETLIST) $(SCAN_OUT)/chains.args > $(SCAN_OUT)/chains.log 2>&1 || status=1; \
+	tail -1 $(SCAN_OUT)/chains.log; grep 'stops' $(SCAN_OUT)/chains.log; \
+	ls $(SCAN_NETLIST) $(SRAM_MODELS) $(CHECK_MODELS) checks/scan_shift_tb.sv > $(SCAN_OUT)/files.f || status=1; \
+	$(call check_simulate_netlist,$(SCAN_OUT)/files.f $(SCAN_OUT)/chains.args,scan_shift_tb,1) \
+	  > $(SCAN_OUT)/sim.log 2>&1 && grep -q '^SCAN SHIFT PASS' $(SCAN_OUT)/sim.log || status=1; \
+	grep -E '^chain' $(SCAN_OUT)/sim.log; grep -m5 'ERROR' $(SCAN_OUT)/sim.log; \
+	if [ $$status = 0 ]; then \
+	  echo "check-scan PASS: every chain of $(SCAN_NETLIST) shifts its length, inverted as traced"; \
+	else \
+	  echo "check-scan FAIL: $(SCAN_NETLIST) (logs in $(SCAN_OUT))"; exit 1; \
+	fi
+
+check-scan-selftest:
+	@mkdir -p $(CHECK_DIR)/selftest/scan
+	@python3 checks/damage.py scan $(SCAN_NETLIST) $(CHECK_DIR)/selftest/scan/netlist.v
+	$(call expect_failure,check-scan SCAN_NETLIST=$(CHECK_DIR)/selftest/scan/netlist.v \
+	  SCAN_OUT=$(CHECK_DIR)/selftest/scan,$(CHECK_DIR)/selftest/scan.log)

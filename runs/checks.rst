@@ -1,0 +1,99 @@
+Project checks
+==============
+
+Five short checks cover the targets that the sign-off command does not
+measure. ``make checks`` runs all of them on the final layout and fails if
+any one fails. Each check also has a self-test, ``make check-NAME-selftest``,
+which damages a copy of its input in ``build/checks/selftest`` and passes only
+when the check fails on that copy. ``make check-selftests`` runs all five.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - what it measures
+     - damaged copy
+   * - ``check-xreset``
+     - four-state simulation from an unknown start, both resets at 16 ns with
+       both clocks running; ``qry_tready``, ``ld_tready``, ``sc_tvalid`` and
+       ``cfg_ack`` known in every cycle, idle after reset, and ``qry_tready``
+       high after a write of ENABLE; on the RTL and on ``NETLIST`` when given
+     - RTL with the reset of the score output's valid register removed
+   * - ``check-probe-loop``
+     - OpenSTA at the slow corner with the final netlist and SPEF and
+       ``constraints/func.sdc``, clocks propagated: worst setup slack from
+       each lane's registers to its index SRAM's ``addr_in`` pins, and from
+       its 64 read-data registers alone; writes ``build/checks/probe_loop.txt``
+     - constraints with the core period cut from 1000 to 700 ps
+   * - ``check-vt``
+     - share of each threshold flavour among the standard cells of the final
+       netlist, fill, tap and decap cells left out; SLVT at most 35%
+     - netlist with every RVT and LVT cell renamed to SLVT
+   * - ``check-floorplan``
+     - aspect, utilization now and at the start, pin edges, SRAM order,
+       orientation, row and halo, reset synchronizers, scan chains traced
+       through the SI pins, and signal layers of ``LAYOUT`` (the placed DEF
+       by default) and of the flow's settings
+     - DEF with ``cfg_ack`` moved to the north edge, lane 1's index SRAM
+       turned to N and one scan flop's SI pin cut
+   * - ``check-scan``
+     - scan shift at 10 ns on both clocks through all 16 chains at once, each
+       chain's length and inversion traced from the netlist
+     - netlist with one scan flop's SI pin left open
+
+The targets of ``check-floorplan`` and ``check-vt`` are in
+``checks/targets.tcl``.
+
+Results on the final layout
+---------------------------
+
+The first final layout, from an early netlist, passes every check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - final layout
+     - damaged copy
+   * - ``check-xreset``
+     - pass, RTL and ``final.v``: 0 unknown in 257 core and 64
+       configuration samples
+     - fail: ``sc_tvalid`` unknown from 16 ns on, 244 errors
+   * - ``check-probe-loop``
+     - pass: lane 0 193.2 ps, lane 1 205.4 ps, lane 2 71.8 ps, lane 3
+       214.8 ps
+     - fail: all four lanes negative, lane 3 at -85.2 ps
+   * - ``check-vt``
+     - pass: SLVT 2.3%, LVT 8.1%, RVT 89.7% of 52,435 cells
+     - fail: SLVT 100.0%
+   * - ``check-floorplan``
+     - pass on ``place.def`` and ``final.def``: aspect 1.3987, start
+       55.96%, now 65.5% (final), 14,875 of 14,881 flops on 16 chains of 986
+       to 987 flops on ``clk`` and 75 on ``cfg_clk``, 6 synchronizer flops
+       off the chains, signal wires on M1 to M7
+     - fail on a copy of ``place.def``: pins, SRAM orientation and scan
+       (chain 15 open after 54 flops, 21 flops on no chain)
+   * - ``check-scan``
+     - pass on ``final.v`` and ``place.v``: every chain delivers its pattern
+       after exactly its length
+     - fail: chain 4 stops after 530 flops and delivers 0 of 585 bits
+
+The lane 2 probe loop has the least margin, 71.8 ps, with its worst path
+from a key register through the compare to ``addr_in[0]``.
+
+Limits of the checks
+--------------------
+
+* The simulations run without cell timing. The platform models only its RVT
+  cells, so the LVT and SLVT cells take the RVT models under their own
+  names. The SRAMs are the behavioural models of ``tb/``.
+* The probe loop rests on the SRAMs' typical view and is an estimate. The
+  SRAM's setup time is taken from its view as it is, without the 10% derate,
+  which the constraints apply to its delays only.
+* Utilization now is reported and bounded only by the core. The halo of
+  1.08 um is the floorplan's own choice, which the specification does not
+  give.
+* On a placed DEF the layer check reads the flow's router settings and the
+  pins, since there are no wires yet.
+* A synchronizer's first stage is recognized only where its D pin is driven,
+  through buffers or inverters alone, by a flop of the other clock.
