@@ -1304,8 +1304,6 @@ module sdp_tb;
   endtask
 
   task automatic test_framing();
-    logic [31:0] data;
-
     start_engine();
     query_gap_percent = 20;
     score_ready_percent = 70;
@@ -1448,7 +1446,6 @@ module sdp_tb;
     wait_quiet("busy");
     check_status("after busy");
     check_counters("framing");
-    read_register(REG_LOADS, data);
   endtask
 
   // floating-point specials and subnormal operands
@@ -1792,7 +1789,6 @@ module sdp_tb;
   endtask
 
   task automatic recover_after_core_reset(input string where, input bit offer_load);
-    logic [31:0] data;
     // an access in the first cycle after the reset ends
     fork
       begin
@@ -1842,7 +1838,6 @@ module sdp_tb;
   endtask
 
   task automatic cfg_reset_in_traffic(input string where);
-    logic [31:0] data;
     load_list($urandom_range(512, 1), $urandom_range(3));
     traffic(60);
     wait_cycles($urandom_range(300, 20));
