@@ -67,3 +67,6 @@ SIGNOFF_OUT ?= build/signoff/sdp
 signoff: final
 	signoff run signoff/sdp.toml --out $(SIGNOFF_OUT) -j 8; status=$$?; \
 	$(MAKE) checks || status=1; exit $$status
+
+include checks/checks.mk
+include tools/checks.mk
