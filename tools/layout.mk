@@ -12,3 +12,6 @@ OPENROAD = openroad -no_init -no_splash -exit
 
 # layout streaming
 KLAYOUT_PYTHON = $(PYTHON_EXE)
+
+# a constraint that matches nothing leaves one of these warnings in the stage log
+LAYPNR_UNMATCHED = grep -E '\[WARNING STA-[0-9]+\] .*(not found|does nothing)'
