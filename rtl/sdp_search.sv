@@ -208,17 +208,21 @@ module sdp_search (
   // match decision after the last probe
   logic       found;
   logic [8:0] position;
+  logic       list_nonempty;
 
   assign found = current_hit || equal_low || equal_high;
   assign position = (equal_low || equal_high) ? {current_probe, equal_high} : current_hit_position;
+  assign list_nonempty = active_len != 10'd0;
 
+  // Words that no load has written hold unknown data, and a search reads them only while the active length is 0.
+  // The terms known from reset come first in the decision, so that such a word never turns a miss into a match.
   always_ff @(posedge clk) begin
     if (rst) begin
       decide_valid <= 1'b0;
       decide_match <= 1'b0;
     end else begin
       decide_valid <= last_probe;
-      decide_match <= last_probe && found && !current_reserved && {1'b0, position} < active_len;
+      decide_match <= last_probe && !current_reserved && list_nonempty && found && {1'b0, position} < active_len;
     end
   end
 
