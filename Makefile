@@ -48,6 +48,8 @@ $(LAYOUT_DIR)/final.sum: $(LAYOUT_DIR)/route.odb FORCE
 
 $(LAYOUT_DIR)/%.odb: $(LAYOUT_DIR)/%.sum
 	$(LAYPNR) $(LAYPNR_LOG) $(LAYOUT_DIR)/$*.log flow/$*.tcl
+	@if $(LAYPNR_UNMATCHED) $(LAYOUT_DIR)/$*.log; then \
+	  echo "constraints that match nothing in $*"; rm -f $@; exit 1; fi
 
 $(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/final.sum
 	$(LAYPNR) $(LAYPNR_LOG) $(LAYOUT_DIR)/final.log flow/final.tcl
@@ -56,6 +58,19 @@ $(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/final.sum
 # the README's picture, from the final layout
 runs/layout.png: $(LAYOUT_DIR)/final.gds flow/picture.tcl
 	PICTURE_DEF=$(LAYOUT_DIR)/final.def PICTURE_PNG=$(CURDIR)/$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/picture.tcl
+
+# hand-off views for the top level: GDS, LEF, Liberty at the slow and fast corners, netlist, SPEF, SDC
+VIEWS_DIR := $(CURDIR)/build/views
+VIEWS_INPUTS := $(LAYOUT_DIR)/final.gds flow/views.tcl $(SETUP)
+.PHONY: views
+views: $(VIEWS_DIR)/sdp_top_slow.lib $(VIEWS_DIR)/sdp_top_fast.lib
+	cp $(LAYOUT_DIR)/final.gds $(VIEWS_DIR)/sdp_top.gds
+	cp $(LAYOUT_DIR)/final.spef $(VIEWS_DIR)/sdp_top.spef
+
+# one corner a session, so that the fast view keeps its own clock-to-output
+$(VIEWS_DIR)/sdp_top_%.lib: $(VIEWS_INPUTS)
+	mkdir -p $(VIEWS_DIR)
+	VIEW_CORNER=$* VIEWS_DIR=$(VIEWS_DIR) $(LAYPNR) $(LAYPNR_LOG) $(VIEWS_DIR)/$*.log flow/views.tcl
 
 # landing checks, as the continuous integration runs them
 .PHONY: ci signoff

@@ -1,5 +1,9 @@
 # drive and load
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+# Views for the top level are written without the drive, because a timing model would count the clock
+# port's driver into every arc; the top level's own cells drive the block there.
+if {![info exists ::writing_views]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 10 [all_outputs]
 
 # Budgets count from the registers' mean clock arrival, which is the clock itself before the tree.

@@ -10,6 +10,9 @@ source [file join [file dirname [info script]] scan_stitch.tcl]
 global_connect
 global_placement -incremental -timing_driven -routability_driven -density 0.65
 
+# a buffer at every switching port, so that no port meets logic directly
+buffer_ports -inputs -outputs
+
 # electrical repair, scan enable included, then setup at the slow corner
 estimate_parasitics -placement
 repair_design -case_ports
@@ -18,6 +21,13 @@ repair_timing -setup
 detailed_placement
 check_placement -verbose
 global_connect
+
+# stop on an unconstrained endpoint; macros and supplies are checked by check_placement and report_drop
+with_output_to_variable constraint_gaps {check_setup -unconstrained_endpoints -no_clock -verbose}
+if {[regexp {unconstrained endpoints|unclocked} $constraint_gaps]} {
+  puts $constraint_gaps
+  error "the constraints leave endpoints untimed"
+}
 
 # reports
 estimate_parasitics -placement

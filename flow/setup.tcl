@@ -21,9 +21,14 @@ set flavours [lsort -unique [string map {_ASAP7_75t_ {}} $flavours]]
 puts "threshold flavours from the netlist: $flavours"
 
 # timing libraries, slow and fast
-define_corners slow fast
+# views for the top level are written one corner a session, so that no view takes another corner's delays
+set corner_processes {slow SS fast FF}
+if {[info exists ::env(VIEW_CORNER)]} {
+  set corner_processes [list $::env(VIEW_CORNER) [dict get $corner_processes $::env(VIEW_CORNER)]]
+}
+define_corners {*}[dict keys $corner_processes]
 set vt_names {L LVT R RVT SL SLVT}
-foreach {corner process} {slow SS fast FF} {
+foreach {corner process} $corner_processes {
   foreach flavour $flavours {
     set vt [dict get $vt_names $flavour]
     foreach group {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz OA_%s_%s_nldm_211120.lib.gz
