@@ -87,8 +87,21 @@ module sdp_cfg_port (
     .data_out(ack_synced)
   );
 
+  // The core takes no request at the first edge after its reset, so that the level it takes was sampled no
+  // earlier than the release. At power-up the synchronizer's earlier samples are unknown, and one of them could
+  // start an access with holding registers that were never written.
+  logic started;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      started <= 1'b0;
+    end else begin
+      started <= 1'b1;
+    end
+  end
+
   // core side: the holding registers are sampled only while the synchronized request is high
-  assign take = request_synced && !core_ack && !access_valid && !rst;
+  assign take = started && request_synced && !core_ack && !access_valid && !rst;
 
   always_ff @(posedge clk) begin
     if (take) begin
