@@ -150,6 +150,35 @@ foreach inst [dict keys $sram_clock_pins] {
 detailed_placement
 estimate_parasitics -placement
 
+# A leaf net that joins clock gates far apart can miss the clock pins' slew aim at the slow corner. Its
+# buffer takes the next size up until the slowest pin meets the aim.
+set clock_slew_aim 50.0
+set clock_buffer_steps [lmap size {2 3 4 4f 5 6f 8 10 12 12f 16f 24} {format BUFx%s_ASAP7_75t_R $size}]
+foreach round {1 2 3 4} {
+  set upsized 0
+  foreach buffer [get_cells -hierarchical {clkbuf_* sram_clock_buffer*}] {
+    set output [get_pins -of_objects $buffer -filter "direction == output"]
+    set worst 0.0
+    foreach load [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"] {
+      set slew [get_property $load slew_max]
+      if {$slew ne "" && $slew > $worst} {
+        set worst $slew
+      }
+    }
+    set size [lsearch $clock_buffer_steps [get_property $buffer ref_name]]
+    if {$worst > $clock_slew_aim && $size >= 0 && $size < [llength $clock_buffer_steps] - 1} {
+      replace_cell $buffer [lindex $clock_buffer_steps [expr {$size + 1}]]
+      incr upsized
+    }
+  }
+  puts "clock slew round $round: $upsized buffers upsized"
+  if {$upsized == 0} {
+    break
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+
 # the sram clock against its lane registers
 proc report_sram_clocks {} {
   foreach inst [dict keys $::sram_clock_pins] {
