@@ -48,6 +48,12 @@ module sdp_score_out #(
     return pointer == POINTER_BITS'(DEPTH - 1) ? '0 : pointer + 1'b1;
   endfunction
 
+  // The pointers never pass the last entry. The read is clamped to it all the same, so that the pointer codes
+  // past DEPTH - 1 select an entry and the read never returns an unknown value.
+  logic [POINTER_BITS-1:0] read_entry;
+
+  assign read_entry = {1'b0, read_pointer} < (POINTER_BITS+1)'(DEPTH) ? read_pointer : POINTER_BITS'(DEPTH - 1);
+
   // sc_tready arrives late. The data register's enable comes from a copy of out_valid, so that
   // its 64 loads stay off the net that steps the pointers and counts.
   assign load_out = !out_valid_copy || sc_tready;
@@ -107,7 +113,7 @@ module sdp_score_out #(
       score_sent <= out_valid && sc_tready;
     end
     if (load_out) begin
-      sc_tdata <= {meta_memory[read_pointer], score_memory[read_pointer]};
+      sc_tdata <= {meta_memory[read_entry], score_memory[read_entry]};
     end
   end
 
