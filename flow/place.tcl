@@ -15,7 +15,7 @@ buffer_ports -inputs -outputs
 
 # electrical repair, scan enable included, then setup at the slow corner
 estimate_parasitics -placement
-repair_design -case_ports
+repair_design -case_ports -slew_margin 20 -cap_margin 20
 detailed_placement
 repair_timing -setup
 detailed_placement

@@ -15,6 +15,7 @@ report_worst_slack -min -digits 1
 
 # setup and hold again on the routed estimate
 global_route -start_incremental
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -hold -hold_margin 10
 detailed_placement
 global_route -end_incremental -congestion_report_file $layout/route_congestion_repair.rpt

@@ -1,10 +1,14 @@
 include = "signoff/sdp.limits.toml"
 design = "design.json"
 
+# the layout folder can be another build of the same flow (-D layout=NAME)
+[vars]
+layout = "layout"
+
 [files]
 synth = "build/synth/sdp.v"
-def = "build/layout/final.def"
-gds = "build/layout/final.gds"
+def = "build/$layout/final.def"
+gds = "build/$layout/final.gds"
 
 [[macro]]
 name = "fakeram_256x64"
