@@ -37,8 +37,8 @@ Size and throughput
    * - list load
      - 256 write cycles, whatever the length
    * - element accepted to match decision
-     - 19 cycles without contention
-   * - element accepted to ``sc_tvalid``, one-element query alone
+     - 18 cycles alone, at most 19 without contention
+   * - element accepted to score, one-element query alone
      - 41 cycles for a match, 38 for a miss
 
 A search takes eight probes of two cycles each. A lane runs two searches
@@ -46,8 +46,26 @@ interleaved, so it finishes two elements every 16 cycles, and L lanes finish
 L/8 elements a cycle. The dispatcher spreads elements over the lanes in
 rotation, so queries of every length reach that rate.
 
-The two latencies are those of the RTL. The testbench measures the second
-in its ``edges`` run and fails above 41 cycles.
+Both latencies are those of the RTL, counted in ``clk`` edges from the edge
+that accepts the element. An element accepted at edge a reaches its lane's
+element FIFO at edge a+1, and its search starts at once if the search slot of
+the current phase is free. The eight reads then take place at edges a+2 to
+a+16, and the decision is written at edge a+18. If that slot is busy and the
+other one free, the search starts one cycle later, so the decision is written
+by edge a+19 whenever a slot is free.
+
+The score latency counts to the first edge at which the score can be
+transferred, with ``sc_tready`` high. For a match the value read, the
+multiplier, the product FIFO and the adder follow the decision, and the lane
+shows its partial at edge a+28. The reducer's chain and the score output add
+the rest. A miss passes the adder by, so it is three cycles shorter. The
+testbench's ``edges`` run measures three isolated hits and three isolated
+misses. In the second full sign-off, on the frozen RTL, it printed 41 cycles
+for each hit and 38 for each miss, on the RTL and in every run on the
+synthesized and routed netlists. It fails when an isolated query takes more
+than 41 cycles, or when the hits, or the misses, differ among themselves,
+so a miss between 39 and 41 cycles would still pass. The testbench does not
+measure the decision latency itself.
 
 The SRAM views of the kit are typical only (clock to output 218 ps, setup
 and hold 50 ps). Timing derates them by 10% at every corner, and every figure
@@ -106,12 +124,14 @@ Pipeline
 Dispatcher
 ~~~~~~~~~~
 
-The query stream enters a two-entry skid buffer (a head and one spare),
-because ``qry_tready`` is registered and an element can be accepted in the
-cycle in which the dispatcher decides to stop. The head is offered to the
+The query stream enters a skid buffer of two entries with write and read
+pointers, because ``qry_tready`` is registered and an element can be
+accepted in the cycle in which the dispatcher decides to stop. The head is offered to the
 lane that the rotation points at, in the cycle after the element is
 accepted. The dispatcher keeps one rotation pointer r
-across all queries. Element j of a query goes to physical lane r, and r then
+across all queries, held both as a binary count for the descriptor and as a
+one-hot lane select, so the path from the buffer to the lanes starts at a
+register. Element j of a query goes to physical lane r, and r then
 advances by one modulo L. The value of r at a query's first element is the
 query's first lane s, so element j of the query goes to physical lane
 (s + j) mod L, which is logical lane j mod L.
@@ -142,6 +162,12 @@ bit. A hit at entry position p = 2w + h (h selecting the half of the word)
 counts only if p is below the active length. A key of 0xFFFFFFFF never
 matches, because a packet that ends early leaves padding below the active
 length.
+
+A match also needs a nonzero active length. The decision takes the terms
+known from reset (the last probe, the reserved key and the nonzero length)
+ahead of the terms of the read data. Words that no load has written hold
+unknown values, and a search reads them only while the active length is 0,
+so they never turn a miss into a match, in four-state simulation as well.
 
 The two searches share the index SRAM, the read-data register and the
 compare logic on alternate cycles. In cycle n the SRAM takes one search's
@@ -205,6 +231,11 @@ reserved when the reducer starts a query and released in the cycle after it
 is read, so it is held for 3(L - 1) + 4 cycles when ``sc_tready`` stays high.
 That depth lets the reducer start one query every cycle.
 
+The read pointer never passes the last entry. The read of the FIFO is still
+clamped to the last entry, so that the pointer codes above it select an
+entry and the read never gives an unknown value, which equivalence checking
+would otherwise have to treat as open.
+
 Flow control
 ------------
 
@@ -231,12 +262,13 @@ T x L/8 credits, so 32 credits carry it without a stall for any T up to
 256/L cycles, 64 at four lanes and 51 at five.
 
 For a one-element query that matches, the credit is taken at the edge that
-accepts the element. The match decision is written 19 edges later. The
-value read and the operand registers take two cycles, the multiplier two,
-the product FIFO one and the adder three, and the lane closes the query and
-shows its partial 29 cycles after acceptance. The reducer starts the query
-in that cycle, and the credit is free for the dispatcher's ready two edges
-later, so T is 31 cycles. The stream then needs 16 credits at four lanes and
+accepts the element. The match decision is written at most 19 edges later
+(18 for an element alone, see Size and throughput). The value read and the
+operand registers take two cycles, the multiplier two, the product FIFO one
+and the adder three, and the lane closes the query and shows its partial at
+most 29 cycles after acceptance. The reducer starts the query in that cycle,
+and the credit is free for the dispatcher's ready two edges later, so T is
+at most 31 cycles. The stream then needs 16 credits at four lanes and
 20 at five, and the depth of 32 holds at every allowed lane count.
 
 Arithmetic
@@ -280,10 +312,24 @@ Register port
 
 ``sdp_cfg_port`` registers each request at a rising edge of ``cfg_clk`` into
 its request, write, address and data holding registers, and raises a request
-level to the core. ``sdp_regs`` performs the access and raises an
-acknowledge level, with the read data held, until the request level falls.
-The front end raises ``cfg_ack`` when it sees the acknowledge and drops it
-after the acknowledge falls. All register state is in the core domain.
+level to the core. The core side takes the access from the holding registers
+when the synchronized request is high, ``sdp_regs`` performs it, and the core
+side raises an acknowledge level, with the read data held, until the request
+level falls. The front end raises ``cfg_ack`` when it sees the acknowledge and
+drops it after the acknowledge falls. All register state is in the core
+domain.
+
+The core side takes no request at its first edge after a reset, so the
+request level that it takes was sampled no earlier than the release (see
+Power-up). A core reset drops an access that has been taken but not yet
+performed, and the access is taken again after the reset, since the request
+level is still high. An acknowledge that is already high stays high through
+a core reset until the request falls, so a performed access is never
+repeated.
+
+A LIST_LEN write is clamped on the whole 32-bit written value, so any value
+above 512 stores 512 (a write of 1024 stores 512, not the 0 of its ten low
+bits).
 
 The holding registers for write, address and data are not reset. A
 configuration reset therefore cannot change an access that the core is
@@ -316,17 +362,31 @@ and mode ``shift`` holds both at 1.
 Each clock has one tree from its pin on the south edge. The core tree drives
 the flops, the clock gates and the SRAM clock pins. The SRAM clock pins are
 balanced with the lane registers, because neither half of the probe cycle
-needs skew. An SRAM clock up to about 50 ps early trades margin of the
-compare half for hold at the SRAM inputs and is decided at the first clock
-tree. A late SRAM clock is never used, since it adds to the hold requirement
-of every SRAM input. The clock-pin slew limit is 60 ps at TT, and the port
-registers sit within 30 ps of the mean clock arrival.
+needs skew. Each SRAM has a clock buffer of its own beside the leaf buffer
+whose registers arrive closest to the mean of its lane registers, fed from
+that leaf buffer's input. A late SRAM clock is never used, since it adds to
+the hold requirement of every SRAM input. An SRAM clock up to about 50 ps
+early would trade margin of the compare half for hold at the SRAM inputs.
+The first clock tree (run cts-1) balanced the SRAMs to within -5.3 to
++4.9 ps of their lane registers at the slow corner and needed only 51 hold
+buffers at SRAM inputs, so the early clock was not tried. On the frozen RTL
+the clock-tree stage of the layout flow gave offsets of -7.3 to +2.6 ps at
+the slow corner and -2.9 to +0.8 ps at the fast corner.
+
+The clock-pin slew limit is 60 ps at TT, and the port registers sit within
+30 ps of the mean clock arrival. The tree builder aims at 55 ps at the
+registers, and clock buffers whose slowest pin is over 50 ps at the slow
+corner are then upsized. On the routed layout of the frozen RTL the final
+stage of the flow measured a worst clock-pin slew of 50.6 ps at the slow
+corner, with no pin over 60 ps. The second full sign-off, on the same
+layout, measured 33.3 ps at TT, a clock skew of 35.2 ps, and a port
+register skew of at most 26.4 ps at the slow corner.
 
 Clock gates (ICGx1, through ``sdp_clock_gate``) serve the loader, the
-counters and, in each lane, the read-data register, the state of each
-search, the adder, the accumulator and every entry of the partial FIFO.
-Every caller ORs its synchronized reset into the enable and connects
-``scan_en`` to ``test_enable``.
+register file, the counters and, in each lane, the read-data register, the
+state of each search, the adder, the accumulator and every entry of the
+partial FIFO, 155 gates at four lanes. Every caller ORs its synchronized
+reset into the enable and connects ``scan_en`` to ``test_enable``.
 
 Clock domain crossings
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -400,14 +460,33 @@ outputs must not be released before the registers behind them are cleared.
 A reset therefore lasts at least four periods of the clock it must clear.
 
 For ``cfg_rst_n`` that is 4 x 4.0 ns = 16 ns. For ``rst_n`` its own clock
-needs 4 ns. The core side of the register handshake does not lengthen it. A
-core reset drops an access that the core has taken but not yet performed,
-and the access is taken again once the reset ends, because the request
-level is still high. An acknowledge that is already high is kept until the
-request falls, so the front end never sees it drop early. The specification
-still sets 16 ns for ``rst_n``, the same figure as for ``cfg_rst_n``, so that
-one minimum serves both resets and a reset of both domains together. Both
-clocks must run during a reset.
+needs 4 ns. The core side of the register handshake does not lengthen it,
+because a core reset never loses a request and never repeats a performed
+access (see Register port). The specification still sets 16 ns for
+``rst_n``, the same figure as for ``cfg_rst_n``, so that one minimum serves
+both resets and a reset of both domains together. Both clocks must run
+during a reset.
+
+Power-up
+~~~~~~~~
+
+At power-up every flop holds an unknown value, among them the request level
+of the front end and both stages of its synchronizer in the core. Take both
+resets asserted together for the minimum of 16 ns. The configuration reset
+clears the request level at the fourth ``cfg_clk`` edge after assertion,
+which can be as late as the release of ``rst_n``. The cleared level then
+needs two ``clk`` edges to pass the synchronizer, while the core leaves its
+reset at the third ``clk`` edge after ``rst_n`` rises. The synchronized
+request is therefore known to be low only about one core cycle before the
+core releases, and an earlier sample is unknown.
+
+For that reason the core takes no request at its first edge after a reset.
+The first level that it can take was sampled after the release, so an
+unknown sample never starts an access with holding registers that were
+never written, nor clears or steps the counters. The project's four-state
+reset check (``make check-xreset``) applies both resets at 16 ns from an
+unknown start. On the frozen RTL and on the routed netlist of the frozen RTL
+it found no unknown control output in 257 core and 64 configuration samples.
 
 Scan
 ----
@@ -416,20 +495,62 @@ Every flop except the reset synchronizers' becomes an SDFHx1 scan flop. The
 SDFHx1 has only a QN output, so each chain inverts once a flop. There are 16
 chains on ``scan_in[15:0]`` and ``scan_out[15:0]``. Fifteen are on ``clk``,
 balanced within 10% of their mean length, and one is on ``cfg_clk``. Chains
-are stitched in placement order. The first placement stitched 14,511 scan
-flops into 15 chains of 963 or 964 flops on ``clk`` and one of 53 on
-``cfg_clk``, so a full shift takes 964 cycles of 10 ns. ``scan_en`` at 1 turns every clock gate on
+are stitched in placement order. ``scan_en`` at 1 turns every clock gate on
 and holds the SRAMs' ``ce_in`` and ``we_in`` low, so a shift never reads or
 writes the lists.
+
+The routed layout of the frozen RTL has 14,882 flops, of which 14,876 are
+scan flops on 16 chains: 15 of 986 or 987 flops on ``clk`` and one of 75 on
+``cfg_clk``. The six others are the reset synchronizers. A full shift
+therefore takes 987 cycles of 10 ns. These figures come from the project's
+floorplan and scan shift checks (``make checks``) on that layout, and the
+scan shift simulation delivered every chain's pattern after exactly its
+length.
 
 Vt
 --
 
-The design is mapped to LVT. SLVT cells are allowed on the paths that need
-them, at most 35% of the cells, a limit set by the die's leakage budget.
-RVT cells replace LVT where the slack allows, to recover leakage. Synthesis
-mixes the three by slack and leakage, and the first placement held 86% RVT,
-11% LVT and 3% SLVT cells.
+The specification's rule is that LVT is unrestricted, SLVT is allowed on
+the paths that need it up to 35% of the cells, a limit set by the die's
+leakage budget, and RVT is used where it recovers leakage. The design was
+planned as LVT throughout, with the other two flavours used on those terms.
+
+As built, most cells are RVT. Synthesis and the timing repair of the layout
+flow choose the flavour of each cell by slack and leakage, and they chose
+RVT wherever the slack allowed, which is most of the design and nearly all
+flops. LVT remains on the clock gates (the wrapper instantiates
+ICGx1_ASAP7_75t_L) and on cells of the tighter paths, and SLVT on a few
+percent of cells. This departs from the planned LVT mapping but stays
+within the rule. LVT is not limited, the SLVT share is far below 35%, and
+RVT stands only where the slack allowed it, which is the use that the rule
+gives it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - source
+     - RVT
+     - LVT
+     - SLVT
+   * - synthesis at four lanes (run synthesis)
+     - 56%
+     - 40%
+     - 3.7%
+   * - first placement (run place-1)
+     - 86%
+     - 11%
+     - 3%
+   * - first final layout (run checks, ``check-vt``)
+     - 89.7%
+     - 8.1%
+     - 2.3%
+   * - routed layout of the frozen RTL (``check-vt``)
+     - 91.7%
+     - 7.0%
+     - 1.3%
+
+Of the 14,882 flops of the frozen layout, 14,688 are RVT, 154 LVT and 40
+SLVT, and all 155 clock gates are LVT.
 
 Floorplan
 ---------
@@ -439,12 +560,36 @@ Outline
 
 The core area is the standard-cell area of the synthesized netlist plus the
 macro area, divided by the starting utilization of 0.56, in a rectangle 1.4
-wide to 1 tall. The macro area at four lanes is
-4 x (16.72 + 8.36) x 42.0 = 4,213 um2. The first complete synthesis gave
-41,801 cells and 7,071 um2 of standard cells, so the core is
-(7,071 + 4,213) / 0.56 = 20,150 um2, or 167.94 x 119.88 um, in a die of
-172.26 x 124.20 um. The outline is frozen at RTL freeze, and these figures
-change with the netlist until then.
+wide to 1 tall, rounded to whole sites and rows. The macro area at four
+lanes is 4 x (16.72 + 8.36) x 42.0 = 4,213.4 um2.
+
+The outline was frozen with the RTL, at commit 0e2a2e7, the last change to
+the RTL. The synthesized netlist of that RTL has 7,249.2 um2 of standard
+cells, so the
+core target is (7,249.2 + 4,213.4) / 0.56 = 20,469 um2. That gives the
+frozen outline:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - core
+     - 169.290 x 120.960 um, 3,135 sites by 448 rows, 20,477 um2
+   * - aspect
+     - 1.3996
+   * - die
+     - 173.610 x 125.280 um, with a margin of 40 sites and 8 rows (2.16 um)
+       on every side for the pin wires
+   * - starting utilization
+     - 56.0% (55.98%)
+
+The floorplan script keeps these sites and rows for every later netlist and
+prints the utilization that the netlist gives in them. The project's
+floorplan check holds the outline to an aspect of 1.4 within 1% and the
+starting utilization to 56% within 0.5%. On the routed layout of the frozen
+RTL it found an aspect of 1.3996, a start of 55.98% and 65.5% of the core
+used by cells, taps and macros after routing.
 
 SRAM row and channels
 ~~~~~~~~~~~~~~~~~~~~~
@@ -457,17 +602,23 @@ The SRAMs sit flush with the west, north and east core edges, and slices
 abut pinless edge to pinless edge.
 
 At four lanes the SRAMs take 4 x (16.72 + 8.36) = 100.32 um of the
-167.94 um core width. The remaining 67.62 um makes four channels of 16.9 um.
-The channel is what the row leaves, so it narrows if the standard-cell area
-falls, and a floorplan at another lane count is redrawn. The SRAMs keep a
-halo of 1.08 um for their pin wires.
+169.29 um core width. The remaining 68.97 um makes four channels of
+17.24 um. The channel is what the row leaves, and a floorplan at another
+lane count is redrawn. The SRAMs keep a halo of 1.08 um for their pin wires.
 
 The channel carries the SRAM pin wires, the read-data and address registers
 of the probe loop, the load bus registers of the lane and the hold buffers of
-the SRAM inputs. Its utilization is watched on its own, and the first
-placement filled the two reported channels to 54.5% and 62.7% of their rows.
-The rows in the channels are too short for the stock tap command, so they
-get their taps by script, one a row in the middle. Each lane's search control, multiplier and accumulator sit directly
+the SRAM inputs. Its utilization is watched on its own. After the clock tree
+of the frozen RTL the four channels held 53.3% to 67.8% of their rows
+(59.1%, 67.8%, 61.7% and 53.3% from west to east).
+
+Rows shorter than 14 um get no taps from the stock tap command, so the
+floorplan script places one tap in the middle of every row that the command
+left without one. At 17.24 um the channel rows are long enough for the
+stock command, and the script's pass found no row to fill (run early-1, and
+the floorplan of the frozen RTL).
+
+Each lane's search control, multiplier and accumulator sit directly
 south of its slice. The dispatcher and the score FIFO sit at the west edge
 between their pins, the reducer south-west between the lanes' partials and
 the score FIFO, and the register block at the south edge.
@@ -536,8 +687,14 @@ workload.
 At the first placement the worst static drop was 1.24% on VDD and 1.42% on
 VSS with the timer's default activity. A pitch of 21.6 um for M7 and M8 gave
 2.84% on VDD, with the worst cells in the top rows of the channels, far from
-an M8 strap, so both were halved. These figures rest on the assumed SRAM
-powers and are estimates until the sign-off analysis.
+an M8 strap, so both were halved.
+
+The second full sign-off, on the routed layout of the frozen RTL, found
+every supply pin and shape of both rails connected to the M9 pins, and a
+worst static drop of 1.17% (8.2 mV) on VDD, at lane 3's value SRAM, and
+0.97% (6.8 mV) on VSS, at lane 1's value SRAM. The first full sign-off (run
+signoff-1) had found 1.17% and 0.98% on the layout of run route-1. These
+figures rest on the assumed SRAM powers and are estimates.
 
 Timing margins
 --------------
@@ -545,9 +702,9 @@ Timing margins
 Probe loop
 ~~~~~~~~~~
 
-The loop starts at the read-data register and ends at the SRAM address pins,
-within one cycle at SS. The figures are estimates until the first routed
-database.
+The loop starts at the read-data register, and at the key register that is
+loaded a cycle ahead, and ends at the SRAM address pins, within one cycle at
+SS. The budget below was the planning estimate.
 
 .. list-table::
    :header-rows: 1
@@ -577,11 +734,55 @@ The clock to QN is that of SDFHx1 in the SS LVT library at a 20 ps clock
 slew and about 6 fF of load (the compare, one equality compare and the wire).
 The SRAM setup rests on the typical-only view and is an estimate.
 
-The budget is optimistic. The first placement, with ideal clocks, left only
-110 to 141 ps of slack on the loops into the index SRAMs' address pins, with
-86% of the cells in RVT. The phase mux has since been moved out of the loop
-into registers and the at-most compare written as a prefix tree. The slack
-that each lane's loop keeps after routing is recorded at sign-off.
+The routed layout of the frozen RTL gives the post-route setup slack of each
+lane's loop at the slow corner in the table below. The first column is
+reported by the final stage of the layout flow on its own extraction. The
+other two come from the project's probe-loop check (``make
+check-probe-loop``), which times the final netlist with its SPEF and the
+functional constraints, with propagated clocks, once from all of the lane's
+registers and once from its 64 read-data registers alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - lane
+     - final stage (ps)
+     - probe-loop check (ps)
+     - from the read-data registers (ps)
+   * - 0
+     - 183.2
+     - 188.1
+     - 192.2
+   * - 1
+     - 164.3
+     - 164.6
+     - 186.2
+   * - 2
+     - 135.4
+     - 136.3
+     - 146.7
+   * - 3
+     - 117.4
+     - 118.8
+     - 166.9
+
+In every lane the worst path starts at a key register and runs through the
+at-most compare to ``addr_in``. The slacks rest on the SRAMs' typical view
+and are estimates. The probe-loop check also takes the SRAM setup time
+without the 10% derate, which the constraints apply to the SRAM delays only.
+
+The budget is optimistic. It leaves 445 ps, and the routed loops keep 117 to
+183 ps. The budget assumed LVT registers, while the built loop registers are
+RVT (see Vt), and the measured slack has not been broken down into the
+budget's items. The phase mux was moved out of the loop into registers and
+the at-most compare written as a prefix tree after the first placement,
+which had left only 110 to 141 ps with ideal clocks (run place-1).
+
+The probe loop is not the block's worst path. On the same layout the worst
+setup slack at SS is +38.9 ps in the final stage of the flow, inside lane
+2's FP32 adder, and +48.0 ps in the second full sign-off, inside lane 2's
+multiplier. The worst hold slack at FF is +7.1 ps and +6.6 ps, on scan
+inputs.
 
 SRAM read half
 ~~~~~~~~~~~~~~
@@ -619,6 +820,13 @@ of the 116 SRAM inputs of a lane (74 on the index SRAM, 42 on the value SRAM)
 therefore needs about 23 ps of added delay, placed in the channel. This is an
 estimate, because the SRAM hold rests on the typical-only view. A late SRAM
 clock would add its lateness to every one of these inputs.
+
+The layout needed far less. Hold repair after the first clock tree (run
+cts-1) added 3,929 hold buffers, of which 51 lie ahead of SRAM inputs and
+2,538 ahead of scan inputs. On the frozen RTL the timing repair of the same
+stage added 3,582 buffers, 30 of them ahead of SRAM inputs and 2,437 ahead of
+scan inputs. At that stage the other SRAM inputs met hold at FF, with the
+10 ps margin of the repair, without an added buffer.
 
 Port budgets
 ~~~~~~~~~~~~
