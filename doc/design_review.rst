@@ -5,17 +5,21 @@ The plan was reviewed against the requirements before design work, by
 working concrete cases through it. Findings R1 to R9 come from that review,
 and R10 and R11 from a second review of the fixed plan. Every fix is part of
 Beihai-SDP specification and Beihai-SDP interface. Tests are runs of the
-top-level testbench, named by their ``+test`` plusarg.
+top-level testbench, named by the plusargs with which the sign-off command
+runs them, and layout runs are named by their record in runs/. Unless a row
+says otherwise, a result is that of the second full sign-off, on the
+routed layout of the frozen RTL.
 
 .. list-table::
    :header-rows: 1
-   :widths: 4 36 8 32 20
+   :widths: 4 30 7 25 18 16
 
    * - #
      - failing case
      - severity
      - fix
      - covered by
+     - result
    * - R1
      - With a rotation kept across queries, the same query added its lane
        partials in a different order after a one-element query, and scored
@@ -27,7 +31,10 @@ top-level testbench, named by their ``+test`` plusarg.
      - One rotation across queries, the first lane s in the query's
        descriptor, and the reducer adds from lane s, so element j belongs
        to logical lane j mod L.
-     - ``test=rotation``, ``test=workload``
+     - ``+test=rotation +seed=7`` (a probe query after prefixes of every
+       length up to 3L gives the same bits), ``+test=workload``
+     - Pass. The workload took 7,979 cycles for 4,000 elements at four
+       lanes, 1.0026 times L/8.
    * - R2
      - An SRAM clock 100 ps late (about 56 ps at FF) made hold at FF miss
        by about 79 ps on the 116 SRAM inputs of each lane, some 1,850 delay
@@ -36,16 +43,23 @@ top-level testbench, named by their ``+test`` plusarg.
      - The SRAM clock pins are balanced with the lane registers, or up to
        about 50 ps early if the first tree shows that it saves hold cells.
        A late SRAM clock is never used.
-     - clock-tree run record in runs/ (SRAM clock arrival against the lane
-       registers, hold cells added at the SRAM inputs)
+     - run cts-1 (SRAM clock arrival against the mean of the lane
+       registers, hold buffers ahead of SRAM inputs), and the clock-tree
+       stage of the frozen RTL
+     - Pass. In cts-1 the SRAM clocks were -5.3 to +4.9 ps off their lane
+       registers at the slow corner and -0.8 to +4.4 ps at the fast, and 51
+       of 3,929 hold buffers lie at SRAM inputs. On the frozen RTL the
+       offsets were -7.3 to +2.6 ps and -2.9 to +0.8 ps, with 30 of 3,582
+       buffers. An early SRAM clock was not tried.
    * - R3
      - Flushing subnormal BF16 inputs gave +0 for 0x0001 x 0x7180, whose
        exact product 2^-33 is a normal FP32 value.
      - low
      - The multiplier normalises subnormal operands, and only products
        below the normal range become zero.
-     - ``test=float`` (subnormal operands whose products are normal and
-       whose products underflow)
+     - ``+test=float +seed=6`` (subnormal operands whose products are
+       normal and whose products underflow)
+     - Pass.
    * - R4
      - With both readies registered high on an idle engine, a one-element
        query and beat 0 of a list were accepted in one cycle, so lane 0
@@ -56,9 +70,11 @@ top-level testbench, named by their ``+test`` plusarg.
      - The readies are never high together and the choice is made on
        registered state. An element accepted in the cycle in which
        ``ld_tvalid`` rose opens its query, which closes before the load.
-     - ``test=arbitration`` (``ld_tvalid`` raised in each cycle around query
-       boundaries), and the check in every run that both readies are never
-       high together
+     - ``+test=arbitration +seed=4`` (``ld_tvalid`` raised at each of 20
+       cycle offsets into a run of eight queries of one to three
+       elements), and
+       the check in every run that both readies are never high together
+     - Pass.
    * - R5
      - With every clock gate closed on an idle engine, a 16 ns core reset
        reached neither the register file nor the loader, so ENABLE stayed 1
@@ -66,7 +82,11 @@ top-level testbench, named by their ``+test`` plusarg.
        gated clocks stayed unknown.
      - medium
      - The synchronized reset is ORed into every clock gate enable.
-     - ``test=idle_reset``, and the four-state reset simulation
+     - ``+test=idle_reset +seed=10``, and the project's four-state reset
+       check (``make check-xreset``)
+     - Pass. The four-state check found no unknown control output in 257
+       core and 64 configuration samples, on the frozen RTL and its routed
+       netlist.
    * - R6
      - LIST_LEN 0 flagged every empty load as an error, since a packet has at
        least one beat. LIST_LEN 512 sent without ``ld_tlast`` on beat 256
@@ -76,9 +96,10 @@ top-level testbench, named by their ``+test`` plusarg.
      - A load ends at its count (one ignored beat at length 0), queries may
        resume once the 256 writes are done, further beats are dropped up to
        ``ld_tlast``, and STATUS.LOAD_ERROR records it.
-     - ``test=edges`` (lengths 0, 1, 2, 511 and 512), ``test=framing``
-       (early, late and missing ``ld_tlast``, each followed by queries and
-       a second load)
+     - ``+test=edges +seed=3`` (lengths 0, 1, 2, 511 and 512),
+       ``+test=framing +seed=5`` (early, late and missing ``ld_tlast``, each
+       followed by queries and a second load)
+     - Pass.
    * - R7
      - A write of CTRL = 0 registered by the front end 0.1 ns before
        ``cfg_rst_n`` fell was performed in the core, but its acknowledge
@@ -86,8 +107,9 @@ top-level testbench, named by their ``+test`` plusarg.
      - low
      - The specification states that such a request is performed but not
        acknowledged.
-     - ``test=resets`` (configuration reset in each cycle of a register
-       transfer, then the register read back)
+     - ``+test=resets +seed=9`` (configuration reset at each of 56 core
+       cycle offsets in a register transfer, then the register read back)
+     - Pass.
    * - R8
      - In ASAP7 M6 and M8 are both horizontal, so a via stack between M6
        and M8 straps cannot exist, and M8 laid over M6 would need an M7 bar
@@ -95,18 +117,26 @@ top-level testbench, named by their ``+test`` plusarg.
      - medium
      - Vertical M7 straps at a coarse pitch join M6 to M8, and their tracks
        are counted against the signals.
-     - grid check and static IR drop at sign-off, and the congestion map at
-       global route
+     - the sign-off's grid and ir checks, and global route in run route-1
+     - Pass. The grid check found no supply pin or shape cut off on
+       either rail, and the static drop was 1.17% on VDD and 0.97% on VSS
+       against 3%. Global route in route-1 ended without overflow and with
+       no area over 100%.
    * - R9
      - At four lanes the SRAMs take 100.32 um, so four 14 um channels need
        156.32 um of a 156 um core, and halos left rows of about 10 um that
        the stock tap command skips.
      - low
      - The SRAMs sit flush with the west, north and east core edges, slices
-       abut, and each channel takes what the row leaves (16.9 um at the
-       first placement). Channel rows get their taps by script. A floorplan
-       at another lane count is redrawn.
-     - placement check (taps within 30 um) and the project's floorplan check
+       abut, and each channel takes what the row leaves. Rows that the stock
+       tap command skips get their taps by script. A floorplan at another
+       lane count is redrawn.
+     - run place-1, run early-1 (the placement check, taps within 30 um),
+       and the project's floorplan check (``make check-floorplan``)
+     - Pass. The channels were 16.9 um wide in place-1 and are 17.24 um in
+       the frozen outline. The stock command tapped every channel row, and
+       the floorplan check passed on the routed layout of the frozen
+       RTL.
    * - R10
      - A configuration reset registered at the same ``cfg_clk`` edge as a
        write could clear part of the held write, so that the core performed
@@ -116,9 +146,10 @@ top-level testbench, named by their ``+test`` plusarg.
        raw reset only gates ``cfg_ack``, and the write, address and data
        holding registers are not reset, so the write happens intact or not
        at all.
-     - ``test=resets`` (a LIST_LEN write cut by a configuration reset at
-       each cycle offset, then read back in the first cycle after the
-       reset)
+     - ``+test=resets +seed=9`` (a LIST_LEN write cut by a configuration
+       reset at each cycle offset, then read back in the first cycle after
+       the reset)
+     - Pass.
    * - R11
      - Dropping excess load beats "while queries run" contradicted the
        exclusive readies, and the first beat of the next packet could change
@@ -126,6 +157,7 @@ top-level testbench, named by their ``+test`` plusarg.
      - high
      - ``qry_tready`` stays low until ``ld_tlast`` is accepted and the 256
        writes are done, and excess beats are dropped in that time.
-     - ``test=framing`` (late and missing ``ld_tlast``, with the next packet
-       sent while the first is still open), and the check in every run that
-       both readies are never high together
+     - ``+test=framing +seed=5`` (late and missing ``ld_tlast``, with the
+       next packet sent while the first is still open), and the check in
+       every run that both readies are never high together
+     - Pass.
