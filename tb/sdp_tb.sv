@@ -8,6 +8,7 @@ module sdp_tb;
   localparam logic [31:0] PAD_INDEX = 32'hFFFF_FFFF;
   localparam logic [31:0] ID_VALUE = 32'h5D50_0100;
   localparam int ISOLATED_LATENCY = 41;
+  localparam int ISOLATED_MISS_LATENCY = 38;
   localparam int CASE_LINES = 4096;
   localparam int CFG_TIMEOUT = 200;
   localparam int DRAIN_TIMEOUT = 40000;
@@ -1196,6 +1197,10 @@ module sdp_tb;
     measure_latency(send_index[511] + 1, "miss above the list", latency);
     if (latency != miss_latency) begin
       fail($sformatf("isolated misses took %0d and %0d cycles", miss_latency, latency));
+    end
+    if (hit_latency != ISOLATED_LATENCY || miss_latency != ISOLATED_MISS_LATENCY) begin
+      fail($sformatf("isolated latencies are %0d cycles for a match and %0d for a miss, the specification's are %0d and %0d",
+                     hit_latency, miss_latency, ISOLATED_LATENCY, ISOLATED_MISS_LATENCY));
     end
     check_counters("edges");
   endtask
