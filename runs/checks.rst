@@ -81,6 +81,25 @@ The first final layout, from an early netlist, passes every check.
 The lane 2 probe loop has the least margin, 71.8 ps, with its worst path
 from a key register through the compare to ``addr_in[0]``.
 
+On the layout of the frozen RTL with the slew margin (route-3), ``make
+checks`` passed again:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - route-3
+   * - ``check-xreset``
+     - pass, RTL and ``final.v``
+   * - ``check-probe-loop``
+     - pass, worst lane 3 at 152.1 ps
+   * - ``check-vt``
+     - pass: SLVT 2.3%, LVT 9.1%, RVT 88.6% of 52,177 cells
+   * - ``check-floorplan``
+     - pass on ``final.def``
+   * - ``check-scan``
+     - pass, every chain shifts its length
+
 Limits of the checks
 --------------------
 

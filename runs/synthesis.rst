@@ -159,10 +159,11 @@ Equivalence
 -----------
 
 ``make eqcheck`` proved the four-lane netlist equal to the RTL in about 25
-seconds. The reference has open values where ``sdp_score_out`` reads its
-13-entry memories with a pointer that can pass the last entry, and these are
-compared as don't-care. Before that setting the check ran 13 minutes and ended
-without a verdict.
+seconds. The reference then had open values where ``sdp_score_out`` read its
+13-entry memories with a pointer that could pass the last entry, and these
+were compared as don't-care. Before that setting the check ran 13 minutes and
+ended without a verdict. The frozen RTL clamps that pointer, so the read has
+no open value left.
 
 The routed netlist that the layout flow made from this synthesis, with its scan
 chains stitched, clock tree and hold buffers, also proved equal to the RTL, in

@@ -36,8 +36,8 @@ signoff_only() {
 step model-selftest python3 model/test_model.py
 step model-cases python3 model/gen_cases.py --check
 
-# function: lock, design, bench and mutants
-step signoff-function signoff_only "$out/signoff-function" --only lock,design,bench,mutants
+# function: lock, design, bench, coverage and mutants
+step signoff-function signoff_only "$out/signoff-function" --only lock,design,bench,coverage,mutants
 
 # flow through global placement, which stops on unconstrained endpoints, unmatched constraints,
 # illegal macros and unconnected supplies
