@@ -326,6 +326,9 @@ def case_fp(lanes):
         [[(18, ONE), (10, ONE)], [(11, ONE)]],
         [[(20, ONE), (18, ONE)]],
         [[(18, ONE)], [(19, ONE)], [(20, ONE)]],
+        # an infinite partial keeps its sign through a finite product, in every lane
+        [[(19, ONE), (10, ONE)]] * lanes,
+        [[(18, ONE), (11, ONE)]] * lanes,
         # overflow of sums
         [[(16, ONE), (16, ONE)]],
         [[(16, ONE)], [(16, ONE)]],
