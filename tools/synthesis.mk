@@ -24,7 +24,7 @@ SYNTH_LIBS = $(SLOW_VT_LIBS) $(SRAM_LIBS)
 SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* DHL* DLL* DFFL* DFFASRHQN* DFFHQx4* DFFHQNx2* DFFHQNx3* \
   DFFHQNx1_ASAP7_75t_R DFFHQNx1_ASAP7_75t_SL
 
-.PHONY: synth synth-units eqcheck lanes-changed
+.PHONY: synth synth-units eqcheck equivalence lanes-changed
 
 synth: $(SYNTH_NETLIST)
 
@@ -54,10 +54,14 @@ synth-units: $(RTL_FILES) $(CONSTRAINT_FILES) tools/synth.tcl tools/synthesis.mk
 	  || { tail -30 $(SYNTH_DIR)/units/synth.log; exit 1; }
 	grep -E 'FLOW-040' $(SYNTH_DIR)/units/synth.log || true
 
-# Equivalence of a netlist with the RTL. EQCHECK_SCAN=1 for a scan-stitched netlist.
-EQCHECK_NETLIST ?= $(SYNTH_NETLIST)
-EQCHECK_SCAN ?= 0
-EQCHECK_DIR ?= build/eqcheck
+# Equivalence of a netlist with the RTL. EQUIV_SCAN=1 for a scan-stitched netlist. The EQUIV_ names and the
+# target equivalence are the ones that files outside tools/ use.
+EQUIV_NETLIST ?= $(SYNTH_NETLIST)
+EQUIV_SCAN ?= 0
+EQUIV_DIR ?= build/equivalence
+EQCHECK_NETLIST ?= $(EQUIV_NETLIST)
+EQCHECK_SCAN ?= $(EQUIV_SCAN)
+EQCHECK_DIR ?= $(EQUIV_DIR)
 EQCHECK_THREADS ?= $(SYNTH_THREADS)
 
 # The checker refuses a path through a symbolic link, so it runs in the build folder's real path.
@@ -72,3 +76,5 @@ eqcheck: $(EQCHECK_NETLIST)
 	  $(realpath $(SYNTH_DIR))/stages $(EQCHECK_SCAN) $(SYNTH_LIBS) && \
 	cd $$real && eqcheck --config job.yaml > eqcheck.out 2>&1; \
 	status=$$?; tail -5 $$real/eqcheck.out; exit $$status
+
+equivalence: eqcheck
