@@ -158,7 +158,7 @@ notes that the two resets are timed by their bound alone, as intended.
 Equivalence
 -----------
 
-``make eqcheck`` proved the four-lane netlist equal to the RTL in about 25
+``make equivalence`` proved the four-lane netlist equal to the RTL in about 25
 seconds. The reference then had open values where ``sdp_score_out`` read its
 13-entry memories with a pointer that could pass the last entry, and these
 were compared as don't-care. Before that setting the check ran 13 minutes and
@@ -167,8 +167,8 @@ no open value left.
 
 The routed netlist that the layout flow made from this synthesis, with its scan
 chains stitched, clock tree and hold buffers, also proved equal to the RTL, in
-18 seconds (``make eqcheck EQCHECK_NETLIST=build/layout/final.v
-EQCHECK_SCAN=1``). That job holds ``scan_en`` at 0 and leaves the scan outputs
+18 seconds (``make equivalence EQUIV_NETLIST=build/layout/final.v
+EQUIV_SCAN=1``). That job holds ``scan_en`` at 0 and leaves the scan outputs
 out of both designs.
 
 Not run

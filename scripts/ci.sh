@@ -45,7 +45,7 @@ step synthesis make synth
 step placement make place
 
 # equivalence of the placed, scan-stitched netlist with the RTL
-step equivalence make eqcheck EQCHECK_NETLIST=build/layout/place.v EQCHECK_SCAN=1 EQCHECK_DIR=build/ci/eqcheck
+step equivalence make equivalence EQUIV_NETLIST=build/layout/place.v EQUIV_SCAN=1 EQUIV_DIR=build/ci/equivalence
 
 # constraints and taps on the placed layout
 step signoff-early signoff_only "$out/signoff-early" --early build/layout/place.def

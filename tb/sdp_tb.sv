@@ -951,7 +951,7 @@ module sdp_tb;
     end
   endtask
 
-  // helpers of the tests
+  // common tasks of the tests
 
   function automatic int random_list_length();
     int choice;
