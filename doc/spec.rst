@@ -60,12 +60,11 @@ multiplier, the product FIFO and the adder follow the decision, and the lane
 shows its partial at edge a+28. The reducer's chain and the score output add
 the rest. A miss passes the adder by, so it is three cycles shorter. The
 testbench's ``edges`` run measures three isolated hits and three isolated
-misses. In the second full sign-off, on the frozen RTL, it printed 41 cycles
-for each hit and 38 for each miss, on the RTL and in every run on the
-synthesized and routed netlists. It fails when an isolated query takes more
-than 41 cycles, or when the hits, or the misses, differ among themselves,
-so a miss between 39 and 41 cycles would still pass. The testbench does not
-measure the decision latency itself.
+misses. In the fourth full sign-off (run signoff-4), on the frozen RTL, it
+printed 41 cycles for each hit and 38 for each miss, on the RTL and in every
+run on the synthesized and routed netlists. It fails unless every isolated
+hit takes exactly 41 cycles and every isolated miss exactly 38. The
+testbench does not measure the decision latency itself.
 
 The SRAM views of the kit are typical only (clock to output 218 ps, setup
 and hold 50 ps). Timing derates them by 10% at every corner, and every figure
@@ -369,18 +368,18 @@ the hold requirement of every SRAM input. An SRAM clock up to about 50 ps
 early would trade margin of the compare half for hold at the SRAM inputs.
 The first clock tree (run cts-1) balanced the SRAMs to within -5.3 to
 +4.9 ps of their lane registers at the slow corner and needed only 51 hold
-buffers at SRAM inputs, so the early clock was not tried. On the frozen RTL
-the clock-tree stage of the layout flow gave offsets of -7.3 to +2.6 ps at
-the slow corner and -2.9 to +0.8 ps at the fast corner.
+buffers at SRAM inputs, so the early clock was not tried. For the signed-off
+layout (run route-3) the clock-tree stage of the layout flow gave offsets of
+-8.4 to -1.4 ps at the slow corner and -2.0 to +2.7 ps at the fast corner.
 
 The clock-pin slew limit is 60 ps at TT, and the port registers sit within
 30 ps of the mean clock arrival. The tree builder aims at 55 ps at the
 registers, and clock buffers whose slowest pin is over 50 ps at the slow
-corner are then upsized. On the routed layout of the frozen RTL the final
-stage of the flow measured a worst clock-pin slew of 50.6 ps at the slow
-corner, with no pin over 60 ps. The second full sign-off, on the same
-layout, measured 33.3 ps at TT, a clock skew of 35.2 ps, and a port
-register skew of at most 26.4 ps at the slow corner.
+corner are then upsized. On the signed-off layout (run route-3) the final
+stage of the flow measured a worst clock-pin slew of 51.5 ps at the slow
+corner, with no pin over 60 ps. The fourth full sign-off, on the same
+layout, measured 32.8 ps at TT, a clock skew of 25.2 ps, and a port
+register skew of at most 5.7 ps (5.1 ps at the slow corner).
 
 Clock gates (ICGx1, through ``sdp_clock_gate``) serve the loader, the
 register file, the counters and, in each lane, the read-data register, the
@@ -485,8 +484,9 @@ The first level that it can take was sampled after the release, so an
 unknown sample never starts an access with holding registers that were
 never written, nor clears or steps the counters. The project's four-state
 reset check (``make check-xreset``) applies both resets at 16 ns from an
-unknown start. On the frozen RTL and on the routed netlist of the frozen RTL
-it found no unknown control output in 257 core and 64 configuration samples.
+unknown start. On the frozen RTL and on the netlist of the signed-off layout
+(run route-3) it found no unknown control output in 257 core and 64
+configuration samples.
 
 Scan
 ----
@@ -499,7 +499,7 @@ are stitched in placement order. ``scan_en`` at 1 turns every clock gate on
 and holds the SRAMs' ``ce_in`` and ``we_in`` low, so a shift never reads or
 writes the lists.
 
-The routed layout of the frozen RTL has 14,882 flops, of which 14,876 are
+The signed-off layout (run route-3) has 14,882 flops, of which 14,876 are
 scan flops on 16 chains: 15 of 986 or 987 flops on ``clk`` and one of 75 on
 ``cfg_clk``. The six others are the reset synchronizers. A full shift
 therefore takes 987 cycles of 10 ns. These figures come from the project's
@@ -544,13 +544,10 @@ gives it.
      - 89.7%
      - 8.1%
      - 2.3%
-   * - routed layout of the frozen RTL (``check-vt``)
-     - 91.7%
-     - 7.0%
-     - 1.3%
-
-Of the 14,882 flops of the frozen layout, 14,688 are RVT, 154 LVT and 40
-SLVT, and all 155 clock gates are LVT.
+   * - signed-off layout (run route-3, ``check-vt``)
+     - 88.6%
+     - 9.1%
+     - 2.3%
 
 Floorplan
 ---------
@@ -587,9 +584,9 @@ frozen outline:
 The floorplan script keeps these sites and rows for every later netlist and
 prints the utilization that the netlist gives in them. The project's
 floorplan check holds the outline to an aspect of 1.4 within 1% and the
-starting utilization to 56% within 0.5%. On the routed layout of the frozen
-RTL it found an aspect of 1.3996, a start of 55.98% and 65.5% of the core
-used by cells, taps and macros after routing.
+starting utilization to 56% within 0.5%. On the signed-off layout (run
+route-3) it found an aspect of 1.3996, a start of 55.98% and 65.2% of the
+core used by cells, taps and macros after routing.
 
 SRAM row and channels
 ~~~~~~~~~~~~~~~~~~~~~
@@ -609,8 +606,8 @@ lane count is redrawn. The SRAMs keep a halo of 1.08 um for their pin wires.
 The channel carries the SRAM pin wires, the read-data and address registers
 of the probe loop, the load bus registers of the lane and the hold buffers of
 the SRAM inputs. Its utilization is watched on its own. After the clock tree
-of the frozen RTL the four channels held 53.3% to 67.8% of their rows
-(59.1%, 67.8%, 61.7% and 53.3% from west to east).
+of the signed-off layout (run route-3) the four channels held 53.4% to 68.8%
+of their rows (57.6%, 68.8%, 61.7% and 53.4% from west to east).
 
 Rows shorter than 14 um get no taps from the stock tap command, so the
 floorplan script places one tap in the middle of every row that the command
@@ -689,12 +686,12 @@ VSS with the timer's default activity. A pitch of 21.6 um for M7 and M8 gave
 2.84% on VDD, with the worst cells in the top rows of the channels, far from
 an M8 strap, so both were halved.
 
-The second full sign-off, on the routed layout of the frozen RTL, found
-every supply pin and shape of both rails connected to the M9 pins, and a
-worst static drop of 1.17% (8.2 mV) on VDD, at lane 3's value SRAM, and
-0.97% (6.8 mV) on VSS, at lane 1's value SRAM. The first full sign-off (run
-signoff-1) had found 1.17% and 0.98% on the layout of run route-1. These
-figures rest on the assumed SRAM powers and are estimates.
+The fourth full sign-off (run signoff-4), on the signed-off layout of run
+route-3, found every supply pin and shape of both rails connected to the M9
+pins, and a worst static drop of 1.17% (8.2 mV) on VDD, at lane 3's value
+SRAM, and 0.97% (6.8 mV) on VSS, at lane 1's value SRAM. The first full
+sign-off (run signoff-1) had found 1.17% and 0.98% on the layout of run
+route-1. These figures rest on the assumed SRAM powers and are estimates.
 
 Timing margins
 --------------
@@ -734,7 +731,7 @@ The clock to QN is that of SDFHx1 in the SS LVT library at a 20 ps clock
 slew and about 6 fF of load (the compare, one equality compare and the wire).
 The SRAM setup rests on the typical-only view and is an estimate.
 
-The routed layout of the frozen RTL gives the post-route setup slack of each
+The signed-off layout (run route-3) gives the post-route setup slack of each
 lane's loop at the slow corner in the table below. The first column is
 reported by the final stage of the layout flow on its own extraction. The
 other two come from the project's probe-loop check (``make
@@ -750,39 +747,38 @@ registers and once from its 64 read-data registers alone.
      - probe-loop check (ps)
      - from the read-data registers (ps)
    * - 0
-     - 183.2
-     - 188.1
-     - 192.2
+     - 211.1
+     - 211.6
+     - 219.7
    * - 1
-     - 164.3
-     - 164.6
-     - 186.2
+     - 202.2
+     - 202.8
+     - 219.1
    * - 2
-     - 135.4
-     - 136.3
-     - 146.7
+     - 226.9
+     - 227.7
+     - 239.7
    * - 3
-     - 117.4
-     - 118.8
-     - 166.9
+     - 151.0
+     - 152.1
+     - 193.8
 
 In every lane the worst path starts at a key register and runs through the
 at-most compare to ``addr_in``. The slacks rest on the SRAMs' typical view
 and are estimates. The probe-loop check also takes the SRAM setup time
 without the 10% derate, which the constraints apply to the SRAM delays only.
 
-The budget is optimistic. It leaves 445 ps, and the routed loops keep 117 to
-183 ps. The budget assumed LVT registers, while the built loop registers are
+The budget is optimistic. It leaves 445 ps, and the routed loops keep 151 to
+227 ps. The budget assumed LVT registers, while the built loop registers are
 RVT (see Vt), and the measured slack has not been broken down into the
 budget's items. The phase mux was moved out of the loop into registers and
 the at-most compare written as a prefix tree after the first placement,
 which had left only 110 to 141 ps with ideal clocks (run place-1).
 
 The probe loop is not the block's worst path. On the same layout the worst
-setup slack at SS is +38.9 ps in the final stage of the flow, inside lane
-2's FP32 adder, and +48.0 ps in the second full sign-off, inside lane 2's
-multiplier. The worst hold slack at FF is +7.1 ps and +6.6 ps, on scan
-inputs.
+setup slack at SS is +25.8 ps in the final stage of the flow and +32.6 ps in
+the fourth full sign-off, both inside lane 0's FP32 adder. The worst hold
+slack at FF is +9.4 ps and +8.8 ps, both on scan inputs.
 
 SRAM read half
 ~~~~~~~~~~~~~~
@@ -823,10 +819,11 @@ clock would add its lateness to every one of these inputs.
 
 The layout needed far less. Hold repair after the first clock tree (run
 cts-1) added 3,929 hold buffers, of which 51 lie ahead of SRAM inputs and
-2,538 ahead of scan inputs. On the frozen RTL the timing repair of the same
-stage added 3,582 buffers, 30 of them ahead of SRAM inputs and 2,437 ahead of
-scan inputs. At that stage the other SRAM inputs met hold at FF, with the
-10 ps margin of the repair, without an added buffer.
+2,538 ahead of scan inputs. For the signed-off layout (run route-3) the
+timing repair of the same stage added 2,823 buffers, 27 of them ahead of SRAM
+inputs and 1,783 ahead of scan inputs. At that stage the other SRAM inputs
+met hold at FF, with the 10 ps margin of the repair, without an added
+buffer.
 
 Port budgets
 ~~~~~~~~~~~~
