@@ -7,8 +7,9 @@ and R10 and R11 from a second review of the fixed plan. Every fix is part of
 Beihai-SDP specification and Beihai-SDP interface. Tests are runs of the
 top-level testbench, named by the plusargs with which the sign-off command
 runs them, and layout runs are named by their record in runs/. Unless a row
-says otherwise, a result is that of the second full sign-off, on the
-routed layout of the frozen RTL.
+says otherwise, a result is that of the fourth full sign-off (run
+signoff-4), which passed on the signed-off layout of the frozen RTL (run
+route-3).
 
 .. list-table::
    :header-rows: 1
@@ -45,12 +46,12 @@ routed layout of the frozen RTL.
        A late SRAM clock is never used.
      - run cts-1 (SRAM clock arrival against the mean of the lane
        registers, hold buffers ahead of SRAM inputs), and the clock-tree
-       stage of the frozen RTL
+       stage of run route-3
      - Pass. In cts-1 the SRAM clocks were -5.3 to +4.9 ps off their lane
        registers at the slow corner and -0.8 to +4.4 ps at the fast, and 51
-       of 3,929 hold buffers lie at SRAM inputs. On the frozen RTL the
-       offsets were -7.3 to +2.6 ps and -2.9 to +0.8 ps, with 30 of 3,582
-       buffers. An early SRAM clock was not tried.
+       of 3,929 hold buffers lie at SRAM inputs. In route-3 the offsets
+       were -8.4 to -1.4 ps and -2.0 to +2.7 ps, with 27 of 2,823 buffers.
+       An early SRAM clock was not tried.
    * - R3
      - Flushing subnormal BF16 inputs gave +0 for 0x0001 x 0x7180, whose
        exact product 2^-33 is a normal FP32 value.
@@ -85,8 +86,8 @@ routed layout of the frozen RTL.
      - ``+test=idle_reset +seed=10``, and the project's four-state reset
        check (``make check-xreset``)
      - Pass. The four-state check found no unknown control output in 257
-       core and 64 configuration samples, on the frozen RTL and its routed
-       netlist.
+       core and 64 configuration samples, on the frozen RTL and on the
+       netlist of run route-3.
    * - R6
      - LIST_LEN 0 flagged every empty load as an error, since a packet has at
        least one beat. LIST_LEN 512 sent without ``ld_tlast`` on beat 256
@@ -135,8 +136,7 @@ routed layout of the frozen RTL.
        and the project's floorplan check (``make check-floorplan``)
      - Pass. The channels were 16.9 um wide in place-1 and are 17.24 um in
        the frozen outline. The stock command tapped every channel row, and
-       the floorplan check passed on the routed layout of the frozen
-       RTL.
+       the floorplan check passed on the layout of run route-3.
    * - R10
      - A configuration reset registered at the same ``cfg_clk`` edge as a
        write could clear part of the held write, so that the core performed
