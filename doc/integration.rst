@@ -11,24 +11,52 @@ clocking and margins in Beihai-SDP specification.
 Status
 ------
 
-The block is not signed off. It is signed off when one full run of the
-sign-off command passes every check and the project's own checks pass.
+The block is signed off. The fourth full run of the sign-off command (run
+signoff-4) passed every check that applies, on the routed layout of the
+frozen RTL with the slew margin (layout run route-3). It repeats the third
+run (run signoff-3, at commit 02200dc), which had passed on the same layout,
+after cases were added in which an infinite partial meets a finite product
+in every lane. Those cases catch the one mutant that the third run left
+alive, the sign of an infinite partial dropped in lane 3's adder, so all 30
+mutants of the draw were caught. The project's own checks passed on the same
+layout. The main figures of the fourth run are as follows.
 
-The last full run, the second, was made on the routed layout of the frozen
-RTL and failed two checks. In the electrical check 12 pins had a slew of up
-to 355 ps at SS against the limit of 320 ps, in both modes, the worst at
-``rebuffer751/A`` and ``rebuffer752/A``. The record check failed because no
-passing run has been recorded yet. Every other check passed, among them
-setup (+48.0 ps at SS), hold (+6.6 ps at FF), clocks, IR drop, DRC, LVS,
-equivalence, crossings, the testbench on the RTL and the netlists, coverage
-and mutants (96.7% caught). The project's own checks passed on the same
-layout. The first full run (run signoff-1, on the earlier layout of run
-route-1) had failed the structure, port buffer and crossing checks, which
-were fixed before the second.
+.. list-table::
+   :header-rows: 1
 
-The views below are built from the current routed layout of the frozen RTL.
-They serve integration trials, and a release from them lists the open items
-of the last sign-off run.
+   * - figure
+     - result
+     - limit
+   * - worst setup slack, SS
+     - +32.6 ps
+     - at least 0
+   * - worst hold slack, FF
+     - +8.8 ps
+     - at least 0
+   * - clock-pin slew, TT
+     - 32.8 ps
+     - at most 60 ps
+   * - clock skew
+     - 25.2 ps
+     -
+   * - port registers from the mean clock arrival
+     - at most 5.7 ps
+     - 30 ps
+   * - static IR drop
+     - 1.17% (8.2 mV) on VDD, 0.97% (6.8 mV) on VSS
+     - at most 3% a rail
+   * - power, sustained workload at TT
+     - 50.9 mW
+     -
+
+The first full run (run signoff-1, on the earlier layout of run route-1)
+failed the structure, port buffer and crossing checks. The second (run
+signoff-2, on layout run route-2) failed the electrical check, with 12 pins
+at up to 355 ps of slew at SS against 320 ps, which the slew margin of the
+layout flow removed, and the record check, since no passing run had been
+recorded.
+
+The views below are built by ``make views`` from the signed-off layout.
 
 Hand-off views
 --------------
@@ -121,7 +149,7 @@ clock tree for each inside its outline. The two clocks are asynchronous, and
 the block generates no clock. Their periods in each mode, and the setup and
 hold uncertainty assumed, are given in Beihai-SDP specification, section
 Clocks and modes. The insertion delay of each tree is part of the Liberty
-models. In the second full sign-off the mean clock arrival at the
+models. In the fourth full sign-off the mean clock arrival at the
 registers was as follows.
 
 .. list-table::
@@ -132,12 +160,12 @@ registers was as follows.
      - TT (ps)
      - FF (ps)
    * - ``clk``
-     - 278.1
-     - 197.9
-     - 152.0
+     - 284.1
+     - 200.8
+     - 153.3
    * - ``cfg_clk``
-     - 71.8
-     - 51.8
+     - 71.7
+     - 51.7
      - 40.3
 
 The block's constraints take an external delay for every interface, and the
@@ -168,7 +196,7 @@ The block has 16 scan chains on ``scan_in[15:0]`` and ``scan_out[15:0]``,
 with ``scan_en`` and ``test_mode`` held at 1 during shift. Fifteen chains
 shift on ``clk`` and one, chain 15, on ``cfg_clk``. Every scan flop has only
 an inverting output, so a chain with an odd number of flops delivers the
-inverse of the value shifted in. On the routed layout of the frozen RTL the
+inverse of the value shifted in. On the signed-off layout (run route-3) the
 chains are as follows (project scan shift check, ``make check-scan``).
 
 .. list-table::
@@ -205,12 +233,12 @@ levels share the die's budget. The die's supply plan must give the top level
 its own share and assign the block a share of at least its measured drop.
 If the die's budget were 3% in all, the block's limit would leave the top
 level nothing, and the block's share would have to be set below 3%.
-The second full sign-off measured 1.17% (8.2 mV) on VDD and 0.97% (6.8 mV)
+The fourth full sign-off measured 1.17% (8.2 mV) on VDD and 0.97% (6.8 mV)
 on VSS, so the block needs a share of at least 1.2% as built.
 
 The block's analysis assumes 1.8 mW for each index SRAM and 1.1 mW for each
-value SRAM, 11.6 mW for the eight. The second full sign-off reported
-51.0 mW for the sustained workload at TT, of which it counts 34.2 mW in the
+value SRAM, 11.6 mW for the eight. The fourth full sign-off reported
+50.9 mW for the sustained workload at TT, of which it counts 34.2 mW in the
 SRAMs, well above the 11.6 mW that the IR analysis assumes for them. Both
 figures rest on the kit's SRAM views and are estimates, and the two SRAM
 figures have not been reconciled.
