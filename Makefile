@@ -34,8 +34,9 @@ CTS_INPUTS := $(LAYOUT_DIR)/place.odb $(SETUP) flow/cts.tcl
 ROUTE_INPUTS := $(LAYOUT_DIR)/cts.odb $(SETUP) flow/route.tcl
 FINAL_INPUTS := $(LAYOUT_DIR)/route.odb $(SETUP) flow/final.tcl flow/stream.py
 
-# synthesis runs only when its netlist is missing
-$(LAYOUT_DIR)/floorplan.sum: FORCE $(if $(wildcard $(NETLIST)),,$(NETLIST))
+# The synthesized netlist is remade when the RTL, the constraints or the script change; the layout then runs
+# again only if the netlist's content changed.
+$(LAYOUT_DIR)/floorplan.sum: FORCE $(if $(filter $(CURDIR)/$(SYNTH_NETLIST),$(NETLIST)),$(SYNTH_NETLIST))
 	$(call checksum,$(FLOORPLAN_INPUTS))
 $(LAYOUT_DIR)/place.sum: $(LAYOUT_DIR)/floorplan.odb FORCE
 	$(call checksum,$(PLACE_INPUTS))
