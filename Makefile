@@ -57,8 +57,8 @@ $(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/final.sum
 	cd $(LAYOUT_DIR) && $(KLAYOUT_PYTHON) $(CURDIR)/flow/stream.py final.def final.gds
 
 # the README's picture, from the final layout
-runs/layout.png: $(LAYOUT_DIR)/final.gds flow/picture.tcl
-	PICTURE_DEF=$(LAYOUT_DIR)/final.def PICTURE_PNG=$(CURDIR)/$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/picture.tcl
+runs/layout.png: $(LAYOUT_DIR)/final.gds flow/picture.py
+	$(KLAYOUT_PYTHON) flow/picture.py $(LAYOUT_DIR)/final.def $@
 
 # hand-off views for the top level: GDS, LEF, Liberty at the slow and fast corners, netlist, SPEF, SDC
 VIEWS_DIR := $(CURDIR)/build/views
