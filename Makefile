@@ -73,6 +73,30 @@ $(VIEWS_DIR)/sdp_top_%.lib: $(VIEWS_INPUTS)
 	mkdir -p $(VIEWS_DIR)
 	VIEW_CORNER=$* VIEWS_DIR=$(VIEWS_DIR) $(LAYPNR) $(LAYPNR_LOG) $(VIEWS_DIR)/$*.log flow/views.tcl
 
+# Tables of the integration notes: pins and scan chains from the views, clock insertion delay from the final
+# layout, one corner a session. LAYOUT_RUN names the run in runs/ that build/layout holds, and the tables name
+# it with the commit whose files made that layout.
+DOC_TABLES_DIR := $(CURDIR)/build/integration
+LAYOUT_SUMS := $(foreach stage,floorplan place cts route final,$(LAYOUT_DIR)/$(stage).sum)
+.PHONY: doc-tables
+doc-tables: $(VIEWS_DIR)/sdp_top_slow.lib $(VIEWS_DIR)/sdp_top_fast.lib $(LAYOUT_DIR)/final.gds
+	@test -n "$(LAYOUT_RUN)" || { echo "doc-tables: name the layout run, as in make doc-tables LAYOUT_RUN=route-3"; exit 1; }
+	@sha256sum --quiet -c $(LAYOUT_SUMS) || { echo "doc-tables: build/layout was not made from these files"; exit 1; }
+	@git diff --quiet HEAD -- rtl tools/synth.tcl tools/synthesis.mk flow/views.tcl $$(awk '{print $$2}' $(LAYOUT_SUMS) \
+	  | sed 's|^$(CURDIR)/||' | grep -v '^/\|^build/' | sort -u) || { echo "doc-tables: the layout's inputs are not committed"; exit 1; }
+	mkdir -p $(DOC_TABLES_DIR)
+	rm -f $(DOC_TABLES_DIR)/latency_*.txt
+	for corner in slow fast; do \
+	  VIEW_CORNER=$$corner LATENCY_OUT=$(DOC_TABLES_DIR)/latency_$$corner.txt \
+	    $(LAYPNR) $(LAYPNR_LOG) $(DOC_TABLES_DIR)/latency_$$corner.log scripts/clock_latency.tcl > /dev/null \
+	    || { tail -5 $(DOC_TABLES_DIR)/latency_$$corner.log; exit 1; }; \
+	done
+	run="layout $(LAYOUT_RUN), commit $$(git rev-parse --short HEAD)"; \
+	python3 scripts/pin_table.py --run "$$run" $(VIEWS_DIR)/sdp_top.lef doc/pins.rst doc/supply_pins.rst && \
+	python3 scripts/scan_table.py --run "$$run" $(VIEWS_DIR)/sdp_top.v $(VIEWS_DIR)/sdp_top.lef doc/scan_chains.rst && \
+	python3 scripts/latency_table.py --run "$$run" --views $(VIEWS_DIR) \
+	  $(DOC_TABLES_DIR)/latency_slow.txt $(DOC_TABLES_DIR)/latency_fast.txt doc/clock_latency.rst
+
 # landing checks, as the continuous integration runs them
 .PHONY: ci signoff
 ci:
