@@ -60,18 +60,26 @@ $(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/final.sum
 runs/layout.png: $(LAYOUT_DIR)/final.gds flow/picture.py
 	$(KLAYOUT_PYTHON) flow/picture.py $(LAYOUT_DIR)/final.def $@
 
-# hand-off views for the top level: GDS, LEF, Liberty at the slow and fast corners, netlist, SPEF, SDC
+# hand-off views for the top level: GDS, LEF, Liberty at the slow and fast corners, netlist, SPEF, and the SDC
+# of each mode
 VIEWS_DIR := $(CURDIR)/build/views
 VIEWS_INPUTS := $(LAYOUT_DIR)/final.gds flow/views.tcl $(SETUP)
 .PHONY: views
-views: $(VIEWS_DIR)/sdp_top_slow.lib $(VIEWS_DIR)/sdp_top_fast.lib
+views: $(VIEWS_DIR)/sdp_top_slow.lib $(VIEWS_DIR)/sdp_top_fast.lib $(VIEWS_DIR)/sdp_top_shift.sdc
 	cp $(LAYOUT_DIR)/final.gds $(VIEWS_DIR)/sdp_top.gds
 	cp $(LAYOUT_DIR)/final.spef $(VIEWS_DIR)/sdp_top.spef
 
-# one corner a session, so that the fast view keeps its own clock-to-output
+# One corner a session, so that the fast view keeps its own clock-to-output. The slow session also writes the
+# abstract, the netlist and the constraints of mode func.
 $(VIEWS_DIR)/sdp_top_%.lib: $(VIEWS_INPUTS)
 	mkdir -p $(VIEWS_DIR)
-	VIEW_CORNER=$* VIEWS_DIR=$(VIEWS_DIR) $(LAYPNR) $(LAYPNR_LOG) $(VIEWS_DIR)/$*.log flow/views.tcl
+	VIEW_CORNER=$* VIEW_MODE=func VIEWS_DIR=$(VIEWS_DIR) $(LAYPNR) $(LAYPNR_LOG) $(VIEWS_DIR)/$*.log flow/views.tcl
+
+# the constraints of mode shift, from a session of their own
+$(VIEWS_DIR)/sdp_top_shift.sdc: $(VIEWS_INPUTS)
+	mkdir -p $(VIEWS_DIR)
+	VIEW_CORNER=slow VIEW_MODE=shift SDC=$(CURDIR)/constraints/shift.sdc VIEWS_DIR=$(VIEWS_DIR) \
+	  $(LAYPNR) $(LAYPNR_LOG) $(VIEWS_DIR)/shift.log flow/views.tcl
 
 # Tables of the integration notes: pins and scan chains from the views, clock insertion delay from the final
 # layout, one corner a session. LAYOUT_RUN names the run in runs/ that build/layout holds, and the tables name
