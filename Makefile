@@ -81,6 +81,58 @@ $(VIEWS_DIR)/sdp_top_shift.sdc: $(VIEWS_INPUTS)
 	VIEW_CORNER=slow VIEW_MODE=shift SDC=$(CURDIR)/constraints/shift.sdc VIEWS_DIR=$(VIEWS_DIR) \
 	  $(LAYPNR) $(LAYPNR_LOG) $(VIEWS_DIR)/shift.log flow/views.tcl
 
+# The views read back as the top level reads them: abstract and stream at a small top, both timing models
+# against the port budgets, and the netlist with its parasitics in each mode. Outside the landing checks.
+CHECKED_VIEWS ?= $(VIEWS_DIR)
+VIEWS_CHECK_OUT ?= $(CURDIR)/build/views-check
+VIEWS_CHECK_ENV = PLATFORM_DIR=$(PLATFORM_DIR) VIEWS=$(CHECKED_VIEWS) TOP=$(CURDIR)/checks/views_top.v
+VIEWS_CHECK_LINES = grep -E '^(ok|FAIL|VIEWS|group|query|score|load|register|scan|scan_cfg|rst_n|cfg_rst_n|insertion) |^     [^ ]|^Error|^\[ERROR'
+
+# $(call views_step,LOG,COMMAND): one read-back step, its result lines shown, its failure kept
+views_step = $(2) > $(VIEWS_CHECK_OUT)/$(1) 2>&1 || status=1; $(VIEWS_CHECK_LINES) $(VIEWS_CHECK_OUT)/$(1);
+
+.PHONY: views-check views-check-selftest
+views-check: $(if $(filter $(VIEWS_DIR),$(CHECKED_VIEWS)),views)
+	@mkdir -p $(VIEWS_CHECK_OUT)
+	@rm -f $(VIEWS_CHECK_OUT)/timing_slow.tsv $(VIEWS_CHECK_OUT)/timing_fast.tsv
+	@status=0; \
+	$(call views_step,top.log,$(VIEWS_CHECK_ENV) LAYOUT_DEF=$(LAYOUT_DIR)/final.def \
+	  $(CHECK_OPENROAD) checks/views_top.tcl) \
+	$(call views_step,gds.log,$(VIEWS_CHECK_ENV) $(KLAYOUT_PYTHON) checks/views_gds.py \
+	  $(CHECKED_VIEWS)/sdp_top.lef $(CHECKED_VIEWS)/sdp_top.gds) \
+	for corner in slow fast; do \
+	  $(call views_step,timing_$$corner.log,$(VIEWS_CHECK_ENV) CORNER=$$corner \
+	    OUTPUT=$(VIEWS_CHECK_OUT)/timing_$$corner.tsv $(CHECK_STA) checks/views_timing.tcl) \
+	done; \
+	$(call views_step,corners.log,python3 checks/views_corners.py $(VIEWS_CHECK_OUT)/timing_slow.tsv \
+	  $(VIEWS_CHECK_OUT)/timing_fast.tsv) \
+	for mode in func shift; do \
+	  $(call views_step,netlist_$$mode.log,$(VIEWS_CHECK_ENV) MODE=$$mode $(CHECK_STA) checks/views_netlist.tcl) \
+	done; \
+	if [ $$status = 0 ]; then echo "views-check PASS ($(CHECKED_VIEWS))"; \
+	else echo "views-check FAIL ($(CHECKED_VIEWS), logs in $(VIEWS_CHECK_OUT))"; exit 1; fi
+
+# Damaged copies in the check's own folder: a pin of the abstract, an arc of the slow model and a loaded net of
+# the parasitics taken out, then a cell of the netlist renamed. Every step that reads a damaged view must fail.
+VIEWS_SELFTEST = $(CURDIR)/build/views-check/selftest
+views-check-selftest: views
+	@python3 checks/views_damage.py $(VIEWS_DIR) $(VIEWS_SELFTEST)
+	@if $(MAKE) --no-print-directory views-check CHECKED_VIEWS=$(VIEWS_SELFTEST)/views \
+	  VIEWS_CHECK_OUT=$(VIEWS_SELFTEST)/run > $(VIEWS_SELFTEST)/run.log 2>&1; then \
+	  echo "views-check on damaged views: PASSED, so the self-test FAILS"; exit 1; fi
+	@status=0; \
+	for expected in "VIEWS TOP FAIL: pins" "VIEWS GDS FAIL: shapes labels" "VIEWS TIMING slow FAIL: arcs" \
+	  "VIEWS NETLIST func FAIL: annotation"; do \
+	  if grep -q "^$$expected" $(VIEWS_SELFTEST)/run.log; then echo "damaged: $$expected, as it must"; \
+	  else echo "damaged: no '$$expected' in $(VIEWS_SELFTEST)/run.log"; status=1; fi; \
+	done; \
+	PLATFORM_DIR=$(PLATFORM_DIR) VIEWS=$(VIEWS_SELFTEST)/netlist MODE=func $(CHECK_STA) checks/views_netlist.tcl \
+	  > $(VIEWS_SELFTEST)/netlist.log 2>&1; \
+	if grep -q "^VIEWS NETLIST func FAIL: cells" $(VIEWS_SELFTEST)/netlist.log; then \
+	  echo "damaged: VIEWS NETLIST func FAIL: cells, as it must"; \
+	else echo "damaged: the renamed cell was not found (log $(VIEWS_SELFTEST)/netlist.log)"; status=1; fi; \
+	if [ $$status = 0 ]; then echo "views-check-selftest PASS"; else echo "views-check-selftest FAIL"; exit 1; fi
+
 # Tables of the integration notes: pins and scan chains from the views, clock insertion delay from the final
 # layout, one corner a session. LAYOUT_RUN names the run in runs/ that build/layout holds, and the tables name
 # it with the commit whose files made that layout.
