@@ -11,12 +11,13 @@ SDC ?= $(CURDIR)/constraints/func.sdc
 LAYOUT_DIR := $(CURDIR)/build/layout
 export PLATFORM_DIR NETLIST SDC LAYOUT_DIR
 
-.PHONY: floorplan place cts route final picture FORCE
+.PHONY: floorplan place cts route eco final picture FORCE
 
 floorplan: $(LAYOUT_DIR)/floorplan.odb
 place: $(LAYOUT_DIR)/place.odb
 cts: $(LAYOUT_DIR)/cts.odb
 route: $(LAYOUT_DIR)/route.odb
+eco: $(LAYOUT_DIR)/eco.odb
 final: $(LAYOUT_DIR)/final.gds
 picture: runs/layout.png
 
@@ -30,9 +31,10 @@ endef
 SETUP := flow/setup.tcl flow/reports.tcl tools/layout.mk $(SDC) $(wildcard constraints/*.sdc)
 FLOORPLAN_INPUTS := $(NETLIST) $(SETUP) flow/floorplan.tcl flow/scan_swap.tcl flow/power_grid.tcl
 PLACE_INPUTS := $(LAYOUT_DIR)/floorplan.odb $(SETUP) flow/place.tcl flow/scan_stitch.tcl
-CTS_INPUTS := $(LAYOUT_DIR)/place.odb $(SETUP) flow/cts.tcl
+CTS_INPUTS := $(LAYOUT_DIR)/place.odb $(SETUP) flow/cts.tcl flow/scan_reorder.tcl
 ROUTE_INPUTS := $(LAYOUT_DIR)/cts.odb $(SETUP) flow/route.tcl
-FINAL_INPUTS := $(LAYOUT_DIR)/route.odb $(SETUP) flow/final.tcl flow/stream.py
+ECO_INPUTS := $(LAYOUT_DIR)/route.odb $(SETUP) flow/eco.tcl
+FINAL_INPUTS := $(LAYOUT_DIR)/eco.odb $(SETUP) flow/final.tcl flow/stream.py
 
 # The synthesized netlist is remade when the RTL, the constraints or the script change; the layout then runs
 # again only if the netlist's content changed.
@@ -44,7 +46,9 @@ $(LAYOUT_DIR)/cts.sum: $(LAYOUT_DIR)/place.odb FORCE
 	$(call checksum,$(CTS_INPUTS))
 $(LAYOUT_DIR)/route.sum: $(LAYOUT_DIR)/cts.odb FORCE
 	$(call checksum,$(ROUTE_INPUTS))
-$(LAYOUT_DIR)/final.sum: $(LAYOUT_DIR)/route.odb FORCE
+$(LAYOUT_DIR)/eco.sum: $(LAYOUT_DIR)/route.odb FORCE
+	$(call checksum,$(ECO_INPUTS))
+$(LAYOUT_DIR)/final.sum: $(LAYOUT_DIR)/eco.odb FORCE
 	$(call checksum,$(FINAL_INPUTS))
 
 $(LAYOUT_DIR)/%.odb: $(LAYOUT_DIR)/%.sum

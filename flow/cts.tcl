@@ -62,6 +62,7 @@ proc lane_register_clocks {inst} {
 
 # nets of the core tree ahead of every clock gate, and their buffers
 set tree_nets {}
+set tree_buffers {}
 set leaf_buffers {}
 set queue [list [[$block findBTerm clk] getNet]]
 while {[llength $queue]} {
@@ -78,6 +79,7 @@ while {[llength $queue]} {
       set output [[$inst findITerm Y] getNet]
       if {$output ne "NULL" && ![dict exists $tree_nets $output]} {
         lappend queue $output
+        dict set tree_buffers $inst $output
       }
     } elseif {[regexp {^SDFH|^DFF} $master]} {
       set driver [$net getFirstOutput]
@@ -89,40 +91,46 @@ while {[llength $queue]} {
 }
 puts "core tree: [dict size $tree_nets] nets ahead of the clock gates, [dict size $leaf_buffers] leaf buffers"
 
-# Each SRAM gets a buffer of its own beside the leaf buffer near its clock pin whose registers arrive
-# closest to the lane registers' mean, fed from that leaf buffer's input, so that the SRAM takes the edge
-# at the leaf level with its lane.
+# Each SRAM gets a buffer of its own beside a buffer of the core tree near its clock pin, fed from that
+# buffer's input. The index SRAMs take the edge with their lane registers, since an early clock there comes
+# off the probe loop. The value SRAMs take it 20 ps early at the fast corner: all their inputs need 50 ps of
+# hold, and their input and read paths have over 400 ps of setup slack to give.
+set sram_early {fakeram_256x64 0.0 fakeram7_256x32 20.0}
 set clock_buffer_sizes {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx10_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
 foreach inst [dict keys $sram_clock_pins] {
   set pin [dict get $sram_clock_pins $inst]
   set lane_clocks [lane_register_clocks $inst]
-  set target [mean_arrival $lane_clocks slow]
+  set lane_slow [mean_arrival $lane_clocks slow]
+  set lane_fast [mean_arrival $lane_clocks fast]
+  set early [dict get $sram_early [[$inst getMaster] getName]]
+  set target_fast [expr {$lane_fast - $early}]
+  set target_slow [expr {$lane_slow - $early * $lane_slow / $lane_fast}]
   set pin_box [$pin getBBox]
   set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
   set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
   set best ""
   set best_cost 0
-  dict for {leaf leaf_net} $leaf_buffers {
-    set box [$leaf getBBox]
+  dict for {tree_buffer tree_net} $tree_buffers {
+    set box [$tree_buffer getBBox]
     set distance [microns [expr {abs([$box xMin] - $pin_x) + abs([$box yMin] - $pin_y)}]]
-    if {$distance > 25.0} {
+    if {$distance > 40.0} {
       continue
     }
     set sinks {}
-    foreach sink [$leaf_net getITerms] {
+    foreach sink [$tree_net getITerms] {
       if {[$sink isInputSignal]} {
         lappend sinks [get_pins [$sink getName]]
       }
     }
     # half a picosecond a micron keeps the buffer's wire to the SRAM short
-    set cost [expr {abs([mean_arrival $sinks slow] - $target) + 0.5 * $distance}]
+    set cost [expr {abs([mean_arrival $sinks fast] - $target_fast) + 0.5 * $distance}]
     if {$best eq "" || $cost < $best_cost} {
-      set best $leaf
+      set best $tree_buffer
       set best_cost $cost
     }
   }
   if {$best eq ""} {
-    error "no leaf buffer of the core tree within 25 um of [$inst getName]"
+    error "no buffer of the core tree within 40 um of [$inst getName]"
   }
   set feed [[$best findITerm A] getNet]
   $pin connect $feed
@@ -131,21 +139,20 @@ foreach inst [dict keys $sram_clock_pins] {
     -buffer_name sram_clock_buffer -net_name sram_clock]
 
   # The SRAM's pin loads its buffer more than a cluster of registers does, so the size that brings it closest
-  # to the lane at both corners is kept.
-  set lane_fast [mean_arrival $lane_clocks fast]
+  # to its target at both corners is kept.
   set sram_pin [get_pins [$pin getName]]
   set best_size ""
   foreach size $clock_buffer_sizes {
     replace_cell $buffer $size
-    set offset [expr {abs([clock_arrival $sram_pin slow] - $target) + abs([clock_arrival $sram_pin fast] - $lane_fast)}]
+    set offset [expr {abs([clock_arrival $sram_pin slow] - $target_slow) + abs([clock_arrival $sram_pin fast] - $target_fast)}]
     if {$best_size eq "" || $offset < $best_offset} {
       set best_size $size
       set best_offset $offset
     }
   }
   replace_cell $buffer $best_size
-  puts [format "%s: %d lane registers at %.1f ps, fed beside %s, %s" [$inst getName] [llength $lane_clocks] $target \
-    [$best getName] $best_size]
+  puts [format "%s: %d lane registers at %.1f ps fast, target %.1f ps, fed beside %s, %s" [$inst getName] \
+    [llength $lane_clocks] $lane_fast $target_fast [$best getName] $best_size]
 }
 detailed_placement
 estimate_parasitics -placement
@@ -198,6 +205,9 @@ report_clock_latency
 report_clock_skew
 report_clock_skew -hold
 
+source [file join [file dirname [info script]] scan_reorder.tcl]
+estimate_parasitics -placement
+
 # Port budgets count from the tree's mean arrival once it is built, so the constraints are read again.
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
@@ -206,9 +216,10 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
 
-# setup and hold at both corners; the hold margin covers the change from estimated to extracted wires
+# Setup and hold at both corners. Hold is repaired to just under zero, which keeps out the router's own
+# padding of narrowly met endpoints: the routed layout is repaired again on its extracted wires.
 set before [lmap inst [$block getInsts] {$inst getName}]
-repair_timing -setup -hold -hold_margin 10
+repair_timing -setup -hold -hold_margin -0.1
 detailed_placement
 check_placement -verbose
 global_connect

@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] reports.tcl]
-read_stage route
+read_stage eco
 set ::clock_tree_built 1
 read_constraints
 
@@ -41,4 +41,5 @@ report_clock_latency
 report_clock_skew
 report_clock_skew -hold
 report_design_area
+report_hold_buffers
 report_vt_mix

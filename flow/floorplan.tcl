@@ -192,6 +192,72 @@ for {set i 0} {$i < $chain_count - 1} {incr i} {
 place_scan_pair [expr {$chain_count - 1}] [expr {$register_west + 0.125 * $core_width_um}]
 place_pins -hor_layers M4 -ver_layers M5
 
+# Each lane's probe loop (its registers and the logic between them and its index sram's address pins) is
+# held in a region beside that sram's pin edge, so that the four loops place alike. Logic that more than
+# one lane's loop shares stays free.
+set loop_members {}
+set loop_owner {}
+for {set lane 0} {$lane < $lanes} {incr lane} {
+  set index [dict get $index_srams $lane]
+  set address [get_pins -of_objects [get_cells [$index getName]] -filter "name =~ addr_in*"]
+
+  # the lane's registers that reach the address, and the logic that their outputs and the address share
+  set registers {}
+  set cone {}
+  foreach cell [get_fanin -to $address -only_cells -flat] {
+    set inst [sta::sta_to_db_inst $cell]
+    set master [$inst getMaster]
+    if {[$master isBlock] || [string match ICG* [$master getName]]} {
+      continue
+    }
+    if {[$master isSequential]} {
+      if {[string first "g_lane\[$lane\].u_lane." [string map {\\ {}} [$inst getName]]] == 0} {
+        lappend registers $cell
+      }
+    } else {
+      dict set cone $inst 1
+    }
+  }
+  set members [lmap cell $registers {sta::sta_to_db_inst $cell}]
+  foreach cell [get_fanout -from [get_pins -of_objects $registers -filter "direction == output"] -only_cells -flat] {
+    set inst [sta::sta_to_db_inst $cell]
+    if {[dict exists $cone $inst]} {
+      lappend members $inst
+    }
+  }
+  foreach inst $members {
+    if {[dict exists $loop_owner $inst] && [dict get $loop_owner $inst] != $lane} {
+      dict set loop_owner $inst shared
+    } else {
+      dict set loop_owner $inst $lane
+    }
+  }
+}
+dict for {inst lane} $loop_owner {
+  if {$lane ne "shared"} {
+    dict lappend loop_members $lane $inst
+  }
+}
+set loop_density 0.5
+for {set lane 0} {$lane < $lanes} {incr lane} {
+  set members [dict get $loop_members $lane]
+  set area 0.0
+  foreach inst $members {
+    set area [expr {$area + double([[$inst getMaster] getWidth]) * [[$inst getMaster] getHeight]}]
+  }
+  set box [[dict get $index_srams $lane] getBBox]
+  set width [expr {round($area / $loop_density / [$box dy])}]
+  set region [odb::dbRegion_create $block "lane${lane}_probe_loop"]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [$box xMax] [$box yMin] [expr {[$box xMax] + $width}] [$box yMax]
+  set group [odb::dbGroup_create $region "lane${lane}_probe_loop"]
+  foreach inst $members {
+    $group addInst $inst
+  }
+  puts [format "lane %d probe loop: %d cells, %.1f um2, region %.3f um wide beside its index sram" $lane \
+    [llength $members] [expr {$area / 1e6}] [microns $width]]
+}
+
 source [file join [file dirname [info script]] scan_swap.tcl]
 source [file join [file dirname [info script]] power_grid.tcl]
 write_stage floorplan

@@ -110,3 +110,78 @@ proc report_clock_pin_slew {limit} {
   }
   puts [format "clock pin slew: worst %.1f ps at %s, %d pins over %.0f ps" $worst $worst_pin $over $limit]
 }
+
+# hold buffers by the class of what they delay: scan shift, sram inputs, inputs from ports, crossings
+# between the clocks, and functional paths inside a clock
+proc report_hold_buffers {} {
+  set block [ord::get_db_block]
+  set counts {}
+  set total 0
+  foreach inst [$block getInsts] {
+    if {![string match hold* [$inst getName]]} {
+      continue
+    }
+    incr total
+
+    # source: back through other hold buffers
+    set source [[$inst findITerm A] getNet]
+    while {1} {
+      set driver [$source getFirstOutput]
+      if {$driver eq "NULL" || ![string match hold* [[$driver getInst] getName]]} {
+        break
+      }
+      set source [[[$driver getInst] findITerm A] getNet]
+    }
+    set from_port [llength [$source getBTerms]]
+    set driver [$source getFirstOutput]
+    if {$driver ne "NULL" && [regexp {^input[0-9]} [[$driver getInst] getName]]} {
+      set from_port 1
+    }
+
+    # sinks: forward through any buffers
+    set sinks {}
+    set queue [list [[$inst findITerm Y] getNet]]
+    while {[llength $queue]} {
+      set net [lindex $queue 0]
+      set queue [lrange $queue 1 end]
+      foreach pin [$net getITerms] {
+        if {![$pin isInputSignal]} {
+          continue
+        }
+        if {[regexp {^(BUF|INV|HB)} [[[$pin getInst] getMaster] getName]]} {
+          lappend queue [[[$pin getInst] findITerm Y] getNet]
+        } else {
+          lappend sinks $pin
+        }
+      }
+    }
+    # a buffer ahead of both an sram and a scan input counts with the sram
+    set class functional
+    foreach pin $sinks {
+      set master [[[$pin getInst] getMaster] getName]
+      if {[string match fakeram* $master]} {
+        set class "sram input"
+      } elseif {$class eq "functional" && [string match SDFH* $master] && [[$pin getMTerm] getName] eq "SI"} {
+        set class "scan shift"
+      }
+    }
+    if {$class eq "functional" && $from_port} {
+      set class "port input"
+    } elseif {$class eq "functional" && $driver ne "NULL"} {
+      set launch [get_pins -quiet -of_objects [get_cells [[$driver getInst] getName]] -filter "is_clock == 1"]
+      foreach pin $sinks {
+        set capture [get_pins -quiet -of_objects [get_cells [[$pin getInst] getName]] -filter "is_clock == 1"]
+        if {[llength $launch] && [llength $capture] &&
+            [get_full_name [get_property [lindex $launch 0] clocks]] ne [get_full_name [get_property [lindex $capture 0] clocks]]} {
+          set class crossing
+          break
+        }
+      }
+    }
+    dict incr counts $class
+  }
+  foreach class [lsort [dict keys $counts]] {
+    puts [format "hold buffers, %-11s %5d" $class [dict get $counts $class]]
+  }
+  puts [format "hold buffers, %-11s %5d" total $total]
+}

@@ -13,10 +13,10 @@ estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
-# setup and hold again on the routed estimate
+# Setup and hold again on the routed estimate, hold to just under zero as after the tree
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -hold -hold_margin 10
+repair_timing -setup -hold -hold_margin -0.1
 detailed_placement
 global_route -end_incremental -congestion_report_file $layout/route_congestion_repair.rpt
 check_placement -verbose

@@ -1,0 +1,73 @@
+source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] reports.tcl]
+read_stage route
+set ::clock_tree_built 1
+read_constraints
+set_layers
+set block [ord::get_db_block]
+
+# hold on the extracted wires
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $layout/eco_before.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $layout/eco_before.spef
+}
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# The routed layout's hold is repaired to 5 ps above the limit. On layout route-3, sign-off's extraction
+# read hold at most 3.5 ps worse than the flow's at any endpoint. The 5 ps go on the hold uncertainty for
+# this repair alone, and the margin just under zero keeps out the router's own padding, as in earlier stages.
+set locations {}
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  dict set locations [$inst getName] [list [$box xMin] [$box yMin] [[$inst getMaster] getName]]
+}
+remove_fillers
+global_route -start_incremental
+set_clock_uncertainty -hold 13 [all_clocks]
+repair_timing -hold -hold_margin -0.1
+read_sdc $::env(SDC)
+detailed_placement
+check_placement -verbose
+
+# wires of every net on a new, moved or resized cell are routed again
+set touched {}
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  set now [list [$box xMin] [$box yMin] [[$inst getMaster] getName]]
+  if {[dict exists $locations [$inst getName]] && [dict get $locations [$inst getName]] eq $now} {
+    continue
+  }
+  foreach pin [$inst getITerms] {
+    set net [$pin getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched $net 1
+    }
+  }
+}
+foreach net [dict keys $touched] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "eco: [dict size $touched] nets routed again"
+global_route -end_incremental -congestion_report_file $layout/eco_congestion.rpt
+detailed_route -output_drc $layout/eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+global_connect
+check_placement -verbose
+write_stage eco
+
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $layout/eco.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $layout/eco.spef
+}
+report_tns -digits 1
+report_wns -digits 1
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_checks -path_delay min -group_path_count 5 -format end
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_design_area

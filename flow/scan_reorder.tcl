@@ -1,0 +1,139 @@
+# chains reordered on the built tree: each chain keeps its flops, its ports and its last flop, and shifts
+# from the latest clock leaf to the earliest, so that no shift path captures on a later leaf than it launches
+set block [ord::get_db_block]
+
+proc leaf_arrival {net} {
+  set sum 0.0
+  set count 0
+  foreach pin [$net getITerms] {
+    if {[$pin isInputSignal]} {
+      set sum [expr {$sum + [get_property [get_pins [$pin getName]] arrival_min_rise]}]
+      incr count
+    }
+  }
+  return [expr {$sum / $count}]
+}
+
+proc distance {a b} {
+  set box_a [$a getBBox]
+  set box_b [$b getBBox]
+  return [expr {abs([$box_a xMin] - [$box_b xMin]) + abs([$box_a yMin] - [$box_b yMin])}]
+}
+
+# the flop whose scan input a net reaches, through any buffers or inverters on the way
+proc next_flop {net} {
+  set queue [list $net]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach pin [$net getITerms] {
+      if {![$pin isInputSignal]} {
+        continue
+      }
+      set inst [$pin getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match SDFH* $master] && [[$pin getMTerm] getName] eq "SI"} {
+        return $inst
+      }
+      if {[regexp {^(BUF|INV)} $master]} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend queue $output
+        }
+      }
+    }
+  }
+  return ""
+}
+
+# chains as stitched, from each scan input port
+set chains {}
+foreach port [$block getBTerms] {
+  if {![regexp {^scan_in\[([0-9]+)\]$} [$port getName] -> index]} {
+    continue
+  }
+  set chain {}
+  set flop [next_flop [$port getNet]]
+  while {$flop ne ""} {
+    lappend chain $flop
+    set output [[$flop findITerm QN] getNet]
+    set flop [expr {$output eq "NULL" ? "" : [next_flop $output]}]
+  }
+  dict set chains $index $chain
+}
+
+set moved 0
+set buffers_before [llength [$block getInsts]]
+dict for {index chain} $chains {
+  set head [[[lindex $chain 0] findITerm SI] getNet]
+  set last [lindex $chain end]
+
+  # leaves from latest to earliest, flops within a leaf by nearest neighbour
+  set leaves {}
+  foreach flop [lrange $chain 0 end-1] {
+    dict lappend leaves [[$flop findITerm CLK] getNet] $flop
+  }
+  set ranked [lsort -real -decreasing -index 1 [lmap net [dict keys $leaves] {list $net [leaf_arrival $net]}]]
+  set order {}
+  set previous ""
+  foreach entry $ranked {
+    set members [dict get $leaves [lindex $entry 0]]
+    while {[llength $members]} {
+      set pick 0
+      if {$previous ne ""} {
+        set best ""
+        for {set k 0} {$k < [llength $members]} {incr k} {
+          set gap [distance $previous [lindex $members $k]]
+          if {$best eq "" || $gap < $best} {
+            set best $gap
+            set pick $k
+          }
+        }
+      }
+      set previous [lindex $members $pick]
+      lappend order $previous
+      set members [lreplace $members $pick $pick]
+    }
+  }
+  lappend order $last
+
+  # stitch again
+  set net $head
+  foreach flop $order {
+    set shift_in [$flop findITerm SI]
+    if {[$shift_in getNet] ne $net} {
+      $shift_in disconnect
+      $shift_in connect $net
+      incr moved
+    }
+    set net [[$flop findITerm QN] getNet]
+    if {$net eq "NULL"} {
+      set net [odb::dbNet_create $block "[$flop getName]_scan"]
+      [$flop findITerm QN] connect $net
+    }
+  }
+  puts [format "scan chain %2d: %4d flops on %3d leaves" $index [llength $order] [dict size $leaves]]
+}
+
+# buffers and inverters left without a load by the new order
+set removed 1
+set swept 0
+while {$removed} {
+  set removed 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]] || [$inst isDoNotTouch]} {
+      continue
+    }
+    set output [[$inst findITerm Y] getNet]
+    if {$output ne "NULL" && ([llength [$output getITerms]] > 1 || [llength [$output getBTerms]])} {
+      continue
+    }
+    odb::dbInst_destroy $inst
+    if {$output ne "NULL"} {
+      odb::dbNet_destroy $output
+    }
+    incr removed
+    incr swept
+  }
+}
+puts "scan reorder: $moved scan inputs moved, $swept unloaded buffers removed"
