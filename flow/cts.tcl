@@ -2,6 +2,7 @@ source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] reports.tcl]
 read_stage place
 read_constraints
+hold_probe_loops
 set_layers
 set block [ord::get_db_block]
 
@@ -211,6 +212,7 @@ estimate_parasitics -placement
 # Port budgets count from the tree's mean arrival once it is built, so the constraints are read again.
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
+hold_probe_loops
 estimate_parasitics -placement
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1

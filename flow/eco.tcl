@@ -3,6 +3,7 @@ source [file join [file dirname [info script]] reports.tcl]
 read_stage route
 set ::clock_tree_built 1
 read_constraints
+hold_probe_loops
 set_layers
 set block [ord::get_db_block]
 
@@ -28,6 +29,7 @@ global_route -start_incremental
 set_clock_uncertainty -hold 13 [all_clocks]
 repair_timing -hold -hold_margin -0.1
 read_sdc $::env(SDC)
+hold_probe_loops
 detailed_placement
 check_placement -verbose
 

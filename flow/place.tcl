@@ -2,6 +2,7 @@ source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] reports.tcl]
 read_stage floorplan
 read_constraints
+hold_probe_loops
 set_layers
 
 # a first placement orders the scan chains

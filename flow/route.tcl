@@ -3,6 +3,7 @@ source [file join [file dirname [info script]] reports.tcl]
 read_stage cts
 set ::clock_tree_built 1
 read_constraints
+hold_probe_loops
 set_layers
 
 # Pin access on M2 crowds it most, so it gives up more of its capacity than the layers above.

@@ -1,5 +1,5 @@
 # chains reordered on the built tree: each chain keeps its flops, its ports and its last flop, and shifts
-# from the latest clock leaf to the earliest, so that no shift path captures on a later leaf than it launches
+# from late clock leaves to early ones, so that shift paths rarely capture later than they launch
 set block [ord::get_db_block]
 
 proc leaf_arrival {net} {
@@ -63,36 +63,61 @@ foreach port [$block getBTerms] {
 }
 
 set moved 0
-set buffers_before [llength [$block getInsts]]
+set band_width 5.0
 dict for {index chain} $chains {
   set head [[[lindex $chain 0] findITerm SI] getNet]
   set last [lindex $chain end]
 
-  # leaves from latest to earliest, flops within a leaf by nearest neighbour
+  # Leaves go in bands of clock arrival from latest to earliest, and by nearest neighbour within a band, each
+  # leaf's flops together. Only the step from one leaf to the next in a band can capture later than it
+  # launches, by less than the band's width.
   set leaves {}
   foreach flop [lrange $chain 0 end-1] {
     dict lappend leaves [[$flop findITerm CLK] getNet] $flop
   }
-  set ranked [lsort -real -decreasing -index 1 [lmap net [dict keys $leaves] {list $net [leaf_arrival $net]}]]
+  set arrivals [dict map {net flops} $leaves {leaf_arrival $net}]
+  set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+  set bands {}
+  dict for {net arrival} $arrivals {
+    dict lappend bands [expr {int(($latest - $arrival) / $band_width)}] $net
+  }
   set order {}
   set previous ""
-  foreach entry $ranked {
-    set members [dict get $leaves [lindex $entry 0]]
-    while {[llength $members]} {
+  foreach band [lsort -integer [dict keys $bands]] {
+    set remaining [dict get $bands $band]
+    while {[llength $remaining]} {
+      # the leaf with the flop nearest to the last one placed, then that leaf's flops by nearest neighbour
       set pick 0
       if {$previous ne ""} {
         set best ""
-        for {set k 0} {$k < [llength $members]} {incr k} {
-          set gap [distance $previous [lindex $members $k]]
-          if {$best eq "" || $gap < $best} {
-            set best $gap
-            set pick $k
+        for {set k 0} {$k < [llength $remaining]} {incr k} {
+          foreach flop [dict get $leaves [lindex $remaining $k]] {
+            set gap [distance $previous $flop]
+            if {$best eq "" || $gap < $best} {
+              set best $gap
+              set pick $k
+            }
           }
         }
       }
-      set previous [lindex $members $pick]
-      lappend order $previous
-      set members [lreplace $members $pick $pick]
+      set members [dict get $leaves [lindex $remaining $pick]]
+      set remaining [lreplace $remaining $pick $pick]
+      while {[llength $members]} {
+        set next 0
+        if {$previous ne ""} {
+          set best ""
+          for {set k 0} {$k < [llength $members]} {incr k} {
+            set gap [distance $previous [lindex $members $k]]
+            if {$best eq "" || $gap < $best} {
+              set best $gap
+              set next $k
+            }
+          }
+        }
+        set previous [lindex $members $next]
+        lappend order $previous
+        set members [lreplace $members $next $next]
+      }
     }
   }
   lappend order $last
@@ -112,19 +137,25 @@ dict for {index chain} $chains {
       [$flop findITerm QN] connect $net
     }
   }
-  puts [format "scan chain %2d: %4d flops on %3d leaves" $index [llength $order] [dict size $leaves]]
+  puts [format "scan chain %2d: %4d flops on %3d leaves in %2d bands" $index [llength $order] [dict size $leaves] \
+    [dict size $bands]]
 }
 
-# buffers and inverters left without a load by the new order
+# buffers, inverters and tie cells left without a load by the stitching
 set removed 1
 set swept 0
 while {$removed} {
   set removed 0
   foreach inst [$block getInsts] {
-    if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]] || [$inst isDoNotTouch]} {
+    if {![regexp {^(BUF|INV|TIE)} [[$inst getMaster] getName]] || [$inst isDoNotTouch]} {
       continue
     }
-    set output [[$inst findITerm Y] getNet]
+    set output ""
+    foreach pin [$inst getITerms] {
+      if {[$pin isOutputSignal]} {
+        set output [$pin getNet]
+      }
+    }
     if {$output ne "NULL" && ([llength [$output getITerms]] > 1 || [llength [$output getBTerms]])} {
       continue
     }
@@ -136,4 +167,4 @@ while {$removed} {
     incr swept
   }
 }
-puts "scan reorder: $moved scan inputs moved, $swept unloaded buffers removed"
+puts "scan reorder: $moved scan inputs moved, $swept unloaded cells removed"

@@ -58,6 +58,15 @@ proc read_constraints {} {
   set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.4e-1
 }
 
+# The timing repairs trade slack above zero for area, which left the four lanes' probe loops from 130 to
+# 240 ps on one netlist. The layout stages hold each loop, from any register to an index SRAM's address
+# pins, to 180 ps of margin; sign-off and the views time it against the clock alone.
+proc hold_probe_loops {} {
+  set address [get_pins -of_objects [get_cells -hierarchical * -filter "ref_name == fakeram_256x64"] \
+    -filter "name =~ addr_in*"]
+  set_max_delay [expr {$::core_period - 180}] -from [all_registers] -to $address
+}
+
 proc set_layers {} {
   set_routing_layers -signal M2-M7 -clock M4-M7
 }
