@@ -7,9 +7,6 @@ LAYPNR_LOG = -log
 CLOCK_TREE_BOUNDS = -max_slew 55 -max_skew 30
 export CLOCK_TREE_BOUNDS
 
-# pictures and DEF reading in OpenROAD itself
-OPENROAD = openroad -no_init -no_splash -exit
-
 # layout streaming
 KLAYOUT_PYTHON = $(PYTHON_EXE)
 
