@@ -221,7 +221,8 @@ report_tns -digits 1
 # Setup and hold at both corners. Hold is repaired to just under zero, which keeps out the router's own
 # padding of narrowly met endpoints: the routed layout is repaired again on its extracted wires.
 set before [lmap inst [$block getInsts] {$inst getName}]
-repair_timing -setup -hold -hold_margin -0.1
+repair_timing -setup
+repair_hold -0.1
 detailed_placement
 check_placement -verbose
 global_connect

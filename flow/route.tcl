@@ -17,7 +17,8 @@ report_worst_slack -min -digits 1
 # Setup and hold again on the routed estimate, hold to just under zero as after the tree
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -hold -hold_margin -0.1
+repair_timing -setup
+repair_hold -0.1
 detailed_placement
 global_route -end_incremental -congestion_report_file $layout/route_congestion_repair.rpt
 check_placement -verbose

@@ -35,7 +35,7 @@ proc next_flop {net} {
       if {[string match SDFH* $master] && [[$pin getMTerm] getName] eq "SI"} {
         return $inst
       }
-      if {[regexp {^(BUF|INV)} $master]} {
+      if {[regexp {^(BUF|INV|HB)} $master]} {
         set output [[$inst findITerm Y] getNet]
         if {$output ne "NULL"} {
           lappend queue $output

@@ -73,6 +73,15 @@ proc set_layers {} {
 
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* ICG* SDFL*}
 
+# The delay cells serve hold repair alone, where one takes the place of several small buffers. Elsewhere
+# they stay barred, so that no port or setup repair takes one for a buffer.
+set delay_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+proc repair_hold {margin} {
+  unset_dont_use $::delay_cells
+  repair_timing -hold -hold_margin $margin
+  set_dont_use $::delay_cells
+}
+
 proc write_stage {name} {
   write_db $::layout/$name.odb
   write_def $::layout/$name.def
