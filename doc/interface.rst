@@ -275,8 +275,15 @@ holds them until ``cfg_ack`` is high. The block performs the access in the
 core, raises ``cfg_ack`` (with ``cfg_rdata`` for a read) and holds it while
 ``cfg_req`` is high. The requester then drops ``cfg_req``, and the block drops
 ``cfg_ack``. The next request may be raised once ``cfg_ack`` has been seen
-low. ``cfg_rdata`` holds the value of the register at one core clock edge
-during the access. Inputs are sampled at rising edges of ``cfg_clk``.
+low. Inputs are sampled at rising edges of ``cfg_clk``.
+
+The block registers a request at the first rising edge of ``cfg_clk`` at
+which ``cfg_req`` is high, and performs it at the fourth rising edge of
+``clk`` after that edge. A write takes effect at that ``clk`` edge, and a read
+returns the value that the register holds just before it, which ``cfg_rdata``
+then holds. The request level reaches ``clk`` through a synchronizer, so a
+level that changes close to a ``clk`` edge can be taken one edge later, and
+the access is then performed one edge later.
 
 Registers are 32 bits wide and addressed by register number on ``cfg_addr``.
 A read of an unlisted number returns 0, and a write to it has no effect.
@@ -342,6 +349,31 @@ LOADING is 1 from the first beat of a load until its last write. BUSY is 1
 while a query is open, a lane is searching or a score has not yet been sent.
 ACTIVE_LEN is the length of the list in use. Counters wrap at 2^32.
 
+Each counter counts an event at one edge of ``clk``, given below. LOAD_ERROR
+is set at the edge after the one that accepts the beat that shows the error,
+which is a beat with ``ld_tlast`` before beat N-1, or beat N-1 without it (see
+Load and query).
+
+.. list-table::
+   :header-rows: 1
+
+   * - counter
+     - an event is counted at
+   * - ``ELEMENTS``
+     - the edge after the one that accepts the element
+   * - ``MATCHES``
+     - the 19th edge after the one that accepts the element when its lane is
+       otherwise idle, and later while the lane is busy
+   * - ``QUERIES``
+     - the edge after the one that transfers the score
+   * - ``LOADS``
+     - the edge after the load ends, which is the later of the edge that
+       accepts ``ld_tlast`` and the load's last write; that write comes
+       256 - n edges after the last of the n beats that the load writes
+   * - ``STALLS``
+     - the edge after the one at which ``qry_tvalid`` is high and
+       ``qry_tready`` low
+
 Load and query
 --------------
 
@@ -349,7 +381,8 @@ Queries and loads share the lane memories, so the block accepts from only
 one stream at a time. ``qry_tready`` and ``ld_tready`` are never high in the
 same cycle, and both are low while ENABLE is 0.
 
-* While no load is waiting, ``qry_tready`` is high whenever there is room.
+* While no load is waiting, ``qry_tready`` is high whenever there is room,
+  from the edge after the one at which a write of ENABLE = 1 takes effect.
 * When ``ld_tvalid`` is seen high while no query is open, ``qry_tready`` is
   low from the next cycle. An element accepted in the cycle in which
   ``ld_tvalid`` rose opens its query, and the load then waits until that
@@ -388,16 +421,19 @@ Requests that meet
      - outcome
    * - query element and list beat in one cycle
      - cannot happen, since the two readies are exclusive
-   * - CTRL.CLEAR and a counter increment in one cycle
-     - the counter reads 0 after the cycle
-   * - STATUS write clearing LOAD_ERROR and a new load error in one cycle
+   * - CTRL.CLEAR taking effect at the edge at which a counter counts an
+       event
+     - the event is lost, and the counter reads 0 after that edge
+   * - STATUS write clearing LOAD_ERROR at the edge at which a new load error
+       sets it
      - LOAD_ERROR stays 1
    * - LIST_LEN write during a load
      - the next load uses it, the running one does not
    * - CTRL write of ENABLE = 0 during a query
      - the query stays open and finishes once ENABLE is 1 again
-   * - register read of a counter that changes in the same cycle
-     - the old or the new value; the order is free
+   * - register read performed at the edge at which a counter counts an
+       event
+     - the value before the event
 
 Resets
 ------
@@ -426,14 +462,24 @@ outputs low at once.
 
 The outputs stay low until the synchronizer releases the reset, at the third
 rising edge of its clock after the port rises. A transfer can take place at
-the first edge after that. After the core reset every element
-misses until a list is loaded, since ACTIVE_LEN is 0.
+the first edge after that, and the counters count the events of that edge
+and later ones. After the core reset every element misses until a list is
+loaded, since ACTIVE_LEN is 0.
+
+The synchronized core reset takes effect three ``clk`` edges after ``rst_n``
+falls, and clears the logic at the fourth. At those three edges the logic
+runs on behind the forced-low outputs, and acts on every transfer that would
+take place if they were not forced low. It takes the element or beat, or
+sends the score, and counts it, although the port transfers nothing. A
+register read performed at one of those edges sees that state, and the reset
+then clears it.
 
 A core reset alone does not lose a register request. A request that the
-core has not yet performed when the reset asserts is performed after the
-reset ends and is acknowledged as usual. A request that the core has already
-performed is not repeated. Its acknowledge stays high until ``cfg_req``
-falls, and the reset clears whatever it wrote.
+core has not performed by the third edge after ``rst_n`` falls is performed
+after the reset ends and is acknowledged as usual, at its usual edge or at
+the third edge after the release, whichever is later. A request that the
+core has already performed is not repeated. Its acknowledge stays high until
+``cfg_req`` falls, and the reset clears whatever it wrote.
 
 A configuration reset alone clears the front end. The synchronized reset
 takes effect three ``cfg_clk`` edges after ``cfg_rst_n`` falls, so a request
