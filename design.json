@@ -53,7 +53,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 4,
+    "seconds": 11,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",

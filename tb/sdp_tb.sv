@@ -9,6 +9,12 @@ module sdp_tb;
   localparam logic [31:0] ID_VALUE = 32'h5D50_0100;
   localparam int ISOLATED_LATENCY = 41;
   localparam int ISOLATED_MISS_LATENCY = 38;
+  localparam int MATCH_COUNT_LATENCY = 19;
+  localparam int WRITE_LATENCY = 4;
+  localparam int RELEASE_EDGES = 3;
+  localparam int PENDING_EDGES = 3;
+  localparam int WINDOW_EDGES = 3;
+  localparam int COUNT_WRAP = 65536;
   localparam int CASE_LINES = 4096;
   localparam int CFG_TIMEOUT = 200;
   localparam int DRAIN_TIMEOUT = 40000;
@@ -130,9 +136,16 @@ module sdp_tb;
   longint      count_queries = 0;
   longint      count_loads = 0;
   longint      count_stalls = 0;
-  longint      total_elements = 0;
-  bit          counters_exact = 1'b1;
-  bit          stalls_exact = 1'b1;
+
+  // pending counts and error flags, by edge
+  longint      match_edges [$];
+  longint      load_edges [$];
+  longint      error_edges [$];
+
+  // timed clears
+  longint      clear_edge = -1;
+  longint      status_clear_edge = -1;
+  bit          write_timed = 1'b0;
 
   // open query
   bit          query_open = 1'b0;
@@ -165,10 +178,13 @@ module sdp_tb;
   int           score_ready_percent = 100;
   longint       query_release_cycle = 0;
   longint       load_release_cycle = 0;
+  longint       score_release_cycle = 0;
+  bit           keep_offers = 1'b0;
 
   // monitor state
   longint      cycle = 0;
   longint      release_cycle = 0;
+  int          release_hold = 0;
   bit          query_taken = 1'b0;
   bit          load_taken = 1'b0;
   bit          load_waiting = 1'b0;
@@ -176,6 +192,10 @@ module sdp_tb;
   bit          score_held = 1'b0;
   logic [63:0] score_held_data = 64'd0;
   longint      last_accept_cycle = 0;
+  longint      last_beat_cycle = -1;
+  longint      last_score_cycle = -1;
+  longint      stall_start_cycle = -1;
+  bit          stall_previous = 1'b0;
   longint      score_rise_cycle = 0;
   bit          score_valid_previous = 1'b0;
   bit          window_open = 1'b0;
@@ -228,10 +248,9 @@ module sdp_tb;
     if (hit) begin
       partials[lane] = fp32_sum(partials[lane], bf16_product(data[47:32], entry_value));
       query_matches++;
-      count_matches++;
+      match_edges.push_back(cycle + MATCH_COUNT_LATENCY);
     end
     count_elements++;
-    total_elements++;
     query_position++;
     query_open = 1'b1;
     if (last) begin
@@ -264,9 +283,12 @@ module sdp_tb;
         list_value[position] = 16'd0;
       end
     end
-    // the padding after a beat can follow it in word order
-    if ((load_beats < load_data_beats || last) && cycle + 256 - load_beats > load_writes_end) begin
+    // the padding follows the last written beat, one word a cycle
+    if (load_beats < load_expected_beats) begin
       load_writes_end = cycle + 256 - load_beats;
+      if (last ? load_beats < load_expected_beats - 1 : load_beats == load_expected_beats - 1) begin
+        error_edges.push_back(cycle + 1);
+      end
     end
     if (load_beats < load_data_beats) begin
       list_index[2 * load_beats] = data[31:0];
@@ -278,12 +300,9 @@ module sdp_tb;
     end
     load_beats++;
     if (last) begin
-      if (load_beats != load_expected_beats) begin
-        model_load_error = 1'b1;
-      end
       load_active = 1'b0;
       load_last_cycle = cycle;
-      count_loads++;
+      load_edges.push_back(cycle + 1 > load_writes_end ? cycle + 1 : load_writes_end);
     end
   endfunction
 
@@ -328,26 +347,51 @@ module sdp_tb;
     query_taken = 1'b0;
     load_taken = 1'b0;
 
+    // counts due at this edge, then a clear that takes effect at it
+    while (match_edges.size() > 0 && match_edges[0] <= cycle) begin
+      void'(match_edges.pop_front());
+      count_matches++;
+    end
+    while (load_edges.size() > 0 && load_edges[0] <= cycle) begin
+      void'(load_edges.pop_front());
+      count_loads++;
+    end
+    if (cycle == clear_edge) begin
+      count_elements = 0;
+      count_matches = 0;
+      count_queries = 0;
+      count_loads = 0;
+      count_stalls = 0;
+    end
+    if (cycle == status_clear_edge) begin
+      model_load_error = 1'b0;
+    end
+    while (error_edges.size() > 0 && error_edges[0] <= cycle) begin
+      void'(error_edges.pop_front());
+      model_load_error = 1'b1;
+    end
+
     if (rst_n !== 1'b1) begin
       if (qry_tready !== 1'b0 || ld_tready !== 1'b0 || sc_tvalid !== 1'b0) begin
         fail($sformatf("handshake outputs not low during the core reset (qry_tready %b ld_tready %b sc_tvalid %b)",
                        qry_tready, ld_tready, sc_tvalid));
       end
-      if (qry_tvalid === 1'b1) begin
-        stalls_exact = 1'b0;
-      end
+      release_hold = test_mode ? 0 : RELEASE_EDGES;
       load_waiting = 1'b0;
       tlast_taken = 1'b0;
       score_held = 1'b0;
       score_valid_previous = 1'b0;
     end else begin
+      // release of the core reset
+      if (release_hold > 0 && (qry_tready !== 1'b0 || ld_tready !== 1'b0 || sc_tvalid !== 1'b0)) begin
+        fail($sformatf("handshake output high at edge %0d after rst_n rose, before the release (qry_tready %b ld_tready %b sc_tvalid %b)",
+                       RELEASE_EDGES + 1 - release_hold, qry_tready, ld_tready, sc_tvalid));
+      end
       if (cycle > release_cycle + 8) begin
         if ($isunknown({qry_tready, ld_tready, sc_tvalid})) begin
           fail($sformatf("unknown handshake output after reset (qry_tready %b ld_tready %b sc_tvalid %b)",
                          qry_tready, ld_tready, sc_tvalid));
         end
-      end else if (qry_tvalid === 1'b1) begin
-        stalls_exact = 1'b0;
       end
 
       // stream rules
@@ -375,9 +419,13 @@ module sdp_tb;
       load_accept = ld_tvalid === 1'b1 && ld_tready === 1'b1;
       score_accept = sc_tvalid === 1'b1 && sc_tready === 1'b1;
 
-      if (qry_tvalid === 1'b1 && qry_tready !== 1'b1) begin
+      if (qry_tvalid === 1'b1 && qry_tready !== 1'b1 && release_hold == 0) begin
         count_stalls++;
+        if (!stall_previous) begin
+          stall_start_cycle = cycle;
+        end
       end
+      stall_previous = qry_tvalid === 1'b1 && qry_tready !== 1'b1;
 
       if (query_accept) begin
         if (load_active) begin
@@ -405,6 +453,7 @@ module sdp_tb;
           fail("list beat accepted while a query is open");
         end
         accept_beat(ld_tdata, ld_tlast);
+        last_beat_cycle = cycle;
         load_taken = 1'b1;
         tlast_taken = ld_tlast;
       end
@@ -417,9 +466,13 @@ module sdp_tb;
       score_valid_previous = sc_tvalid === 1'b1;
       if (score_accept) begin
         accept_score(sc_tdata);
+        last_score_cycle = cycle;
       end
       score_held = sc_tvalid === 1'b1 && sc_tready !== 1'b1;
       score_held_data = sc_tdata;
+      if (release_hold > 0) begin
+        release_hold--;
+      end
     end
   end
 
@@ -428,7 +481,7 @@ module sdp_tb;
   always @(negedge clk) begin
     if (qry_tvalid && !query_taken) begin
       qry_tvalid <= 1'b1;
-    end else if (rst_n && query_source.size() > 0 && cycle >= query_release_cycle
+    end else if ((rst_n || keep_offers) && query_source.size() > 0 && cycle >= query_release_cycle
                  && $urandom_range(99) >= query_gap_percent) begin
       {qry_tlast, qry_tdata} <= query_source.pop_front();
       qry_tvalid <= 1'b1;
@@ -440,7 +493,7 @@ module sdp_tb;
   always @(negedge clk) begin
     if (ld_tvalid && !load_taken) begin
       ld_tvalid <= 1'b1;
-    end else if (rst_n && load_source.size() > 0 && cycle >= load_release_cycle
+    end else if ((rst_n || keep_offers) && load_source.size() > 0 && cycle >= load_release_cycle
                  && $urandom_range(99) >= load_gap_percent) begin
       {ld_tlast, ld_tdata} <= load_source.pop_front();
       ld_tvalid <= 1'b1;
@@ -450,7 +503,7 @@ module sdp_tb;
   end
 
   always @(negedge clk) begin
-    sc_tready <= $urandom_range(99) < score_ready_percent;
+    sc_tready <= $urandom_range(99) < score_ready_percent && cycle >= score_release_cycle;
   end
 
   // configuration clock edge
@@ -471,7 +524,8 @@ module sdp_tb;
     end
   end
 
-  // model of a register write, applied when it is acknowledged
+  // model of a register write, applied when it is acknowledged, except the clears of a timed write, which the
+  // monitor applies at their edge
   function automatic void apply_write(input logic [5:0] address, input logic [31:0] data);
     case (address)
       REG_CTRL: begin
@@ -479,20 +533,19 @@ module sdp_tb;
         if (!data[0]) begin
           enable_off_known = 1'b1;
         end
-        if (data[1]) begin
+        if (data[1] && !write_timed) begin
           count_elements = 0;
           count_matches = 0;
           count_queries = 0;
           count_loads = 0;
           count_stalls = 0;
-          stalls_exact = 1'b1;
         end
       end
       REG_LIST_LEN: begin
         model_list_len = data[9:0] > 10'd512 ? 512 : int'(data[9:0]);
       end
       REG_STATUS: begin
-        if (data[0]) begin
+        if (data[0] && !write_timed) begin
           model_load_error = 1'b0;
         end
       end
@@ -605,10 +658,12 @@ module sdp_tb;
 
   task automatic core_reset_assert();
     rst_n = 1'b0;
-    qry_tvalid = 1'b0;
-    ld_tvalid = 1'b0;
-    query_source.delete();
-    load_source.delete();
+    if (!keep_offers) begin
+      qry_tvalid = 1'b0;
+      ld_tvalid = 1'b0;
+      query_source.delete();
+      load_source.delete();
+    end
     expected_scores.delete();
     case_scores.delete();
     query_open = 1'b0;
@@ -631,8 +686,9 @@ module sdp_tb;
     count_queries = 0;
     count_loads = 0;
     count_stalls = 0;
-    counters_exact = 1'b1;
-    stalls_exact = 1'b1;
+    match_edges.delete();
+    load_edges.delete();
+    error_edges.delete();
     #0.001;
     if (qry_tready !== 1'b0 || ld_tready !== 1'b0 || sc_tvalid !== 1'b0) begin
       fail("handshake outputs not forced low at once by rst_n");
@@ -883,32 +939,72 @@ module sdp_tb;
   endtask
 
   task automatic check_counters(input string where);
-    logic [31:0] data;
-    if (!counters_exact) begin
-      return;
-    end
     expect_register(REG_ELEMENTS, 32'(count_elements), {where, ", ELEMENTS"});
     expect_register(REG_MATCHES, 32'(count_matches), {where, ", MATCHES"});
     expect_register(REG_QUERIES, 32'(count_queries), {where, ", QUERIES"});
     expect_register(REG_LOADS, 32'(count_loads), {where, ", LOADS"});
-    if (stalls_exact) begin
-      expect_register(REG_STALLS, 32'(count_stalls), {where, ", STALLS"});
-    end else begin
-      read_register(REG_STALLS, data);
-      if (data > 32'(count_stalls)) begin
-        fail($sformatf("%s: STALLS reads %0d, more than the %0d stall cycles seen", where, data, count_stalls));
-      end
-    end
+    expect_register(REG_STALLS, 32'(count_stalls), {where, ", STALLS"});
   endtask
 
   task automatic clear_counters_quiet();
     wait_quiet("clear");
     write_register(REG_CTRL, {30'd0, 1'b1, model_enable});
-    counters_exact = 1'b1;
   endtask
 
   task automatic enable_engine();
     write_register(REG_CTRL, 32'd1);
+  endtask
+
+  // register accesses at a known clk edge
+
+  // A request raised at a falling cfg_clk edge is registered at the next rising one, and performed WRITE_LATENCY
+  // clk edges later. The plan names the falling edge that raises it and the edge, at least lead cycles on.
+  task automatic plan_access(input int lead, output int falls, output longint effect);
+    int ratio;
+    ratio = int'(cfg_period_ns / period_ns);
+    @(negedge cfg_clk);
+    falls = 1;
+    while (falls * ratio + ratio / 2 + WRITE_LATENCY < lead) begin
+      falls++;
+    end
+    effect = cycle + falls * ratio + ratio / 2 + WRITE_LATENCY;
+  endtask
+
+  task automatic timed_access(input bit write, input logic [5:0] address, input logic [31:0] data, input int falls,
+                              input longint effect, output logic [31:0] read_data);
+    longint raise;
+    bit     completed;
+    raise = effect - int'(cfg_period_ns / period_ns) / 2 - WRITE_LATENCY;
+    repeat (falls - 1) begin
+      @(negedge cfg_clk);
+    end
+    if (write && address == REG_CTRL && data[1]) begin
+      clear_edge = effect;
+    end
+    if (write && address == REG_STATUS && data[0]) begin
+      status_clear_edge = effect;
+    end
+    write_timed = write;
+    fork
+      cfg_access(write, address, data, read_data, completed);
+      begin
+        wait (cfg_req === 1'b1);
+        if (cycle != raise) begin
+          fail($sformatf("timed access to register %0d raised its request in cycle %0d, the plan was %0d", address,
+                         cycle, raise));
+        end
+      end
+    join
+    write_timed = 1'b0;
+    if (!completed) begin
+      fail($sformatf("timed access to register %0d did not complete", address));
+    end
+  endtask
+
+  task automatic wait_until(input longint target);
+    while (cycle < target) begin
+      @(negedge clk);
+    end
   endtask
 
   // start of every run: the minimum reset, then an access in the first cycle after it
@@ -937,7 +1033,6 @@ module sdp_tb;
   endtask
 
   task automatic check_reset_values(input string where);
-    logic [31:0] data;
     expect_register(REG_ID, ID_VALUE | 32'(lanes), where);
     expect_register(REG_CTRL, 32'd0, where);
     expect_register(REG_LIST_LEN, 32'd0, where);
@@ -946,9 +1041,7 @@ module sdp_tb;
     expect_register(REG_MATCHES, 32'd0, where);
     expect_register(REG_QUERIES, 32'd0, where);
     expect_register(REG_LOADS, 32'd0, where);
-    if (stalls_exact) begin
-      expect_register(REG_STALLS, 32'd0, where);
-    end
+    expect_register(REG_STALLS, 32'(count_stalls), where);
   endtask
 
   // common tasks of the tests
@@ -1156,6 +1249,37 @@ module sdp_tb;
     end
   endtask
 
+  // One query whose match count wraps at 65,536 in logical lane 0, and again where the reducer adds the lanes'
+  // counts. Every element of lane 0 matches, and enough of the others' for their counts to pass 65,536 together.
+  task automatic match_count_wrap();
+    int          others;
+    logic [31:0] key;
+    logic [63:0] score;
+
+    others = COUNT_WRAP / (lanes - 1) + 1;
+    score_logging = 1'b1;
+    score_log.delete();
+    for (int element = 0; element < lanes * (COUNT_WRAP + 1); element++) begin
+      key = send_index[$urandom_range(send_count - 1)];
+      if (element % lanes != 0 && element / lanes >= others) begin
+        key = key + 1;
+      end
+      push_element(key, random_bf16(0), 16'hC0DE, element == lanes * (COUNT_WRAP + 1) - 1);
+    end
+    while (query_source.size() > 0) begin
+      wait_cycles(10000);
+    end
+    wait_quiet("match count wrap");
+    score_logging = 1'b0;
+    score = score_log.size() == 1 ? score_log[0] : 64'd0;
+    $display("query of %0d elements scored %016h, match count %0d", lanes * (COUNT_WRAP + 1), score, score[63:48]);
+    if (score_log.size() != 1 || score[63:48] != 16'(COUNT_WRAP + 1 + others * (lanes - 1))) begin
+      fail($sformatf("the query of %0d matches gave %0d scores, the last %016h with a match count of %0d",
+                     COUNT_WRAP + 1 + others * (lanes - 1), score_log.size(), score, score[63:48]));
+    end
+    check_counters("match count wrap");
+  endtask
+
   task automatic test_edges();
     longint hit_latency;
     longint miss_latency;
@@ -1178,6 +1302,7 @@ module sdp_tb;
       push_element(random_key(), random_bf16(0), 16'hBEEF, element == 300 * lanes - 1);
     end
     wait_quiet("long query");
+    match_count_wrap();
 
     // a search, a value read and an accumulation take a fixed time
     measure_latency(send_index[0], "hit in word 0", hit_latency);
@@ -1650,13 +1775,132 @@ module sdp_tb;
     check_counters("rotation");
   endtask
 
+  // CTRL.CLEAR takes effect at the edge at which a counter counts one event, or offset edges from it. A load with
+  // an element offered during it first sets every counter above 0.
+  task automatic clear_meets_count(input int counter, input int offset);
+    int          falls;
+    longint      effect;
+    longint      event_cycle;
+    longint      seen_cycle;
+    logic [31:0] ignored;
+    string       where;
+
+    where = $sformatf("CLEAR meeting a count of register %0d at offset %0d", REG_ELEMENTS + 6'(counter), offset);
+    push_beats(256, 255);
+    wait_load_beats(1);
+    push_element(send_index[0], 16'h3F80, 16'h6000, 1'b1);
+    wait_quiet(where);
+    if (counter == 4) begin
+      write_register(REG_CTRL, 32'd0);
+    end
+
+    plan_access(300, falls, effect);
+    event_cycle = effect + offset - (counter == 1 ? MATCH_COUNT_LATENCY : 1);
+    fork
+      timed_access(1'b1, REG_CTRL, {30'd0, 1'b1, counter != 4}, falls, effect, ignored);
+      case (counter)
+        // ELEMENTS and MATCHES count an element, STALLS the first cycle that it waits
+        0, 1, 4: begin
+          query_release_cycle = event_cycle - 1;
+          push_element(send_index[counter + 1], 16'h3F80, 16'h6001, 1'b1);
+        end
+        2: begin
+          score_release_cycle = event_cycle - 1;
+          push_element(send_index[3], 16'h3F80, 16'h6002, 1'b1);
+        end
+        // the last beat of a full list is also its last write
+        default: begin
+          push_beats(255, -1);
+          wait_load_beats(255);
+          load_release_cycle = event_cycle - 1;
+          load_source.push_back({1'b1, make_beat(255)});
+        end
+      endcase
+    join
+    case (counter)
+      0, 1: seen_cycle = last_accept_cycle;
+      2: seen_cycle = last_score_cycle;
+      3: seen_cycle = last_beat_cycle;
+      default: seen_cycle = stall_start_cycle;
+    endcase
+    if (seen_cycle != event_cycle) begin
+      fail($sformatf("%s: the event came in cycle %0d, the plan was %0d", where, seen_cycle, event_cycle));
+    end
+    query_release_cycle = 0;
+    load_release_cycle = 0;
+    score_release_cycle = 0;
+    if (counter == 4) begin
+      enable_engine();
+    end
+    wait_quiet(where);
+    check_counters(where);
+  endtask
+
+  // a STATUS write clearing LOAD_ERROR takes effect at the edge at which a new error sets it, or offset edges from
+  // it; kind 0 ends the packet early, and kind 1 leaves ld_tlast off beat N-1
+  task automatic error_meets_clear(input int kind, input int offset);
+    int          falls;
+    longint      effect;
+    longint      event_cycle;
+    longint      seen_cycle;
+    logic [31:0] ignored;
+    string       where;
+
+    where = $sformatf("LOAD_ERROR clear meeting the error of %s tlast at offset %0d",
+                      kind == 0 ? string'("an early") : string'("a missing"), offset);
+    wait_quiet(where);
+    write_register(REG_LIST_LEN, kind == 0 ? 8 : 4);
+    plan_access(40, falls, effect);
+    event_cycle = effect + offset - 1;
+    fork
+      timed_access(1'b1, REG_STATUS, 32'd1, falls, effect, ignored);
+      begin
+        load_source.push_back({1'b0, make_beat(0)});
+        wait_load_beats(1);
+        load_release_cycle = event_cycle - 1;
+        load_source.push_back({kind == 0, make_beat(1)});
+        if (kind == 1) begin
+          load_source.push_back({1'b1, make_beat(2)});
+        end
+        while (load_beats < 2) begin
+          @(negedge clk);
+        end
+        seen_cycle = last_beat_cycle;
+      end
+    join
+    if (seen_cycle != event_cycle) begin
+      fail($sformatf("%s: the beat with the error came in cycle %0d, the plan was %0d", where, seen_cycle,
+                     event_cycle));
+    end
+    load_release_cycle = 0;
+    wait_quiet(where);
+    check_status(where);
+  endtask
+
+  // every count but LOADS past 65,536, checked on both sides of it
+  task automatic count_carry();
+    write_register(REG_LIST_LEN, CAPACITY);
+    push_beats(256, 255);
+    clear_counters_quiet();
+    for (int batch = 0; batch < 9; batch++) begin
+      for (int query = 0; query < COUNT_WRAP / 8; query++) begin
+        push_element(send_index[$urandom_range(CAPACITY - 1)], 16'h3F80, 16'(query), 1'b1);
+      end
+      wait_quiet("count carry");
+      if (batch >= 6) begin
+        check_counters($sformatf("%0d one-element queries", count_queries));
+      end
+    end
+  endtask
+
   // every register, reset values, writes, reads, CLEAR, LOAD_ERROR and counters
 
   task automatic test_registers();
     logic [31:0] data;
     logic [31:0] elements_before;
-    longint      low_bound;
-    longint      high_bound;
+    int          length;
+    int          falls;
+    longint      effect;
 
     start_engine();
     write_register(REG_CTRL, 32'd0);
@@ -1716,37 +1960,39 @@ module sdp_tb;
     check_counters("counters after traffic");
     check_status("status after traffic");
 
-    // CLEAR in quiet, then against counting
+    // CLEAR in quiet, then at a known edge during traffic; the keys miss, since only a lane that is otherwise
+    // idle counts a match at a fixed edge
     clear_counters_quiet();
     check_counters("after CLEAR");
     for (int query = 0; query < 150; query++) begin
-      push_random_query(random_length(), 0);
+      length = random_length();
+      for (int element = 0; element < length; element++) begin
+        push_element(32'h8000_0000 | 32'($urandom), random_bf16(0), 16'($urandom), element == length - 1);
+      end
     end
     wait_elements(50);
-    fork
-      begin
-        write_register(REG_CTRL, 32'd3);
-      end
-      begin
-        while (cfg_req !== 1'b1) begin
-          @(negedge clk);
-        end
-        high_bound = total_elements;
-        while (cfg_ack !== 1'b1) begin
-          @(negedge clk);
-        end
-        low_bound = total_elements;
-      end
-    join
+    plan_access(8, falls, effect);
+    timed_access(1'b1, REG_CTRL, 32'd3, falls, effect, data);
     wait_quiet("CLEAR against counting");
-    read_register(REG_ELEMENTS, data);
-    if (data < 32'(total_elements - low_bound) || data > 32'(total_elements - high_bound)) begin
-      fail($sformatf("ELEMENTS reads %0d after a CLEAR during traffic, outside %0d to %0d", data,
-                     total_elements - low_bound, total_elements - high_bound));
+    check_counters("after a CLEAR during traffic");
+
+    // clears meeting counts and load errors
+    score_ready_percent = 100;
+    query_gap_percent = 0;
+    make_list(CAPACITY, 1, 0);
+    write_register(REG_LIST_LEN, CAPACITY);
+    for (int counter = 0; counter < 5; counter++) begin
+      for (int offset = -2; offset <= 2; offset++) begin
+        clear_meets_count(counter, offset);
+      end
     end
-    counters_exact = 1'b0;
-    clear_counters_quiet();
-    check_counters("after a CLEAR in quiet");
+    for (int kind = 0; kind < 2; kind++) begin
+      for (int offset = -2; offset <= 2; offset++) begin
+        error_meets_clear(kind, offset);
+      end
+    end
+    check_counters("after the meetings");
+    count_carry();
 
     // LOAD_ERROR is written 1 to clear
     make_list(30, 0, 0);
@@ -1945,6 +2191,142 @@ module sdp_tb;
     model_list_len = int'(data);
   endtask
 
+  // rst_n falls in the cycle that ends at the edge of a transfer, or offset edges from it, and the source keeps
+  // offering. The transfer takes place only before the fall, and an offer not taken is taken after the reset.
+  task automatic reset_meets_transfer(input int stream, input int offset);
+    longint transfer_cycle;
+    longint seen_cycle;
+    string  what;
+    string  where;
+
+    case (stream)
+      0: what = "query element";
+      1: what = "list beat";
+      default: what = "score";
+    endcase
+    where = $sformatf("core reset meeting a %s at offset %0d", what, offset);
+    wait_quiet(where);
+    case (stream)
+      0: begin
+        transfer_cycle = cycle + 20;
+        query_release_cycle = transfer_cycle - 1;
+        push_element(send_index[0], 16'h3F80, 16'h7000, 1'b1);
+      end
+      1: begin
+        write_register(REG_LIST_LEN, 4);
+        load_source.push_back({1'b0, make_beat(0)});
+        wait_load_beats(1);
+        transfer_cycle = cycle + 20;
+        load_release_cycle = transfer_cycle - 1;
+        load_source.push_back({1'b1, make_beat(1)});
+      end
+      default: begin
+        score_release_cycle = cycle + 1000;
+        push_element(send_index[0], 16'h3F80, 16'h7001, 1'b1);
+        wait_cycles(ISOLATED_LATENCY + 10);
+        transfer_cycle = cycle + 20;
+        score_release_cycle = transfer_cycle - 1;
+      end
+    endcase
+    keep_offers = 1'b1;
+    wait_until(transfer_cycle + offset - 1);
+    #(period_ns * 0.2);
+    core_reset_pulse(16.0);
+    keep_offers = 1'b0;
+    query_release_cycle = 0;
+    load_release_cycle = 0;
+    score_release_cycle = 0;
+    case (stream)
+      0: seen_cycle = last_accept_cycle;
+      1: seen_cycle = last_beat_cycle;
+      default: seen_cycle = last_score_cycle;
+    endcase
+    if ((seen_cycle == transfer_cycle) != (offset > 0)) begin
+      fail($sformatf("%s: transfer %s in cycle %0d", where, seen_cycle == transfer_cycle ? "taken" : "not taken",
+                     transfer_cycle));
+    end
+    expect_register(REG_ELEMENTS, 32'd0, where);
+    expect_register(REG_QUERIES, 32'd0, where);
+    expect_register(REG_LOADS, 32'd0, where);
+    expect_register(REG_STATUS, 32'd0, where);
+    enable_engine();
+    wait_quiet(where);
+    check_status(where);
+    check_counters(where);
+  endtask
+
+  // ENABLE written offset cycles after rst_n rises, with an element offered through the reset
+  task automatic release_meets_transfer(input int offset);
+    int          falls;
+    longint      effect;
+    longint      rise_cycle;
+    longint      enable_cycle;
+    logic [31:0] ignored;
+    string       where;
+
+    where = $sformatf("ENABLE raised %0d cycles after the core reset ends", offset);
+    wait_quiet(where);
+    plan_access(40, falls, effect);
+    rise_cycle = effect - int'(cfg_period_ns / period_ns) / 2 - WRITE_LATENCY - offset;
+    enable_cycle = effect > rise_cycle + RELEASE_EDGES + PENDING_EDGES ? effect
+                                                                        : rise_cycle + RELEASE_EDGES + PENDING_EDGES;
+    keep_offers = 1'b1;
+    fork
+      timed_access(1'b1, REG_CTRL, 32'd1, falls, effect, ignored);
+      begin
+        core_reset_assert();
+        push_element(send_index[1], 16'h3F80, 16'h7100, 1'b1);
+        wait_until(rise_cycle);
+        #(period_ns * 0.2);
+        core_reset_release();
+        keep_offers = 1'b0;
+      end
+    join
+    wait_quiet(where);
+    // qry_tready rises at the edge after ENABLE, and the element goes at the next
+    if (last_accept_cycle != enable_cycle + 2) begin
+      fail($sformatf("%s: element taken in cycle %0d, expected %0d after ENABLE in cycle %0d", where,
+                     last_accept_cycle, enable_cycle + 2, enable_cycle));
+    end
+    check_counters(where);
+  endtask
+
+  // ELEMENTS read at edge k after rst_n falls, with an element offered from the fall. Up to the third edge the
+  // core counts the element, which the forced-low qry_tready does not transfer.
+  task automatic read_meets_reset(input int k);
+    int          falls;
+    longint      effect;
+    longint      count_before;
+    longint      expected;
+    logic [31:0] data;
+    string       where;
+
+    where = $sformatf("ELEMENTS read at edge %0d after rst_n falls", k);
+    wait_quiet(where);
+    count_before = count_elements;
+    plan_access(30, falls, effect);
+    query_release_cycle = effect - k;
+    push_element(send_index[2], 16'h3F80, 16'h7200, 1'b1);
+    keep_offers = 1'b1;
+    fork
+      timed_access(1'b0, REG_ELEMENTS, 32'd0, falls, effect, data);
+      begin
+        wait_until(effect - k);
+        #(period_ns * 0.2);
+        core_reset_pulse(16.0);
+        keep_offers = 1'b0;
+        query_release_cycle = 0;
+      end
+    join
+    expected = k > WINDOW_EDGES ? 0 : count_before + (k == WINDOW_EDGES ? 1 : 0);
+    if (data !== 32'(expected)) begin
+      fail($sformatf("%s: read %0d, expected %0d", where, data, expected));
+    end
+    enable_engine();
+    wait_quiet(where);
+    check_counters(where);
+  endtask
+
   task automatic test_resets();
     start_engine();
     query_gap_percent = 20;
@@ -2001,6 +2383,29 @@ module sdp_tb;
       core_reset_in_transfer(offset, offset % 2 == 1);
     end
     check_reset_values_except_ctrl("after core resets in transfers");
+
+    // core reset around transfers and a register read
+    enable_engine();
+    load_list(64, 0);
+    wait_quiet("before the reset offsets");
+    score_ready_percent = 100;
+    query_gap_percent = 0;
+    load_gap_percent = 0;
+    for (int stream = 0; stream < 3; stream++) begin
+      for (int offset = -2; offset <= 2; offset++) begin
+        reset_meets_transfer(stream, offset);
+      end
+    end
+    for (int offset = -2; offset <= 2; offset++) begin
+      release_meets_transfer(offset);
+    end
+    load_list(64, 0);
+    wait_quiet("before the reads in a reset");
+    for (int k = 1; k <= WINDOW_EDGES + 1; k++) begin
+      read_meets_reset(k);
+    end
+    score_ready_percent = 70;
+    query_gap_percent = 20;
 
     // configuration reset in each cycle of a register transfer
     for (int offset = 0; offset < 56; offset++) begin
