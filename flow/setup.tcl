@@ -76,10 +76,17 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* ICG* SDFL*}
 # The delay cells serve hold repair alone, where one takes the place of several small buffers. Elsewhere
 # they stay barred, so that no port or setup repair takes one for a buffer.
 set delay_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+# The address nets of the index SRAMs are held untouched during hold repair, so that the short path from
+# the load address is delayed on its own branch. A delay cell on the address net itself would sit in the
+# probe loop.
 proc repair_hold {margin} {
+  set address_nets [get_nets -of_objects [get_pins -of_objects \
+    [get_cells -hierarchical * -filter "ref_name == fakeram_256x64"] -filter "name =~ addr_in*"]]
+  set_dont_touch $address_nets
   unset_dont_use $::delay_cells
   repair_timing -hold -hold_margin $margin
   set_dont_use $::delay_cells
+  unset_dont_touch $address_nets
 }
 
 proc write_stage {name} {
