@@ -69,5 +69,5 @@ reason = "an outside pin, synchronized on both edges by three flops of cfg_clk"
 scheme = "other"
 from = ["rst_n"]
 modes = ["func"]
-reason = "the raw core reset forces qry_tready, ld_tready and sc_tvalid low at once, and so also masks the transfer that the score FIFO counts; every flop it reaches is held by the synchronized reset from the third clk edge after either edge of rst_n, which is before any such capture is used"
+reason = "the raw core reset forces qry_tready, ld_tready and sc_tvalid low at once, and so also masks the transfer that the score FIFO counts; every flop it reaches is held by the synchronized reset from the third clk edge after either edge of rst_n, and a transfer that the core takes in the edges before is cleared there, seen only by a register read performed in those edges as the interface states under Resets"
 
