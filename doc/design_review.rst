@@ -7,9 +7,8 @@ and R10 and R11 from a second review of the fixed plan. Every fix is part of
 Beihai-SDP specification and Beihai-SDP interface. Tests are runs of the
 top-level testbench, named by the plusargs with which the sign-off command
 runs them, and layout runs are named by their record in runs/. Unless a row
-says otherwise, a result is that of the fourth full sign-off (run
-signoff-4), which passed on the signed-off layout of the frozen RTL (run
-route-3).
+says otherwise, a result is that of sign-off run 8, which passed on the
+signed-off layout of the frozen RTL (run route-14).
 
 .. list-table::
    :header-rows: 1
@@ -45,13 +44,16 @@ route-3).
        about 50 ps early if the first tree shows that it saves hold cells.
        A late SRAM clock is never used.
      - run cts-1 (SRAM clock arrival against the mean of the lane
-       registers, hold buffers ahead of SRAM inputs), and the clock-tree
-       stage of run route-3
-     - Pass. In cts-1 the SRAM clocks were -5.3 to +4.9 ps off their lane
-       registers at the slow corner and -0.8 to +4.4 ps at the fast, and 51
-       of 3,929 hold buffers lie at SRAM inputs. In route-3 the offsets
-       were -8.4 to -1.4 ps and -2.0 to +2.7 ps, with 27 of 2,823 buffers.
-       An early SRAM clock was not tried.
+       registers, hold buffers ahead of SRAM inputs), the clock-tree stage
+       of run route-14, and the hold buffers by class of runs route-3 and
+       route-14
+     - Pass. The first trees balanced every SRAM, but their count of hold
+       buffers at SRAM inputs missed those behind other cells: counted by
+       the pins they delay, route-3 had 609 of 4,091. The value SRAMs are
+       now 19 to 21 ps early at FF (42 to 49 ps at SS), the index SRAMs
+       within -2.2 to +4.2 ps at FF, for the probe loop, and route-14 has
+       347 of 821 hold cells at SRAM inputs, none on an index SRAM's
+       ``addr_in``.
    * - R3
      - Flushing subnormal BF16 inputs gave +0 for 0x0001 x 0x7180, whose
        exact product 2^-33 is a normal FP32 value.
@@ -87,7 +89,7 @@ route-3).
        check (``make check-xreset``)
      - Pass. The four-state check found no unknown control output in 257
        core and 64 configuration samples, on the frozen RTL and on the
-       netlist of run route-3.
+       netlist of run route-14.
    * - R6
      - LIST_LEN 0 flagged every empty load as an error, since a packet has at
        least one beat. LIST_LEN 512 sent without ``ld_tlast`` on beat 256
@@ -136,7 +138,7 @@ route-3).
        and the project's floorplan check (``make check-floorplan``)
      - Pass. The channels were 16.9 um wide in place-1 and are 17.24 um in
        the frozen outline. The stock command tapped every channel row, and
-       the floorplan check passed on the layout of run route-3.
+       the floorplan check passed on the layout of run route-14.
    * - R10
      - A configuration reset registered at the same ``cfg_clk`` edge as a
        write could clear part of the held write, so that the core performed

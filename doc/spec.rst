@@ -60,7 +60,7 @@ multiplier, the product FIFO and the adder follow the decision, and the lane
 shows its partial at edge a+28. The reducer's chain and the score output add
 the rest. A miss passes the adder by, so it is three cycles shorter. The
 testbench's ``edges`` run measures three isolated hits and three isolated
-misses. In the fourth full sign-off (run signoff-4), on the frozen RTL, it
+misses. In sign-off run 8, on the frozen RTL, it
 printed 41 cycles for each hit and 38 for each miss, on the RTL and in every
 run on the synthesized and routed netlists. It fails unless every isolated
 hit takes exactly 41 cycles and every isolated miss exactly 38. The
@@ -359,27 +359,33 @@ generated clocks. The setup uncertainty is 30 ps and the hold uncertainty
 and mode ``shift`` holds both at 1.
 
 Each clock has one tree from its pin on the south edge. The core tree drives
-the flops, the clock gates and the SRAM clock pins. The SRAM clock pins are
-balanced with the lane registers, because neither half of the probe cycle
-needs skew. Each SRAM has a clock buffer of its own beside the leaf buffer
-whose registers arrive closest to the mean of its lane registers, fed from
-that leaf buffer's input. A late SRAM clock is never used, since it adds to
-the hold requirement of every SRAM input. An SRAM clock up to about 50 ps
-early would trade margin of the compare half for hold at the SRAM inputs.
-The first clock tree (run cts-1) balanced the SRAMs to within -5.3 to
-+4.9 ps of their lane registers at the slow corner and needed only 51 hold
-buffers at SRAM inputs, so the early clock was not tried. For the signed-off
-layout (run route-3) the clock-tree stage of the layout flow gave offsets of
--8.4 to -1.4 ps at the slow corner and -2.0 to +2.7 ps at the fast corner.
+the flops, the clock gates and the SRAM clock pins. Each SRAM has a clock
+buffer of its own beside a buffer of the core tree near its clock pin, fed
+from that buffer's input, and sized to bring the SRAM to its target at both
+corners. A late SRAM clock is never used, since it adds to the hold
+requirement of every SRAM input.
+
+The index SRAMs are balanced with their lane registers (the registers that
+drive their inputs or take their read data), because an early clock there
+would come off the probe loop. The value SRAMs are clocked 20 ps early at
+FF, which scales to 42 to 49 ps at SS. Every SRAM input needs 50 ps of hold,
+and the value SRAMs' input and read paths have over 400 ps of setup slack to
+give. The first clock trees had balanced every SRAM and counted few hold
+buffers at SRAM inputs, but that count followed only chains of new buffers.
+Counted by the pins that each buffer delays, route-3 had 609 hold buffers at
+SRAM inputs (Hold buffers by class, in runs/). On the signed-off layout (run
+route-14) the clock-tree stage gave the index SRAMs offsets of -15.0 to
+-1.2 ps at the slow corner and -2.2 to +4.2 ps at the fast corner, and the
+value SRAMs -48.8 to -41.8 ps and -20.9 to -18.7 ps.
 
 The clock-pin slew limit is 60 ps at TT, and the port registers sit within
 30 ps of the mean clock arrival. The tree builder aims at 55 ps at the
 registers, and clock buffers whose slowest pin is over 50 ps at the slow
-corner are then upsized. On the signed-off layout (run route-3) the final
-stage of the flow measured a worst clock-pin slew of 51.5 ps at the slow
-corner, with no pin over 60 ps. The fourth full sign-off, on the same
-layout, measured 32.8 ps at TT, a clock skew of 25.2 ps, and a port
-register skew of at most 5.7 ps (5.1 ps at the slow corner).
+corner are then upsized. On the signed-off layout (run route-14) the final
+stage of the flow measured a worst clock-pin slew of 51.0 ps at the slow
+corner, with no pin over 60 ps. Sign-off run 8, on the same layout,
+measured 32.9 ps at TT, a clock skew of 35.3 ps, and a port register skew
+of at most 16.7 ps.
 
 Clock gates (ICGx1, through ``sdp_clock_gate``) serve the loader, the
 register file, the counters and, in each lane, the read-data register, the
@@ -485,7 +491,7 @@ unknown sample never starts an access with holding registers that were
 never written, nor clears or steps the counters. The project's four-state
 reset check (``make check-xreset``) applies both resets at 16 ns from an
 unknown start. On the frozen RTL and on the netlist of the signed-off layout
-(run route-3) it found no unknown control output in 257 core and 64
+(run route-14) it found no unknown control output in 257 core and 64
 configuration samples.
 
 Scan
@@ -495,11 +501,16 @@ Every flop except the reset synchronizers' becomes an SDFHx1 scan flop. The
 SDFHx1 has only a QN output, so each chain inverts once a flop. There are 16
 chains on ``scan_in[15:0]`` and ``scan_out[15:0]``. Fifteen are on ``clk``,
 balanced within 10% of their mean length, and one is on ``cfg_clk``. Chains
-are stitched in placement order. ``scan_en`` at 1 turns every clock gate on
+are stitched by location after the first placement, each over a strip of the
+core. Once the clock tree is built, each chain is reordered within its own
+flops: its clock leaves go in bands of 5 ps of arrival from latest to
+earliest, each leaf's flops together and by nearest neighbour, so that a
+shift path rarely captures on a later leaf than it launches. A chain keeps
+its ports and its last flop, which is never a synchronizer's first stage. ``scan_en`` at 1 turns every clock gate on
 and holds the SRAMs' ``ce_in`` and ``we_in`` low, so a shift never reads or
 writes the lists.
 
-The signed-off layout (run route-3) has 14,882 flops, of which 14,876 are
+The signed-off layout (run route-14) has 14,882 flops, of which 14,876 are
 scan flops on 16 chains: 15 of 986 or 987 flops on ``clk`` and one of 75 on
 ``cfg_clk``. The six others are the reset synchronizers. A full shift
 therefore takes 987 cycles of 10 ns. These figures come from the project's
@@ -544,10 +555,14 @@ gives it.
      - 89.7%
      - 8.1%
      - 2.3%
-   * - signed-off layout (run route-3, ``check-vt``)
+   * - layout of run route-3 (``check-vt``)
      - 88.6%
      - 9.1%
      - 2.3%
+   * - signed-off layout (run route-14, ``check-vt``)
+     - 88.3%
+     - 9.1%
+     - 2.6%
 
 Floorplan
 ---------
@@ -585,7 +600,7 @@ The floorplan script keeps these sites and rows for every later netlist and
 prints the utilization that the netlist gives in them. The project's
 floorplan check holds the outline to an aspect of 1.4 within 1% and the
 starting utilization to 56% within 0.5%. On the signed-off layout (run
-route-3) it found an aspect of 1.3996, a start of 55.98% and 65.2% of the
+route-14) it found an aspect of 1.3996, a start of 55.98% and 63.9% of the
 core used by cells, taps and macros after routing.
 
 SRAM row and channels
@@ -606,8 +621,15 @@ lane count is redrawn. The SRAMs keep a halo of 1.08 um for their pin wires.
 The channel carries the SRAM pin wires, the read-data and address registers
 of the probe loop, the load bus registers of the lane and the hold buffers of
 the SRAM inputs. Its utilization is watched on its own. After the clock tree
-of the signed-off layout (run route-3) the four channels held 53.4% to 68.8%
-of their rows (57.6%, 68.8%, 61.7% and 53.4% from west to east).
+of the signed-off layout (run route-14) the four channels held 53.2% to
+57.9% of their rows (53.2%, 57.0%, 55.5% and 57.9% from west to east).
+
+Each lane's probe loop is held in an inclusive region along its index SRAM's
+pin edge, as tall as the SRAM and sized for half density. The floorplan
+script finds the loop by query: the lane's registers in the fan-in of the
+SRAM's ``addr_in`` pins, and the logic that their outputs and those pins
+share (256 to 271 cells a lane). Logic that the loops of two lanes share
+stays free. Other cells may still sit in the region.
 
 Rows shorter than 14 um get no taps from the stock tap command, so the
 floorplan script places one tap in the middle of every row that the command
@@ -686,12 +708,14 @@ VSS with the timer's default activity. A pitch of 21.6 um for M7 and M8 gave
 2.84% on VDD, with the worst cells in the top rows of the channels, far from
 an M8 strap, so both were halved.
 
-The fourth full sign-off (run signoff-4), on the signed-off layout of run
-route-3, found every supply pin and shape of both rails connected to the M9
-pins, and a worst static drop of 1.17% (8.2 mV) on VDD, at lane 3's value
-SRAM, and 0.97% (6.8 mV) on VSS, at lane 1's value SRAM. The first full
+Sign-off run 8, on the signed-off layout of run route-14, found every supply
+pin and shape of both rails connected to the M9 pins, and a worst static
+drop of 1.18% (8.2 mV) on VDD and 0.97% (6.8 mV) on VSS. The first full
 sign-off (run signoff-1) had found 1.17% and 0.98% on the layout of run
-route-1. These figures rest on the assumed SRAM powers and are estimates.
+route-1. These figures rest on the SRAMs' power and are estimates. Sign-off
+takes the SRAMs' power from their Liberty views with the workload's activity
+and adds the specification's figures above, 34.2 mW for the eight in run
+signoff-8.
 
 Timing margins
 --------------
@@ -731,13 +755,14 @@ The clock to QN is that of SDFHx1 in the SS LVT library at a 20 ps clock
 slew and about 6 fF of load (the compare, one equality compare and the wire).
 The SRAM setup rests on the typical-only view and is an estimate.
 
-The signed-off layout (run route-3) gives the post-route setup slack of each
+The signed-off layout (run route-14) gives the post-route setup slack of each
 lane's loop at the slow corner in the table below. The first column is
 reported by the final stage of the layout flow on its own extraction. The
-other two come from the project's probe-loop check (``make
+others come from the project's probe-loop check (``make
 check-probe-loop``), which times the final netlist with its SPEF and the
-functional constraints, with propagated clocks, once from all of the lane's
-registers and once from its 64 read-data registers alone.
+functional constraints, with propagated clocks, from all of the lane's
+registers, once with the flow's SPEF and once with that of sign-off run 8,
+and from its 64 read-data registers alone with the latter.
 
 .. list-table::
    :header-rows: 1
@@ -745,40 +770,56 @@ registers and once from its 64 read-data registers alone.
    * - lane
      - final stage (ps)
      - probe-loop check (ps)
+     - with sign-off's extraction (ps)
      - from the read-data registers (ps)
    * - 0
-     - 211.1
-     - 211.6
-     - 219.7
+     - 268.7
+     - 269.0
+     - 280.7
+     - 304.6
    * - 1
-     - 202.2
-     - 202.8
-     - 219.1
+     - 259.2
+     - 271.6
+     - 280.7
+     - 300.4
    * - 2
-     - 226.9
-     - 227.7
-     - 239.7
+     - 289.7
+     - 290.3
+     - 299.6
+     - 319.2
    * - 3
-     - 151.0
-     - 152.1
-     - 193.8
+     - 273.0
+     - 275.9
+     - 281.8
+     - 288.1
 
 In every lane the worst path starts at a key register and runs through the
 at-most compare to ``addr_in``. The slacks rest on the SRAMs' typical view
 and are estimates. The probe-loop check also takes the SRAM setup time
 without the 10% derate, which the constraints apply to the SRAM delays only.
 
-The budget is optimistic. It leaves 445 ps, and the routed loops keep 151 to
-227 ps. The budget assumed LVT registers, while the built loop registers are
+The loops are held alike by the layout, not left to the placement of each
+run. Each lane's loop lies in a region at its index SRAM's pin edge (see SRAM
+row and channels). The layout stages hold each loop to 180 ps of margin by
+a maximum delay of 820 ps from any register to the index SRAMs' address
+pins, so that the timing repairs do not trade the loop's slack for area.
+The exception is the flow's own, and sign-off and this check time the loop
+against the clock. Hold repair leaves the index SRAMs' address nets
+untouched, so the short path from the load address takes its delay on its
+own branch rather than in the loop. Before these measures the four loops
+of one netlist read from 117 to 227 ps and moved by up to 90 ps from run to
+run (Probe loops of the four lanes, in runs/).
+
+The budget is optimistic. It leaves 445 ps, and the routed loops keep 259 to
+290 ps. The budget assumed LVT registers, while the built loop registers are
 RVT (see Vt), and the measured slack has not been broken down into the
 budget's items. The phase mux was moved out of the loop into registers and
 the at-most compare written as a prefix tree after the first placement,
 which had left only 110 to 141 ps with ideal clocks (run place-1).
 
 The probe loop is not the block's worst path. On the same layout the worst
-setup slack at SS is +25.8 ps in the final stage of the flow and +32.6 ps in
-the fourth full sign-off, both inside lane 0's FP32 adder. The worst hold
-slack at FF is +9.4 ps and +8.8 ps, both on scan inputs.
+setup slack at SS is +27.1 ps in the final stage of the flow and +36.0 ps in
+sign-off run 8. The worst hold slack at FF is +5.4 ps in both.
 
 SRAM read half
 ~~~~~~~~~~~~~~
@@ -817,13 +858,17 @@ therefore needs about 23 ps of added delay, placed in the channel. This is an
 estimate, because the SRAM hold rests on the typical-only view. A late SRAM
 clock would add its lateness to every one of these inputs.
 
-The layout needed far less. Hold repair after the first clock tree (run
-cts-1) added 3,929 hold buffers, of which 51 lie ahead of SRAM inputs and
-2,538 ahead of scan inputs. For the signed-off layout (run route-3) the
-timing repair of the same stage added 2,823 buffers, 27 of them ahead of SRAM
-inputs and 1,783 ahead of scan inputs. At that stage the other SRAM inputs
-met hold at FF, with the 10 ps margin of the repair, without an added
-buffer.
+Measured before any repair on the tree of route-3's netlist, the write data
+reached ``wd_in`` in about 57 ps at FF and missed by up to 14.9 ps at the
+index SRAMs and 16.8 ps at the value SRAMs. The value SRAMs are therefore
+clocked 20 ps early at FF, and their inputs need few cells. The index SRAMs
+stay balanced for the probe loop, so their write data takes delay cells.
+On the signed-off layout (run route-14) 347 of the 821 hold cells delay SRAM
+inputs, nearly all of them on the index SRAMs' ``wd_in``. Hold is repaired
+to zero after the tree and at global route, and to 5 ps on the extracted
+layout, which covers the largest difference of 3.5 ps that was measured
+between the flow's extraction and sign-off's (Hold buffers by class, in
+runs/).
 
 Port budgets
 ~~~~~~~~~~~~
