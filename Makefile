@@ -86,7 +86,8 @@ $(VIEWS_DIR)/sdp_top_shift.sdc: $(VIEWS_INPUTS)
 	  $(LAYPNR) $(LAYPNR_LOG) $(VIEWS_DIR)/shift.log flow/views.tcl
 
 # The views read back as the top level reads them: abstract and stream at a small top, both timing models
-# against the port budgets, and the netlist with its parasitics in each mode. Outside the landing checks.
+# against the port budgets with the top's registers at the block registers' arrival that the netlist gives at
+# each corner, and the netlist with its parasitics in each mode. Outside the landing checks.
 CHECKED_VIEWS ?= $(VIEWS_DIR)
 VIEWS_CHECK_OUT ?= $(CURDIR)/build/views-check
 VIEWS_CHECK_ENV = PLATFORM_DIR=$(PLATFORM_DIR) VIEWS=$(CHECKED_VIEWS) TOP=$(CURDIR)/checks/views_top.v
@@ -98,14 +99,18 @@ views_step = $(2) > $(VIEWS_CHECK_OUT)/$(1) 2>&1 || status=1; $(VIEWS_CHECK_LINE
 .PHONY: views-check views-check-selftest
 views-check: $(if $(filter $(VIEWS_DIR),$(CHECKED_VIEWS)),views)
 	@mkdir -p $(VIEWS_CHECK_OUT)
-	@rm -f $(VIEWS_CHECK_OUT)/timing_slow.tsv $(VIEWS_CHECK_OUT)/timing_fast.tsv
+	@rm -f $(VIEWS_CHECK_OUT)/timing_slow.tsv $(VIEWS_CHECK_OUT)/timing_fast.tsv \
+	  $(VIEWS_CHECK_OUT)/arrival_slow.tsv $(VIEWS_CHECK_OUT)/arrival_fast.tsv
 	@status=0; \
 	$(call views_step,top.log,$(VIEWS_CHECK_ENV) LAYOUT_DEF=$(LAYOUT_DIR)/final.def \
 	  $(CHECK_OPENROAD) checks/views_top.tcl) \
 	$(call views_step,gds.log,$(VIEWS_CHECK_ENV) $(KLAYOUT_PYTHON) checks/views_gds.py \
 	  $(CHECKED_VIEWS)/sdp_top.lef $(CHECKED_VIEWS)/sdp_top.gds) \
 	for corner in slow fast; do \
+	  $(call views_step,arrival_$$corner.log,$(VIEWS_CHECK_ENV) CORNER=$$corner \
+	    OUTPUT=$(VIEWS_CHECK_OUT)/arrival_$$corner.tsv $(CHECK_STA) checks/views_arrival.tcl) \
 	  $(call views_step,timing_$$corner.log,$(VIEWS_CHECK_ENV) CORNER=$$corner \
+	    ARRIVALS=$(VIEWS_CHECK_OUT)/arrival_$$corner.tsv \
 	    OUTPUT=$(VIEWS_CHECK_OUT)/timing_$$corner.tsv $(CHECK_STA) checks/views_timing.tcl) \
 	done; \
 	$(call views_step,corners.log,python3 checks/views_corners.py $(VIEWS_CHECK_OUT)/timing_slow.tsv \
@@ -117,7 +122,8 @@ views-check: $(if $(filter $(VIEWS_DIR),$(CHECKED_VIEWS)),views)
 	else echo "views-check FAIL ($(CHECKED_VIEWS), logs in $(VIEWS_CHECK_OUT))"; exit 1; fi
 
 # Damaged copies in the check's own folder: a pin of the abstract, an arc of the slow model and a loaded net of
-# the parasitics taken out, then a cell of the netlist renamed. Every step that reads a damaged view must fail.
+# the parasitics taken out, then a cell of the netlist renamed, then the core clock of mode func left ideal.
+# Every step that reads a damaged view must fail.
 VIEWS_SELFTEST = $(CURDIR)/build/views-check/selftest
 views-check-selftest: views
 	@python3 checks/views_damage.py $(VIEWS_DIR) $(VIEWS_SELFTEST)
@@ -135,6 +141,12 @@ views-check-selftest: views
 	if grep -q "^VIEWS NETLIST func FAIL: cells" $(VIEWS_SELFTEST)/netlist.log; then \
 	  echo "damaged: VIEWS NETLIST func FAIL: cells, as it must"; \
 	else echo "damaged: the renamed cell was not found (log $(VIEWS_SELFTEST)/netlist.log)"; status=1; fi; \
+	rm -f $(VIEWS_SELFTEST)/arrival.tsv; \
+	PLATFORM_DIR=$(PLATFORM_DIR) VIEWS=$(VIEWS_SELFTEST)/arrival CORNER=fast OUTPUT=$(VIEWS_SELFTEST)/arrival.tsv \
+	  $(CHECK_STA) checks/views_arrival.tcl > $(VIEWS_SELFTEST)/arrival.log 2>&1; \
+	if grep -q "^VIEWS ARRIVAL fast FAIL: clk" $(VIEWS_SELFTEST)/arrival.log && \
+	  [ ! -e $(VIEWS_SELFTEST)/arrival.tsv ]; then echo "damaged: VIEWS ARRIVAL fast FAIL: clk, as it must"; \
+	else echo "damaged: the ideal core clock was measured (log $(VIEWS_SELFTEST)/arrival.log)"; status=1; fi; \
 	if [ $$status = 0 ]; then echo "views-check-selftest PASS"; else echo "views-check-selftest FAIL"; exit 1; fi
 
 # Tables of the integration notes: pins and scan chains from the views, clock insertion delay from the final

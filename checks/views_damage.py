@@ -77,3 +77,11 @@ if count != 1:
     sys.exit("views damage: no scan flop in the netlist")
 (netlist / "sdp_top.v").write_text(text)
 print("views damage: %s names the unknown cell SDFHx1_ASAP7_75t_X" % (netlist / "sdp_top.v"))
+
+# third set: constraints of mode func whose core clock is left ideal, so no register arrival can be measured
+arrival = target / "arrival"
+fresh_copy(source, arrival, ["sdp_top_func.sdc"])
+text = (source / "sdp_top_func.sdc").read_text()
+text = replace_once(text, r"^set_propagated_clock \[get_clocks \{clk\}\]\n", "", "propagation of clk", re.M)
+(arrival / "sdp_top_func.sdc").write_text(text)
+print("views damage: %s leaves clk ideal" % (arrival / "sdp_top_func.sdc"))

@@ -130,7 +130,18 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
 # The budgets count from the mean clock arrival at the block's registers. The top's own registers at these
-# ports are taken to be clocked within the model's insertion delay, early at its least and late at its most.
+# ports are clocked early at the least arrival at a block register, taken from the netlist at this corner, and
+# late at the model's most insertion delay. The least rather than the mean is the conservative end for input
+# hold and output setup, and the model's least insertion is not used, since it can be that of an early SRAM.
+if {[catch {open $::env(ARRIVALS)} table]} {
+  stop arrival "no register arrivals of the netlist: $table"
+}
+set registers [dict create]
+foreach line [lrange [split [string trim [read $table]] \n] 1 end] {
+  lassign [split $line \t] clock count least mean
+  dict set registers $clock [list $least $mean]
+}
+close $table
 proc insertion {clock} {
   capture [list report_clock_latency -include_internal_latency -clocks $clock -digits 2] text
   if {![regexp {rise -> rise.*?\n\s*(-?[0-9.]+)\s+(-?[0-9.]+) internal clock latency} $text -> early late]} {
@@ -141,10 +152,18 @@ proc insertion {clock} {
 foreach {clock period} {clk 1000 cfg_clk 4000} {
   lassign [insertion $clock] early late
   set insertion_of($clock) [list $early $late]
+  if {![dict exists $registers $clock] ||
+      ![string is double -strict [lindex [dict get $registers $clock] 0]] ||
+      ![string is double -strict [lindex [dict get $registers $clock] 1]]} {
+    stop arrival "no register arrival of $clock in $::env(ARRIVALS)"
+  }
+  lassign [dict get $registers $clock] least mean
+  lappend aligned [format "%s %.1f ps (mean %.1f)" $clock $least $mean]
   create_clock -name ${clock}_outside -period $period
-  set_clock_latency -source -early $early [get_clocks ${clock}_outside]
+  set_clock_latency -source -early $least [get_clocks ${clock}_outside]
   set_clock_latency -source -late $late [get_clocks ${clock}_outside]
 }
+result arrival 1 "top's registers from the least block register arrival: [join $aligned {, }]"
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 set_clock_groups -asynchronous -group {clk clk_outside} -group {cfg_clk cfg_clk_outside}
