@@ -278,3 +278,178 @@ Not checked
 As in run views-1, the top was not routed, the LEF has no antenna data, the
 GDS is compared with the abstract at its pins and outline only, and the
 models' power and the SPEF at the fast corner were not read back.
+
+Rerun after the fix, run views-3
+--------------------------------
+
+The read-back now clocks the small top's registers at the block's ports
+early at the least arrival at a block register, no longer at the model's
+least insertion. A step of its own (``checks/views_arrival.tcl``) reads the
+hand-off netlist, the constraints of mode ``func`` and the SPEF in OpenSTA
+with the kit's libraries of each corner, removes the OCV derates, and takes
+the rising arrival for an ideal edge at the clock ports at every register
+clock pin. The SRAM clock pins are left out, because the SRAMs hold no port
+data and the value SRAMs are clocked early on purpose. The least arrival is
+used rather than the mean, because it is the conservative end for input hold
+and output setup, and the late edge stays at the model's most insertion
+delay. The step fails when a register has no clock, when the clock is not
+propagated or when an arrival is not a finite figure above zero, and the
+timing step fails without its table.
+
+Run views-3 read the same views of layout route-14 with the check of commit
+e092d85, and ``make views-check`` passed. The fast corner's lines:
+
+::
+
+  ok   clk          14804 register clock pins, least 124.8 ps at g_lane[0].u_lane.u_search.data[9]$_DFF_P_/CLK, mean 141.8 ps, SRAM clock pins from 109.7 ps not counted
+  ok   cfg_clk      78 register clock pins, least 33.3 ps at u_cfg_port.hold_wdata[18]$_DFFE_PP_/CLK, mean 36.0 ps
+  VIEWS ARRIVAL fast PASS
+  ok   arrival      top's registers from the least block register arrival: clk 124.8 ps (mean 141.8), cfg_clk 33.3 ps (mean 36.0)
+  ok   budgets      every group within its budget at the top
+  VIEWS TIMING fast PASS
+  views-check PASS (/work/main/build/views)
+
+Clock arrival at the block's register clock pins, and the models' least
+insertion at the small top (ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - register clock pins
+     - least SS / FF
+     - mean SS / FF
+     - model's least at the top SS / FF
+   * - ``clk``
+     - 14,804
+     - 221.1 / 124.8
+     - 255.6 / 141.8
+     - 204.4 / 113.9
+   * - ``cfg_clk``
+     - 78
+     - 59.1 / 33.3
+     - 63.1 / 36.0
+     - 65.0 / 36.0
+
+The figures agree within 0.1 ps with the clock insertion table of the
+integration notes, and the SRAM clock pins' least arrival (194.6 ps at SS,
+109.7 ps at FF) with the models' ``min_clock_tree_path`` at zero slew.
+
+Inputs, by group (ps). Setup slack does not depend on the early edge and is
+as in run views-2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - setup slack SS / FF
+     - hold slack SS / FF, views-3
+     - hold slack SS / FF, views-2
+   * - query stream
+     - 150.7 / 334.9
+     - 31.9 / 4.4
+     - 15.3 / -6.5
+   * - score stream (``sc_tready``)
+     - 55.3 / 280.0
+     - 34.7 / 7.5
+     - 18.0 / -3.4
+   * - list load
+     - 148.9 / 281.8
+     - 34.9 / 10.2
+     - 18.3 / -0.7
+   * - register port
+     - 1966.0 / 2171.0
+     - 21.7 / 4.8
+     - 27.7 / 7.5
+   * - ``scan_in[14:0]``
+     - 282.6 / 442.0
+     - 20.9 / 4.1
+     - 4.3 / -6.8
+   * - ``scan_in[15]``
+     - 2277.4 / 2324.7
+     - 21.9 / 2.4
+     - 27.9 / 5.1
+   * - ``rst_n``, release against ``clk``
+     - 798.4 / 1191.9
+     - not checked
+     - not checked
+   * - ``cfg_rst_n``, release against ``cfg_clk``
+     - 6342.5 / 6371.6
+     - not checked
+     - not checked
+
+Outputs, by group (ps). Hold slack does not depend on the early edge and is
+as in run views-2 at FF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - setup slack SS / FF, views-3
+     - hold slack SS / FF
+     - setup slack SS, views-2
+   * - query stream (``qry_tready``)
+     - 199.3 / 390.7
+     - 257.8 / 120.8
+     - 182.7
+   * - score stream
+     - 239.8 / 386.4
+     - 125.4 / 53.9
+     - 223.2
+   * - list load (``ld_tready``)
+     - 145.1 / 290.0
+     - 230.8 / 119.7
+     - 128.5
+   * - register port
+     - 2095.3 / 2242.4
+     - 126.5 / 59.6
+     - 2101.2
+   * - ``scan_out[14:0]``
+     - 297.8 / 443.1
+     - 118.5 / 44.1
+     - 281.1
+   * - ``scan_out[15]``
+     - 2207.5 / 2293.4
+     - 132.2 / 56.3
+     - 2213.4
+   * - ``rst_n`` to ``qry_tready``, ``ld_tready``, ``sc_tvalid``
+     - 562.2 / 812.1
+     - not checked
+     - 562.2
+   * - ``cfg_rst_n`` to ``cfg_ack``
+     - 4601.0 / 4699.3
+     - not checked
+     - 4601.0
+
+Both models pass, the corners compare as before and the netlist steps give
+the figures of run views-2. On ``cfg_clk``, which drives no SRAM, the model's
+least insertion is already a register's, but at the slew of the top's
+BUFx4_ASAP7_75t_L, while the netlist step takes an ideal edge. The register
+port and ``scan_in[15]`` are therefore held 2.7 ps (FF) and 5.9 ps (SS)
+tighter than in run views-2, and their hold at FF falls to 4.8 and 2.4 ps.
+For the same reason the FF figures on ``clk`` are about 4 ps below those of
+the estimate in run views-2 (+8.6 ps on the query stream there, +4.4 ps
+here). Input hold at FF stays thin in every group: a top-level register
+that feeds these ports and is clocked more than 2.4 to 10.2 ps before the
+block's earliest register misses hold.
+
+``make views-check-selftest`` passed with the damaged views above and one
+more set, constraints of mode ``func`` without the propagation of ``clk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - damaged view
+     - step
+     - result
+   * - ``sdp_top_func.sdc`` with ``clk`` ideal
+     - OpenSTA, register arrival at FF
+     - ``FAIL clk 14804 register clock pins, 0 without a finite arrival
+       above zero, clock not propagated``; no table written
+
+The other five damaged views failed at the same steps with the same lines
+as above. The late edge of the top's registers was not changed. It rests on
+the model's most insertion delay, which is a register's (273.5 ps at SS and
+155.4 ps at FF at zero slew, where the latest SRAM clock pin is at 254.0 and
+143.7 ps). The top was not routed, and the models' power and the SPEF at the
+fast corner were not read back, as in run views-2.
