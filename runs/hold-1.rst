@@ -200,6 +200,7 @@ Before and after at sign-off
 
 Sign-off run 6 judged route-3 under the limits that carry the outline, and
 sign-off run 8 judged route-14. Power is at TT with the workload's activity.
+
 .. list-table::
    :header-rows: 1
 
@@ -252,7 +253,8 @@ sign-off run 8 judged route-14. Power is at TT with the workload's activity.
      - 25.2 ps
      - 35.3 ps
 
-Both runs gave SIGNOFF PASS. The standard cells' leakage hardly moved: the
+Both runs gave SIGNOFF PASS, with all 36 slack items met (setup, hold and the
+other checks of both modes at SS, TT and FF). The standard cells' leakage hardly moved: the
 hold cells lost 0.54 uW, and the probe loops' upsized gates and the larger
 SLVT share (2.6% against 2.3%) took most of it back. The SRAMs' Liberty
 leakage (1.031 mW) dominates the figure. The reordered chains added 16 mm of
