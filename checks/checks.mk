@@ -8,14 +8,14 @@ CHECK_MODELS = $(CHECK_DIR)/models/cells.v
 SRAM_MODELS = tb/fakeram_256x64.sv tb/fakeram7_256x32.sv
 CHECK_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
-.PHONY: checks check-xreset check-probe-loop check-vt check-floorplan check-scan
+.PHONY: checks check-xreset check-probe-loop check-vt check-floorplan check-scan check-wraps
 .PHONY: check-selftests check-xreset-selftest check-probe-loop-selftest check-vt-selftest
-.PHONY: check-floorplan-selftest check-scan-selftest
+.PHONY: check-floorplan-selftest check-scan-selftest check-wraps-selftest
 
 # every check on the final layout; each runs even when an earlier one fails
 checks:
 	@status=0; \
-	for check in xreset probe-loop vt floorplan scan; do \
+	for check in xreset probe-loop vt floorplan scan wraps; do \
 	  $(CHECK_MAKE) check-$$check XRESET_NETLIST=$(CHECK_LAYOUT_DIR)/final.v \
 	    LAYOUT=$(CHECK_LAYOUT_DIR)/final.def SCAN_NETLIST=$(CHECK_LAYOUT_DIR)/final.v || status=1; \
 	done; \
@@ -23,7 +23,7 @@ checks:
 
 check-selftests:
 	@status=0; \
-	for check in xreset probe-loop vt floorplan scan; do \
+	for check in xreset probe-loop vt floorplan scan wraps; do \
 	  $(CHECK_MAKE) check-$$check-selftest || status=1; \
 	done; exit $$status
 
@@ -161,3 +161,42 @@ check-scan-selftest:
 	@python3 checks/damage.py scan $(SCAN_NETLIST) $(CHECK_DIR)/selftest/scan/netlist.v
 	$(call expect_failure,check-scan SCAN_NETLIST=$(CHECK_DIR)/selftest/scan/netlist.v \
 	  SCAN_OUT=$(CHECK_DIR)/selftest/scan,$(CHECK_DIR)/selftest/scan.log)
+
+# counters past 2^32 on the RTL: the bench's wrap test with the counters and its model preset a few counts
+# short of the wrap, once with both halves about to carry and once with the lower half alone
+WRAPS_PRESET ?= checks/counter_preset.sv
+WRAPS_OUT ?= $(CHECK_DIR)/wraps
+WRAPS_STARTS = fffffffd 0000fffd
+
+check-wraps: $(CHECK_MODELS)
+	@mkdir -p $(WRAPS_OUT)
+	@status=0; \
+	ls rtl/*.sv $(SRAM_MODELS) $(CHECK_MODELS) tb/sdp_tb_arith.sv tb/sdp_tb.sv $(WRAPS_PRESET) > $(WRAPS_OUT)/files.f \
+	  || status=1; \
+	for start in $(WRAPS_STARTS); do \
+	  log=$(WRAPS_OUT)/$$start.log; \
+	  $(call check_simulate_rtl,$(WRAPS_OUT)/files.f,sdp_tb,1) +test=wrap +start=$$start > $$log 2>&1 || status=1; \
+	  grep -q "^counters preset to $$start" $$log || status=1; \
+	  grep -q '^BENCH PASS' $$log || status=1; \
+	  ! grep -q 'BENCH FAIL\| ERROR ' $$log || status=1; \
+	  counts=$$(grep -m1 '^ELEMENTS ' $$log); \
+	  echo "from $$start: $${counts:-no counts}"; \
+	  high=$$(echo $$start | cut -c1-4); \
+	  for value in $$(echo "$$counts" | awk '{print $$2, $$4, $$6, $$8, $$10}'); do \
+	    if [ "$$(echo $$value | cut -c1-4)" = "$$high" ]; then status=1; fi; \
+	  done; \
+	  grep -m3 'ERROR\|BENCH FAIL' $$log; \
+	done; \
+	if [ $$status = 0 ]; then \
+	  echo "check-wraps PASS: every counter carried past its upper half and matched the model"; \
+	else \
+	  echo "check-wraps FAIL: a counter off the model, a count that did not carry, or a run that did not finish (logs in $(WRAPS_OUT))"; \
+	fi; exit $$status
+
+check-wraps-selftest:
+	@mkdir -p $(CHECK_DIR)/selftest/wraps
+	@sed 's/sdp_tb.count_loads = start;/sdp_tb.count_loads = start + 1;/' checks/counter_preset.sv \
+	  > $(CHECK_DIR)/selftest/wraps/counter_preset.sv
+	@! cmp -s checks/counter_preset.sv $(CHECK_DIR)/selftest/wraps/counter_preset.sv
+	$(call expect_failure,check-wraps WRAPS_PRESET=$(CHECK_DIR)/selftest/wraps/counter_preset.sv \
+	  WRAPS_OUT=$(CHECK_DIR)/selftest/wraps,$(CHECK_DIR)/selftest/wraps.log)

@@ -1895,6 +1895,37 @@ module sdp_tb;
 
   // every register, reset values, writes, reads, CLEAR, LOAD_ERROR and counters
 
+  // Counters past 2^32. A run cannot count that far, so make check-wraps presets the counters and this
+  // model a few counts short of the wrap at preset_counters, from outside the bench. Without the preset the
+  // test checks the same counts from zero.
+  event preset_counters;
+
+  task automatic test_wrap();
+    start_engine();
+    score_ready_percent = 100;
+    make_list(CAPACITY, 1, 0);
+    write_register(REG_LIST_LEN, CAPACITY);
+    push_beats(256, 255);
+    wait_quiet("wrap load");
+    -> preset_counters;
+    wait_cycles(1);
+    check_counters("after the preset");
+    for (int round = 0; round < 3; round++) begin
+      write_register(REG_CTRL, 32'd0);
+      push_element(send_index[round], 16'h3F80, 16'h1, 1'b1);
+      wait_cycles(7);
+      enable_engine();
+      for (int query = 0; query < 12; query++) begin
+        push_element(send_index[$urandom_range(511)], 16'h3F80, 16'(query), 1'b1);
+      end
+      push_beats(256, 255);
+      wait_quiet("wrap round");
+      check_counters($sformatf("round %0d after the preset", round));
+    end
+    $display("ELEMENTS %08h MATCHES %08h QUERIES %08h LOADS %08h STALLS %08h", 32'(count_elements),
+             32'(count_matches), 32'(count_queries), 32'(count_loads), 32'(count_stalls));
+  endtask
+
   task automatic test_registers();
     logic [31:0] data;
     logic [31:0] elements_before;
@@ -2616,6 +2647,7 @@ module sdp_tb;
       "resets": test_resets();
       "idle_reset": test_idle_reset();
       "cases": test_cases();
+      "wrap": test_wrap();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
   endtask
