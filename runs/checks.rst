@@ -1,11 +1,12 @@
 Project checks
 ==============
 
-Five short checks cover the targets that the sign-off command does not
-measure. ``make checks`` runs all of them on the final layout and fails if
-any one fails. Each check also has a self-test, ``make check-NAME-selftest``,
-which damages a copy of its input in ``build/checks/selftest`` and passes only
-when the check fails on that copy. ``make check-selftests`` runs all five.
+Six short checks cover the targets that the sign-off command does not
+measure. ``make checks`` runs all of them, on the final layout where they
+read one, and fails if any one fails. Each check also has a self-test,
+``make check-NAME-selftest``, which damages a copy of its input in
+``build/checks/selftest`` and passes only when the check fails on that copy.
+``make check-selftests`` runs all six.
 
 .. list-table::
    :header-rows: 1
@@ -40,6 +41,14 @@ when the check fails on that copy. ``make check-selftests`` runs all five.
      - scan shift at 10 ns on both clocks through all 16 chains at once, each
        chain's length and inversion traced from the netlist
      - netlist with one scan flop's SI pin left open
+   * - ``check-wraps``
+     - the testbench's ``wrap`` test on the RTL, with the five counters of the
+       register block and the bench's model preset together to FFFFFFFD and
+       to 0000FFFD after a load (``checks/counter_preset.sv``, bound into the
+       bench from outside, since the sign-off testbench may not reach inside
+       the design); every register read equals the model, and every counter
+       carries past its upper half
+     - preset with the model's LOADS one above the register's
 
 The targets of ``check-floorplan`` and ``check-vt`` are in
 ``checks/targets.tcl``.
@@ -100,6 +109,24 @@ checks`` passed again:
    * - ``check-scan``
      - pass, every chain shifts its length
 
+On layout route-14 ``make checks`` passed in the build of a clean checkout
+of release 1.0 (run signoff-10): ``check-probe-loop`` worst lane 0 at
+269.0 ps, ``check-vt`` SLVT 2.6%, LVT 9.1% and RVT 88.3% of 48,685 cells, and
+``check-wraps`` on the RTL:
+
+.. code-block:: text
+
+   from fffffffd: ELEMENTS 00000024 MATCHES 00000024 QUERIES 00000024 LOADS 00000000 STALLS 00000372
+   from 0000fffd: ELEMENTS 00010024 MATCHES 00010024 QUERIES 00010024 LOADS 00010000 STALLS 00010372
+   check-wraps PASS: every counter carried past its upper half and matched the model
+
+On the damaged preset it failed as it must:
+
+.. code-block:: text
+
+   1639.360 ns ERROR round 0 after the preset, LOADS: register 7 reads 0000fffe, expected 0000ffff
+   check-wraps FAIL: a counter off the model, a count that did not carry, or a run that did not finish
+
 Limits of the checks
 --------------------
 
@@ -116,3 +143,6 @@ Limits of the checks
   pins, since there are no wires yet.
 * A synchronizer's first stage is recognized only where its D pin is driven,
   through buffers or inverters alone, by a flop of the other clock.
+* The counter wraps are checked on the RTL only, since the flat netlist has
+  no counter to preset, and only through the one bound preset. The counts
+  from zero to the preset are not simulated.
