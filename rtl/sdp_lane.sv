@@ -29,6 +29,17 @@ module sdp_lane #(
   localparam int ELEMENT_DEPTH = 2;
   localparam int QUERY_POINTER = $clog2(QUERY_DEPTH);
 
+  // the query and partial FIFOs wrap at QUERY_DEPTH, which need not be a power of two
+  function automatic logic [QUERY_POINTER-1:0] advance(input logic [QUERY_POINTER-1:0] pointer);
+    return pointer == QUERY_POINTER'(QUERY_DEPTH - 1) ? '0 : pointer + 1'b1;
+  endfunction
+
+  // Pointer codes past the last entry are never reached. The reads are clamped all the same, so that
+  // every code selects an entry and no read returns an unknown value.
+  function automatic logic [QUERY_POINTER-1:0] entry_of(input logic [QUERY_POINTER-1:0] pointer);
+    return {1'b0, pointer} < (QUERY_POINTER+1)'(QUERY_DEPTH) ? pointer : QUERY_POINTER'(QUERY_DEPTH - 1);
+  endfunction
+
   // list load registers
   logic        load_active;
   logic [7:0]  load_address;
@@ -259,7 +270,7 @@ module sdp_lane #(
   logic                     closing;
 
   assign query_nonempty = query_count != '0;
-  assign query_head = query_entry[query_read_pointer];
+  assign query_head = query_entry[entry_of(query_read_pointer)];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -268,10 +279,10 @@ module sdp_lane #(
       query_count <= '0;
     end else begin
       if (qend_valid) begin
-        query_write_pointer <= query_write_pointer + 1'b1;
+        query_write_pointer <= advance(query_write_pointer);
       end
       if (closing) begin
-        query_read_pointer <= query_read_pointer + 1'b1;
+        query_read_pointer <= advance(query_read_pointer);
       end
       query_count <= query_count + (QUERY_POINTER+1)'(qend_valid) - (QUERY_POINTER+1)'(closing);
     end
@@ -367,10 +378,10 @@ module sdp_lane #(
       part_valid <= 1'b0;
     end else begin
       if (closing) begin
-        partial_write_pointer <= partial_write_pointer + 1'b1;
+        partial_write_pointer <= advance(partial_write_pointer);
       end
       if (partial_pop) begin
-        partial_read_pointer <= partial_read_pointer + 1'b1;
+        partial_read_pointer <= advance(partial_read_pointer);
       end
       partial_count <= partial_count + (QUERY_POINTER+1)'(closing) - (QUERY_POINTER+1)'(partial_pop);
       part_valid <= partial_count + (QUERY_POINTER+1)'(closing) - (QUERY_POINTER+1)'(partial_pop) != '0;
@@ -396,7 +407,7 @@ module sdp_lane #(
     assign partial_entry[i] = entry;
   end
 
-  assign part_sum = partial_entry[partial_read_pointer][31:0];
-  assign part_matches = partial_entry[partial_read_pointer][47:32];
+  assign part_sum = partial_entry[entry_of(partial_read_pointer)][31:0];
+  assign part_matches = partial_entry[entry_of(partial_read_pointer)][47:32];
 
 endmodule

@@ -31,6 +31,15 @@ module sdp_reduce #(
   localparam int POINTER_BITS = $clog2(QUERY_DEPTH);
   localparam int CHAIN = 3 * (LANES - 1);
 
+  function automatic logic [POINTER_BITS-1:0] advance(input logic [POINTER_BITS-1:0] pointer);
+    return pointer == POINTER_BITS'(QUERY_DEPTH - 1) ? '0 : pointer + 1'b1;
+  endfunction
+
+  // codes past the last entry are never reached, but still select one, as in the lanes' FIFOs
+  function automatic logic [POINTER_BITS-1:0] entry_of(input logic [POINTER_BITS-1:0] pointer);
+    return {1'b0, pointer} < (POINTER_BITS+1)'(QUERY_DEPTH) ? pointer : POINTER_BITS'(QUERY_DEPTH - 1);
+  endfunction
+
   // descriptor FIFO; it can never overflow, since it holds only open queries
   logic [LANE_BITS-1:0]    first_lane_memory [QUERY_DEPTH];
   logic [15:0]             tag_memory [QUERY_DEPTH];
@@ -54,10 +63,10 @@ module sdp_reduce #(
       desc_count <= '0;
     end else begin
       if (desc_valid) begin
-        write_pointer <= write_pointer + 1'b1;
+        write_pointer <= advance(write_pointer);
       end
       if (start) begin
-        read_pointer <= read_pointer + 1'b1;
+        read_pointer <= advance(read_pointer);
       end
       if (desc_valid && !start) begin
         desc_count <= desc_count + 1'b1;
@@ -67,7 +76,7 @@ module sdp_reduce #(
     end
   end
 
-  assign first_lane = first_lane_memory[read_pointer];
+  assign first_lane = first_lane_memory[entry_of(read_pointer)];
 
   // a query starts once every lane holds its partial and the score FIFO has a slot for it
   assign start = part_valid == '1 && desc_count != '0 && score_room;
@@ -94,7 +103,7 @@ module sdp_reduce #(
   always_ff @(posedge clk) begin
     if (start) begin
       operand <= rotated;
-      meta_tag <= tag_memory[read_pointer];
+      meta_tag <= tag_memory[entry_of(read_pointer)];
       lane_matches <= part_matches;
     end
   end

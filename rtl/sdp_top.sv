@@ -42,7 +42,12 @@ module sdp_top #(
   output logic [15:0]  scan_out
 );
 
-  localparam int QUERY_DEPTH = 32;
+  // Open-query depth: the credits that a stream of one-element queries at L/8 elements a cycle holds at
+  // the start of a burst, with eight cycles to spare for a pause of the reducer. Derived in the
+  // specification, section Flow control.
+  localparam int CREDIT_HOLD = 31 + LANES;
+  localparam int PAUSE_MARGIN = 8;
+  localparam int QUERY_DEPTH = (LANES * (CREDIT_HOLD + PAUSE_MARGIN) + 7) / 8;
   localparam int LANE_BITS = $clog2(LANES);
 
   // scan chains are stitched in the layout
