@@ -71,7 +71,9 @@ proc set_layers {} {
   set_routing_layers -signal M2-M7 -clock M4-M7
 }
 
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* ICG* SDFL*}
+# barred cells, from the list that synthesis reads too
+source [expr {[info exists ::env(CELL_LIST)] ? $::env(CELL_LIST) : [file join [file dirname [info script]] cells.tcl]}]
+set_dont_use [barred layout]
 
 # The delay cells serve hold repair alone, where one takes the place of several small buffers. Elsewhere
 # they stay barred, so that no port or setup repair takes one for a buffer.
