@@ -9,8 +9,9 @@ foreach library $::env(SYNTH_LIBS) {
   read_liberty $library
 }
 
-# Flip-flops are LVT DFFHQNx1 only, the cell whose scan twin SDFHx1 replaces it in the floorplan.
-set_dont_use $::env(SYNTH_DONT_USE)
+# barred cells and their reasons, from the list that the layout reads too
+source $::env(CELL_LIST)
+set_dont_use [barred synthesis]
 set_tie_cells -high {TIEHIx1_ASAP7_75t_L H} -low {TIELOx1_ASAP7_75t_L L}
 
 # Registers keep their names and count one to one with the RTL's, and none stores its complement, so that

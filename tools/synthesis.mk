@@ -19,10 +19,8 @@ SLOW_VT_LIBS = $(foreach vt,LVT RVT SLVT, \
 SRAM_LIBS = $(ASAP7_LIB_DIR)/fakeram_256x64.lib $(ASAP7_LIB_DIR)/fakeram7_256x32.lib
 SYNTH_LIBS = $(SLOW_VT_LIBS) $(SRAM_LIBS)
 
-# The platform's weak cells stay barred. Of the flip-flops only DFFHQNx1_ASAP7_75t_L is used; scan flops are
-# swapped in after the floorplan. No clock gate is inferred: the RTL instantiates its own.
-SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* DHL* DLL* DFFL* DFFASRHQN* DFFHQx4* DFFHQNx2* DFFHQNx3* \
-  DFFHQNx1_ASAP7_75t_R DFFHQNx1_ASAP7_75t_SL
+# barred cells, with a reason for each, in a list that the layout reads too
+CELL_LIST ?= flow/cells.tcl
 
 .PHONY: synth synth-units eqcheck equivalence lanes-changed
 
@@ -33,11 +31,11 @@ $(SYNTH_DIR)/lanes.txt: lanes-changed
 	mkdir -p $(SYNTH_DIR)
 	echo $(LANES) | cmp -s - $@ || echo $(LANES) > $@
 
-$(SYNTH_NETLIST): $(RTL_FILES) $(CONSTRAINT_FILES) tools/synth.tcl tools/synthesis.mk $(SYNTH_DIR)/lanes.txt
+$(SYNTH_NETLIST): $(RTL_FILES) $(CONSTRAINT_FILES) $(CELL_LIST) tools/synth.tcl tools/synthesis.mk $(SYNTH_DIR)/lanes.txt
 	rm -rf $(SYNTH_DIR)/stages
 	mkdir -p $(SYNTH_DIR)
 	LANES=$(LANES) SYNTH_DIR=$(SYNTH_DIR) SYNTH_SDC=$(SYNTH_SDC) SYNTH_THREADS=$(SYNTH_THREADS) \
-	SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
+	SYNTH_LIBS="$(SYNTH_LIBS)" CELL_LIST=$(CELL_LIST) \
 	gatesyn --run-record $(SYNTH_DIR)/run.json tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 \
 	  || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
 	grep -E 'FLOW-040|PROOF-001' $(SYNTH_DIR)/synth.log || true
@@ -45,11 +43,11 @@ $(SYNTH_NETLIST): $(RTL_FILES) $(CONSTRAINT_FILES) tools/synth.tcl tools/synthes
 # The same synthesis with the units kept apart, for cell counts by unit.
 SYNTH_UNITS ?= sdp_cfg_port sdp_regs sdp_loader sdp_dispatch sdp_lane sdp_reduce sdp_score_out
 
-synth-units: $(RTL_FILES) $(CONSTRAINT_FILES) tools/synth.tcl tools/synthesis.mk
+synth-units: $(RTL_FILES) $(CONSTRAINT_FILES) $(CELL_LIST) tools/synth.tcl tools/synthesis.mk
 	rm -rf $(SYNTH_DIR)/units
 	mkdir -p $(SYNTH_DIR)/units
 	LANES=$(LANES) SYNTH_DIR=$(SYNTH_DIR)/units SYNTH_SDC=$(SYNTH_SDC) SYNTH_THREADS=$(SYNTH_THREADS) \
-	SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_UNITS="$(SYNTH_UNITS)" \
+	SYNTH_LIBS="$(SYNTH_LIBS)" CELL_LIST=$(CELL_LIST) SYNTH_UNITS="$(SYNTH_UNITS)" \
 	gatesyn tools/synth.tcl > $(SYNTH_DIR)/units/synth.log 2>&1 \
 	  || { tail -30 $(SYNTH_DIR)/units/synth.log; exit 1; }
 	grep -E 'FLOW-040' $(SYNTH_DIR)/units/synth.log || true
