@@ -42,7 +42,14 @@ proc mean_arrival {pins corner} {
   return [expr {$sum / [llength $pins]}]
 }
 
-# the lane registers of an sram: those that drive its inputs and those that take its read data
+# The list load's write registers in each lane, which reach the SRAMs' write data, address and enables. They
+# are clocked late on purpose below, so they take no part in placing the SRAM clocks.
+proc load_register {name} {
+  return [regexp {u_lane\.load_(index|address|active|value)\[?} [string map {\\ {}} $name]]
+}
+
+# the lane registers of an sram that set its clock: those that drive its inputs and those that take its read
+# data, the load's write registers left out
 proc lane_register_clocks {inst} {
   set cell [get_cells [$inst getName]]
   set clocks {}
@@ -57,7 +64,8 @@ proc lane_register_clocks {inst} {
     }
   }
   return [lmap pin [lsort -unique $clocks] {
-    expr {[get_full_name [get_property $pin instance]] in $::sram_names ? [continue] : $pin}
+    set name [get_full_name [get_property $pin instance]]
+    expr {$name in $::sram_names || [load_register $name] ? [continue] : $pin}
   }]
 }
 
@@ -157,6 +165,75 @@ foreach inst [dict keys $sram_clock_pins] {
 }
 detailed_placement
 estimate_parasitics -placement
+
+# The index SRAMs' write data comes from the load's write registers over short wires and needs 50 ps of hold,
+# which took 347 delay cells when the SRAM clock followed every lane register. Those registers have over
+# 400 ps of setup slack, so their clock is delayed instead, by buffers on each leaf net's load register pins,
+# sized from the hold miss measured at the fast corner. The SRAM clocks above follow the probe loop and read
+# registers alone.
+set hold_aim 5.0
+set write_pins {}
+foreach inst [dict keys $sram_clock_pins] {
+  if {[[$inst getMaster] getName] eq "fakeram_256x64"} {
+    foreach pin [$inst getITerms] {
+      if {[$pin isInputSignal] && [string match wd_in* [[$pin getMTerm] getName]]} {
+        lappend write_pins [get_pins [$pin getName]]
+      }
+    }
+  }
+}
+proc worst_hold {pins} {
+  set worst ""
+  foreach pin $pins {
+    set slack [get_property $pin slack_min]
+    if {$slack ne "" && ($worst eq "" || $slack < $worst)} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+set_propagated_clock [all_clocks]
+set write_miss [expr {$hold_aim - [worst_hold $write_pins]}]
+set load_leaves {}
+foreach inst [$block getInsts] {
+  if {[load_register [$inst getName]] && [regexp {^(SDFH|DFF)} [[$inst getMaster] getName]]} {
+    set clock_pin [$inst findITerm CLK]
+    dict lappend load_leaves [$clock_pin getNet] $clock_pin
+  }
+}
+puts [format "index sram write data: worst hold %.1f ps at the fast corner, aim %.1f ps; %d load register leaf nets" \
+  [expr {$hold_aim - $write_miss}] $hold_aim [dict size $load_leaves]]
+set load_delay_buffers 0
+if {$write_miss > 0} {
+  dict for {leaf clock_pins} $load_leaves {
+    set pins [lmap pin $clock_pins {get_pins [$pin getName]}]
+    set before_fast [mean_arrival $pins fast]
+    set before_slow [mean_arrival $pins slow]
+    set x 0
+    set y 0
+    foreach pin $clock_pins {
+      set x [expr {$x + [[$pin getBBox] xMin]}]
+      set y [expr {$y + [[$pin getBBox] yMin]}]
+    }
+    set location [list [microns [expr {$x / [llength $clock_pins]}]] [microns [expr {$y / [llength $clock_pins]}]]]
+    for {set stage 1} {$stage <= 4} {incr stage} {
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pins -location $location \
+        -buffer_name load_clock_delay -net_name load_clock
+      incr load_delay_buffers
+      estimate_parasitics -placement
+      if {[mean_arrival $pins fast] - $before_fast >= $write_miss} {
+        break
+      }
+    }
+    puts [format "  %s: %d load registers delayed %.1f ps fast, %.1f ps slow, %d buffers" [$leaf getName] \
+      [llength $pins] [expr {[mean_arrival $pins fast] - $before_fast}] \
+      [expr {[mean_arrival $pins slow] - $before_slow}] [expr {min($stage, 4)}]]
+  }
+}
+detailed_placement
+estimate_parasitics -placement
+puts [format "index sram write data: worst hold %.1f ps at the fast corner after %d delay buffers" \
+  [worst_hold $write_pins] $load_delay_buffers]
 
 # A leaf net that joins clock gates far apart can miss the clock pins' slew aim at the slow corner. Its
 # buffer takes the next size up until the slowest pin meets the aim.

@@ -21,13 +21,7 @@ set row_height 0.270
 set core_sites [expr {round(sqrt($core_target * 1.4) / $site_width)}]
 set core_rows [expr {round($core_target / ($core_sites * $site_width) / $row_height)}]
 
-# The outline was frozen with the RTL: 3,135 sites by 448 rows, which the netlist at the freeze gave at 56%.
-# A later netlist keeps it, and its utilization is printed below.
-set frozen_sites 3135
-set frozen_rows 448
-puts "outline from this netlist: $core_sites sites by $core_rows rows; frozen: $frozen_sites by $frozen_rows"
-set core_sites $frozen_sites
-set core_rows $frozen_rows
+puts "outline from this netlist: $core_sites sites by $core_rows rows"
 set core_width [expr {$core_sites * $site_width}]
 set core_height [expr {$core_rows * $row_height}]
 
