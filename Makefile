@@ -28,7 +28,7 @@ define checksum
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-SETUP := flow/setup.tcl flow/cells.tcl flow/reports.tcl tools/layout.mk $(SDC) $(wildcard constraints/*.sdc)
+SETUP := flow/setup.tcl flow/cells.tcl flow/reports.tcl tools/repair_options.tcl tools/layout.mk $(SDC) $(wildcard constraints/*.sdc)
 FLOORPLAN_INPUTS := $(NETLIST) $(SETUP) flow/floorplan.tcl flow/scan_swap.tcl flow/power_grid.tcl
 PLACE_INPUTS := $(LAYOUT_DIR)/floorplan.odb $(SETUP) flow/place.tcl flow/scan_stitch.tcl
 CTS_INPUTS := $(LAYOUT_DIR)/place.odb $(SETUP) flow/cts.tcl flow/scan_reorder.tcl

@@ -168,72 +168,87 @@ estimate_parasitics -placement
 
 # The index SRAMs' write data comes from the load's write registers over short wires and needs 50 ps of hold,
 # which took 347 delay cells when the SRAM clock followed every lane register. Those registers have over
-# 400 ps of setup slack, so their clock is delayed instead, by buffers on each leaf net's load register pins,
-# sized from the hold miss measured at the fast corner. The SRAM clocks above follow the probe loop and read
+# 400 ps of setup slack, so their clock is delayed instead, by buffers on each leaf net's write-data register
+# pins. The delay is sized from the miss at the SRAM and bounded by the hold slack of the load bus into the
+# same registers, so that no miss moves upstream. The SRAM clocks above follow the probe loop and read
 # registers alone.
-set hold_aim 5.0
-set write_pins {}
-foreach inst [dict keys $sram_clock_pins] {
-  if {[[$inst getMaster] getName] eq "fakeram_256x64"} {
-    foreach pin [$inst getITerms] {
-      if {[$pin isInputSignal] && [string match wd_in* [[$pin getMTerm] getName]]} {
-        lappend write_pins [get_pins [$pin getName]]
-      }
-    }
-  }
-}
-proc worst_hold {pins} {
-  set worst ""
-  foreach pin $pins {
-    set slack [get_property $pin slack_min]
-    if {$slack ne "" && ($worst eq "" || $slack < $worst)} {
-      set worst $slack
-    }
-  }
-  return $worst
-}
+set hold_aim 10.0
 set_propagated_clock [all_clocks]
-set write_miss [expr {$hold_aim - [worst_hold $write_pins]}]
-set load_leaves {}
+proc pin_hold {inst name} {
+  return [get_property [get_pins [[$inst findITerm $name] getName]] slack_min]
+}
+set write_leaves {}
 foreach inst [$block getInsts] {
-  if {[load_register [$inst getName]] && [regexp {^(SDFH|DFF)} [[$inst getMaster] getName]]} {
-    set clock_pin [$inst findITerm CLK]
-    dict lappend load_leaves [$clock_pin getNet] $clock_pin
+  if {[regexp {u_lane\.load_index\[} [string map {\\ {}} [$inst getName]]]} {
+    dict lappend write_leaves [[$inst findITerm CLK] getNet] $inst
   }
 }
-puts [format "index sram write data: worst hold %.1f ps at the fast corner, aim %.1f ps; %d load register leaf nets" \
-  [expr {$hold_aim - $write_miss}] $hold_aim [dict size $load_leaves]]
+set delay_steps {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx3_ASAP7_75t_L
+                 BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx2_ASAP7_75t_R}
 set load_delay_buffers 0
-if {$write_miss > 0} {
-  dict for {leaf clock_pins} $load_leaves {
-    set pins [lmap pin $clock_pins {get_pins [$pin getName]}]
-    set before_fast [mean_arrival $pins fast]
-    set before_slow [mean_arrival $pins slow]
-    set x 0
-    set y 0
-    foreach pin $clock_pins {
-      set x [expr {$x + [[$pin getBBox] xMin]}]
-      set y [expr {$y + [[$pin getBBox] yMin]}]
+set worst_before ""
+dict for {leaf registers} $write_leaves {
+  set miss 0.0
+  set room ""
+  foreach inst $registers {
+    set miss [expr {max($miss, $hold_aim - [pin_hold $inst QN])}]
+    set slack [pin_hold $inst D]
+    if {$room eq "" || $slack - $hold_aim < $room} {
+      set room [expr {$slack - $hold_aim}]
     }
-    set location [list [microns [expr {$x / [llength $clock_pins]}]] [microns [expr {$y / [llength $clock_pins]}]]]
-    for {set stage 1} {$stage <= 4} {incr stage} {
-      insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pins -location $location \
-        -buffer_name load_clock_delay -net_name load_clock
-      incr load_delay_buffers
+  }
+  if {$worst_before eq "" || $hold_aim - $miss < $worst_before} {
+    set worst_before [expr {$hold_aim - $miss}]
+  }
+  set target [expr {min($miss, $room)}]
+  if {$target < 2.0} {
+    puts [format "  %s: %d write-data registers, miss %.1f ps, room %.1f ps, left alone" [$leaf getName] \
+      [llength $registers] $miss $room]
+    continue
+  }
+
+  # stages of the smallest delay that reaches the target, each sized from the fast end
+  set pins [lmap inst $registers {get_pins [[$inst findITerm CLK] getName]}]
+  set before_fast [mean_arrival $pins fast]
+  set before_slow [mean_arrival $pins slow]
+  set x 0
+  set y 0
+  foreach inst $registers {
+    set x [expr {$x + [[$inst getBBox] xMin]}]
+    set y [expr {$y + [[$inst getBBox] yMin]}]
+  }
+  set location [list [microns [expr {$x / [llength $registers]}]] [microns [expr {$y / [llength $registers]}]]]
+  set stages 0
+  while {$stages < 3 && [mean_arrival $pins fast] - $before_fast < $target} {
+    set buffer [insert_buffer -buffer_cell [lindex $delay_steps 0] -load_pins $pins -location $location \
+      -buffer_name load_clock_delay -net_name load_clock]
+    incr stages
+    incr load_delay_buffers
+    foreach size $delay_steps {
+      replace_cell $buffer $size
       estimate_parasitics -placement
-      if {[mean_arrival $pins fast] - $before_fast >= $write_miss} {
+      if {[mean_arrival $pins fast] - $before_fast >= $target} {
         break
       }
     }
-    puts [format "  %s: %d load registers delayed %.1f ps fast, %.1f ps slow, %d buffers" [$leaf getName] \
-      [llength $pins] [expr {[mean_arrival $pins fast] - $before_fast}] \
-      [expr {[mean_arrival $pins slow] - $before_slow}] [expr {min($stage, 4)}]]
   }
+  puts [format "  %s: %d write-data registers, miss %.1f ps, room %.1f ps, delayed %.1f ps fast and %.1f ps slow by %d buffers" \
+    [$leaf getName] [llength $registers] $miss $room [expr {[mean_arrival $pins fast] - $before_fast}] \
+    [expr {[mean_arrival $pins slow] - $before_slow}] $stages]
 }
 detailed_placement
 estimate_parasitics -placement
-puts [format "index sram write data: worst hold %.1f ps at the fast corner after %d delay buffers" \
-  [worst_hold $write_pins] $load_delay_buffers]
+set worst_after ""
+dict for {leaf registers} $write_leaves {
+  foreach inst $registers {
+    set slack [pin_hold $inst QN]
+    if {$worst_after eq "" || $slack < $worst_after} {
+      set worst_after $slack
+    }
+  }
+}
+puts [format "index sram write data: worst hold %.1f ps before and %.1f ps after %d delay buffers, aim %.1f ps" \
+  $worst_before $worst_after $load_delay_buffers $hold_aim]
 
 # A leaf net that joins clock gates far apart can miss the clock pins' slew aim at the slow corner. Its
 # buffer takes the next size up until the slowest pin meets the aim.
@@ -294,6 +309,32 @@ estimate_parasitics -placement
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
+
+# hold at the SRAM inputs before repair, by macro and pin group
+proc report_sram_input_hold {aim} {
+  set groups {}
+  foreach inst [dict keys $::sram_clock_pins] {
+    set master [[$inst getMaster] getName]
+    foreach pin [$inst getITerms] {
+      if {![$pin isInputSignal] || [$pin getNet] eq "NULL" || [[$pin getMTerm] getName] eq "clk"} {
+        continue
+      }
+      regsub {\[.*} [[$pin getMTerm] getName] {} group
+      set slack [get_property [get_pins [$pin getName]] slack_min]
+      set key "$master $group"
+      if {![dict exists $groups $key]} {
+        dict set groups $key [list 0 0 1e9]
+      }
+      lassign [dict get $groups $key] pins misses worst
+      dict set groups $key [list [incr pins] [expr {$misses + ($slack < $aim)}] [expr {min($worst, $slack)}]]
+    }
+  }
+  dict for {key counts} $groups {
+    lassign $counts pins misses worst
+    puts [format "sram input hold %-28s %4d pins, %4d under %.0f ps, worst %.1f ps" $key $pins $misses $aim $worst]
+  }
+}
+report_sram_input_hold 5.0
 
 # Setup and hold at both corners. Hold is repaired to just under zero, which keeps out the router's own
 # padding of narrowly met endpoints: the routed layout is repaired again on its extracted wires.

@@ -116,6 +116,7 @@ proc report_clock_pin_slew {limit} {
 proc report_hold_buffers {} {
   set block [ord::get_db_block]
   set counts {}
+  set sram_pins {}
   set total 0
   foreach inst [$block getInsts] {
     if {![string match hold* [$inst getName]]} {
@@ -161,6 +162,8 @@ proc report_hold_buffers {} {
       set master [[[$pin getInst] getMaster] getName]
       if {[string match fakeram* $master]} {
         set class "sram input"
+        regsub {\[.*} [[$pin getMTerm] getName] {} group
+        dict incr sram_pins "$master $group"
       } elseif {$class eq "functional" && [string match SDFH* $master] && [[$pin getMTerm] getName] eq "SI"} {
         set class "scan shift"
       }
@@ -184,4 +187,7 @@ proc report_hold_buffers {} {
     puts [format "hold buffers, %-11s %5d" $class [dict get $counts $class]]
   }
   puts [format "hold buffers, %-11s %5d" total $total]
+  foreach key [lsort [dict keys $sram_pins]] {
+    puts [format "hold buffers ahead of %-24s %5d" $key [dict get $sram_pins $key]]
+  }
 }

@@ -81,12 +81,16 @@ set delay_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4
 # The address nets of the index SRAMs are held untouched during hold repair, so that the short path from
 # the load address is delayed on its own branch. A delay cell on the address net itself would sit in the
 # probe loop.
-proc repair_hold {margin} {
+source [file join [file dirname [info script]] .. tools repair_options.tcl]
+proc repair_hold {margin {options {}}} {
+  if {$options eq ""} {
+    set options $::hold_repair_options
+  }
   set address_nets [get_nets -of_objects [get_pins -of_objects \
     [get_cells -hierarchical * -filter "ref_name == fakeram_256x64"] -filter "name =~ addr_in*"]]
   set_dont_touch $address_nets
   unset_dont_use $::delay_cells
-  repair_timing -hold -hold_margin $margin
+  repair_timing -hold -hold_margin $margin {*}$options
   set_dont_use $::delay_cells
   unset_dont_touch $address_nets
 }
