@@ -1,6 +1,6 @@
 # place and route, four threads a run
-LAYPNR = laypnr -threads 4 -no_init -no_splash -exit
-LAYPNR_LOG = -log
+LAYOUT_TOOL = laypnr -threads 4 -no_init -no_splash -exit
+LAYOUT_LOG_OPTION = -log
 
 # Bounds of laypnr's tree builder, which flow/cts.tcl passes on: a slew aim at the registers' clock pins
 # under the 60 ps limit, and a skew bound, without which the builder spends skew on timing.
@@ -11,4 +11,4 @@ export CLOCK_TREE_BOUNDS
 KLAYOUT_PYTHON = $(PYTHON_EXE)
 
 # a constraint that matches nothing leaves one of these warnings in the stage log
-LAYPNR_UNMATCHED = grep -E '\[WARNING STA-[0-9]+\] .*(not found|does nothing)'
+LAYOUT_UNMATCHED = grep -E '\[WARNING STA-[0-9]+\] .*(not found|does nothing)'
