@@ -52,12 +52,12 @@ $(LAYOUT_DIR)/final.sum: $(LAYOUT_DIR)/eco.odb FORCE
 	$(call checksum,$(FINAL_INPUTS))
 
 $(LAYOUT_DIR)/%.odb: $(LAYOUT_DIR)/%.sum
-	$(LAYPNR) $(LAYPNR_LOG) $(LAYOUT_DIR)/$*.log flow/$*.tcl
-	@if $(LAYPNR_UNMATCHED) $(LAYOUT_DIR)/$*.log; then \
+	$(LAYOUT_TOOL) $(LAYOUT_LOG_OPTION) $(LAYOUT_DIR)/$*.log flow/$*.tcl
+	@if $(LAYOUT_UNMATCHED) $(LAYOUT_DIR)/$*.log; then \
 	  echo "constraints that match nothing in $*"; rm -f $@; exit 1; fi
 
 $(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/final.sum
-	$(LAYPNR) $(LAYPNR_LOG) $(LAYOUT_DIR)/final.log flow/final.tcl
+	$(LAYOUT_TOOL) $(LAYOUT_LOG_OPTION) $(LAYOUT_DIR)/final.log flow/final.tcl
 	cd $(LAYOUT_DIR) && $(KLAYOUT_PYTHON) $(CURDIR)/flow/stream.py final.def final.gds
 
 # the README's picture, from the final layout
@@ -77,13 +77,13 @@ views: $(VIEWS_DIR)/sdp_top_slow.lib $(VIEWS_DIR)/sdp_top_fast.lib $(VIEWS_DIR)/
 # abstract, the netlist and the constraints of mode func.
 $(VIEWS_DIR)/sdp_top_%.lib: $(VIEWS_INPUTS)
 	mkdir -p $(VIEWS_DIR)
-	VIEW_CORNER=$* VIEW_MODE=func VIEWS_DIR=$(VIEWS_DIR) $(LAYPNR) $(LAYPNR_LOG) $(VIEWS_DIR)/$*.log flow/views.tcl
+	VIEW_CORNER=$* VIEW_MODE=func VIEWS_DIR=$(VIEWS_DIR) $(LAYOUT_TOOL) $(LAYOUT_LOG_OPTION) $(VIEWS_DIR)/$*.log flow/views.tcl
 
 # the constraints of mode shift, from a session of their own
 $(VIEWS_DIR)/sdp_top_shift.sdc: $(VIEWS_INPUTS)
 	mkdir -p $(VIEWS_DIR)
 	VIEW_CORNER=slow VIEW_MODE=shift SDC=$(CURDIR)/constraints/shift.sdc VIEWS_DIR=$(VIEWS_DIR) \
-	  $(LAYPNR) $(LAYPNR_LOG) $(VIEWS_DIR)/shift.log flow/views.tcl
+	  $(LAYOUT_TOOL) $(LAYOUT_LOG_OPTION) $(VIEWS_DIR)/shift.log flow/views.tcl
 
 # The views read back as the top level reads them: abstract and stream at a small top, both timing models
 # against the port budgets with the top's registers at the block registers' arrival that the netlist gives at
@@ -164,7 +164,7 @@ doc-tables: $(VIEWS_DIR)/sdp_top_slow.lib $(VIEWS_DIR)/sdp_top_fast.lib $(LAYOUT
 	rm -f $(DOC_TABLES_DIR)/latency_*.txt
 	for corner in slow fast; do \
 	  VIEW_CORNER=$$corner LATENCY_OUT=$(DOC_TABLES_DIR)/latency_$$corner.txt \
-	    $(LAYPNR) $(LAYPNR_LOG) $(DOC_TABLES_DIR)/latency_$$corner.log scripts/clock_latency.tcl > /dev/null \
+	    $(LAYOUT_TOOL) $(LAYOUT_LOG_OPTION) $(DOC_TABLES_DIR)/latency_$$corner.log scripts/clock_latency.tcl > /dev/null \
 	    || { tail -5 $(DOC_TABLES_DIR)/latency_$$corner.log; exit 1; }; \
 	done
 	run="layout $(LAYOUT_RUN), commit $$(git rev-parse --short HEAD)"; \
