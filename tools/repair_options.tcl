@@ -1,6 +1,3 @@
-# Options of the router's timing repair that the flow's scripts pass on. By default its hold repair also
-# pads ends that meet the margin narrowly, which took about 300 of the 485 hold buffers after the clock tree
-# on one run; -hold_missed_only stops that. The routed stage's repair aims the ends it mends 5 ps further,
-# since wiring the new buffers moved such ends by up to 8 ps.
+# Options of the router's hold repair that the flow's repair_hold passes on. By default the repair also
+# pads ends that meet the margin narrowly on the nets it mends; -hold_missed_only stops that.
 set hold_repair_options {-hold_missed_only}
-set routed_hold_repair_options {-hold_missed_only -hold_beyond 5}
