@@ -27,7 +27,7 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 set_clock_uncertainty -hold 13 [all_clocks]
-repair_hold -0.1 $routed_hold_repair_options
+repair_hold -0.1
 read_sdc $::env(SDC)
 hold_probe_loops
 detailed_placement
