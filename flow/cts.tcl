@@ -187,6 +187,17 @@ set delay_steps {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4_
                  BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx2_ASAP7_75t_R}
 set load_delay_buffers 0
 set worst_before ""
+set clock_slew_aim 50.0
+proc worst_slew {pins} {
+  set worst 0.0
+  foreach pin $pins {
+    set slew [get_property $pin slew_max]
+    if {$slew ne "" && $slew > $worst} {
+      set worst $slew
+    }
+  }
+  return $worst
+}
 dict for {leaf registers} $write_leaves {
   set miss 0.0
   set room ""
@@ -224,13 +235,20 @@ dict for {leaf registers} $write_leaves {
       -buffer_name load_clock_delay -net_name load_clock]
     incr stages
     incr load_delay_buffers
+    set chosen [lindex $delay_steps 0]
     foreach size $delay_steps {
       replace_cell $buffer $size
       estimate_parasitics -placement
+      if {[worst_slew $pins] > $clock_slew_aim} {
+        continue
+      }
+      set chosen $size
       if {[mean_arrival $pins fast] - $before_fast >= $target} {
         break
       }
     }
+    replace_cell $buffer $chosen
+    estimate_parasitics -placement
   }
   puts [format "  %s: %d write-data registers, miss %.1f ps, room %.1f ps, delayed %.1f ps fast and %.1f ps slow by %d buffers" \
     [$leaf getName] [llength $registers] $miss $room [expr {[mean_arrival $pins fast] - $before_fast}] \
@@ -252,7 +270,6 @@ puts [format "index sram write data: worst hold %.1f ps before and %.1f ps after
 
 # A leaf net that joins clock gates far apart can miss the clock pins' slew aim at the slow corner. Its
 # buffer takes the next size up until the slowest pin meets the aim.
-set clock_slew_aim 50.0
 set clock_buffer_steps [lmap size {2 3 4 4f 5 6f 8 10 12 12f 16f 24} {format BUFx%s_ASAP7_75t_R $size}]
 foreach round {1 2 3 4} {
   set upsized 0
