@@ -44,7 +44,9 @@ Size and throughput
 A search takes eight probes of two cycles each. A lane runs two searches
 interleaved, so it finishes two elements every 16 cycles, and L lanes finish
 L/8 elements a cycle. The dispatcher spreads elements over the lanes in
-rotation, so queries of every length reach that rate.
+rotation, so queries of every length reach that rate. The one exception is
+a stream of one-element queries that nearly all match at five lanes, which
+the accumulators cannot keep up with (see Flow control).
 
 Both latencies are those of the RTL, counted in ``clk`` edges from the edge
 that accepts the element. An element accepted at edge a reaches its lane's
@@ -243,32 +245,207 @@ accumulation take a fixed time once started. Room is reserved before work
 enters.
 
 * An element enters a lane only when the lane's element FIFO has room.
-* A query opens only when a credit is free. There are 32 credits, one for
-  each open query, and every lane's query FIFO and partial FIFO hold 32
-  entries, so neither can overflow. A credit is taken when the query's first
-  element is accepted and returned when the reducer pops the query's
-  partials.
+* A query opens only when a credit is free. There are Q credits (22 at four
+  lanes, see Depth), one for each open query, and every lane's query FIFO and partial FIFO and the
+  reducer's descriptor FIFO hold Q entries, so none of them can overflow. A
+  credit is taken at the edge that accepts the query's first element and
+  returned when the reducer starts the query and pops its partials.
 * The reducer starts a query only when the score FIFO has room for it and
   for every query already in the adder chain.
 
 A low ``sc_tready`` therefore fills the score FIFO, then the partial FIFOs,
-and then holds new queries at the dispatcher through the credits.
+and then holds new queries at the dispatcher through the credits. With
+``sc_tready`` low from reset the block accepts exactly Q + 3L + 2 one-element
+queries: Q that hold the credits, 3L + 1 that have started and hold the
+slots of the score FIFO, and one whose score waits in the output register.
+That is 27, 36 and 45 queries at three, four and five lanes. ``qry_tready``
+then stays low. The first query after that is accepted four edges after the
+first score is taken, because the freed slot lets the reducer start a query
+two edges after the transfer, and its credit is free two edges later.
 
-The hardest case for the credits is a sustained stream of one-element
-queries at L/8 elements a cycle, which opens one query every 8/L cycles (two
-cycles at four lanes). If a credit is held for T cycles, that stream needs
-T x L/8 credits, so 32 credits carry it without a stall for any T up to
-256/L cycles, 64 at four lanes and 51 at five.
+Credit hold
+~~~~~~~~~~~
 
-For a one-element query that matches, the credit is taken at the edge that
-accepts the element. The match decision is written at most 19 edges later
-(18 for an element alone, see Size and throughput). The value read and the
-operand registers take two cycles, the multiplier two, the product FIFO one
-and the adder three, and the lane closes the query and shows its partial at
-most 29 cycles after acceptance. The reducer starts the query in that cycle,
-and the credit is free for the dispatcher's ready two edges later, so T is
-at most 31 cycles. The stream then needs 16 credits at four lanes and
-20 at five, and the depth of 32 holds at every allowed lane count.
+The depth Q is set by the time T for which a one-element query holds its
+credit, counted from the edge that accepts its element to the first edge at
+which the dispatcher can accept another query on the same credit. A stream
+of one-element queries at L/8 elements a cycle opens one query every 8/L
+cycles, so it needs T x L/8 credits.
+
+The path of a matching element alone, in edges after the edge a that accepts
+it, is given below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - event
+   * - a+1
+     - element in the lane's element FIFO, and the query's count in every
+       lane's query FIFO
+   * - a+2
+     - first probe read, or a+3 if only the search slot of the other phase
+       is free
+   * - a+18
+     - match decision (a+19 after a late start)
+   * - a+23
+     - product in the product FIFO
+   * - a+24
+     - product popped into the adder, if the accumulator is free
+   * - a+27
+     - sum written, element finished
+   * - a+28
+     - query closed, partial in the lane's partial FIFO
+   * - a+29
+     - reducer starts the query and pops the partials of every lane
+   * - a+31
+     - a new query can be accepted on the credit
+   * - a+29+3L
+     - score first offered (a+41 at four lanes)
+
+An isolated query therefore holds its credit 31 cycles. While ``sc_tready``
+stays high, the credit of every query is free 3L - 2 edges before its score
+is taken, which lets a testbench measure T from the ports.
+
+Each lane closes the queries at the head of its query FIFO one a cycle,
+including every query that gave it no element, for which it pushes +0. A
+close and a product pop exclude each other, and neither can take place
+while an add is in the adder. A matching element takes the accumulator for
+four cycles (the pop and three adder cycles) and every query takes one
+close cycle. In a stream of one-element queries that all match, each lane
+receives one element and closes L queries in every 8 cycles, so its
+accumulator is busy 4 + L cycles in 8.
+
+In a steady stream at L/8 the elements of a lane arrive 8 cycles apart. The
+search slot of the arriving phase still holds the element before, so every
+search starts one cycle late and decides at a+19. At three and four lanes
+the accumulator is free by the time the product arrives, and T is 32
+cycles.
+
+The start of a burst is longer. When 2L queries arrive back to back at an
+idle engine, lane k takes queries k and k+L, L cycles apart. It closes
+query k at the 28th edge after its acceptance, then closes the L - 1
+queries that follow, which gave it no element, one a cycle, and only then
+pops the product of query k+L, which has been waiting since about the 24th
+edge after that query's acceptance. Query k+L closes at the 32nd edge after
+its acceptance, and T is 35 cycles at every lane count. Later elements of a
+longer burst wait in the element FIFO for a search, and they hold their
+credits longer only while both searches of the lane are busy.
+
+.. list-table::
+   :header-rows: 1
+
+   * - lanes
+     - accumulator cycles in 8
+     - T alone
+     - T in a steady stream
+     - T at a burst
+     - credits at L/8, steady
+     - credits at L/8, burst
+   * - 3
+     - 7
+     - 31
+     - 32
+     - 35
+     - 12
+     - 14
+   * - 4
+     - 8
+     - 31
+     - 32
+     - 35
+     - 16
+     - 18
+   * - 5
+     - 9
+     - 31
+     - none
+     - 35
+     - none
+     - 22
+
+At five lanes a stream of one-element queries that all match needs nine
+accumulator cycles in every eight, so no depth lets it reach L/8. The lanes
+fall one cycle behind in every eight until the credits hold the stream,
+which then runs at 8/9 of L/8. This is a limit of the lane count. A miss
+takes the accumulator for one cycle instead of four, so at five lanes such
+a stream reaches L/8 only while at most two thirds of its elements match.
+Queries of two or more elements need fewer closes and are not limited.
+
+The second testbench (``tests/sdp_depth_tb.sv``) measures T from the ports
+in its ``stream`` run. In run depth-1, at four lanes, the longest hold was
+35 cycles after a burst of eight queries and 32 cycles over the first 2,000
+queries of a stream at L/8, equal to the derived values. Built with three and five
+lanes, the same run measured 35 and 32 at three lanes, and 35 after the
+burst at five lanes, where the stream reached 0.89 of L/8.
+
+Depth
+~~~~~
+
+The depth covers T at a burst, at L/8, and 8 more cycles in which the
+reducer may pause with the score FIFO full. ``sdp_top`` derives it from
+``LANES`` as
+
+   Q = ceil(L x (CREDIT_HOLD + PAUSE_MARGIN) / 8), with CREDIT_HOLD = 31 + L
+   and PAUSE_MARGIN = 8.
+
+.. list-table::
+   :header-rows: 1
+
+   * - lanes
+     - CREDIT_HOLD
+     - Q
+     - hold carried, 8Q/L
+     - pause margin at a burst
+     - pause margin, steady
+   * - 3
+     - 34
+     - 16
+     - 42.7
+     - 7.7
+     - 10.7
+   * - 4
+     - 35
+     - 22
+     - 44
+     - 9
+     - 12
+   * - 5
+     - 36
+     - 28
+     - 44.8
+     - 9.8
+     - none
+
+CREDIT_HOLD equals T at a burst only at four lanes. At three lanes it is one
+cycle short, so 16 credits leave 7.7 cycles of pause after a burst instead
+of 8, and a CREDIT_HOLD of 35 would give 17. At five lanes it is one cycle
+long, and 27 credits would meet the rule.
+
+The burst margin is a bound. Only the second element of each lane holds 35
+cycles, and a burst is followed by queries at L/8 at most. In run depth-1 a
+burst of 2L queries followed by a stream at L/8, with the reducer held from
+the edge at which it could start the burst's first query, first stalled at
+a pause of 14 cycles at four lanes and of 12 at three.
+
+The steady margin holds to the cycle. The ``stream`` run pauses the reducer
+for 8Q/L - 32 cycles (12 at four lanes) in every 201 cycles of the stream's
+second half and requires STALLS to stay 0. A copy of the RTL with 21 credits
+stalls there.
+
+Q need not be a power of two. Every pointer that Q sizes (the lanes' query
+and partial FIFOs and the reducer's descriptor FIFO) wraps from Q - 1 to 0,
+as the score FIFO's pointers do, and every count of open entries, the
+credit count among them, runs from 0 to Q. The pointer codes from Q up are
+never reached, but reads are still clamped to entry Q - 1 so that every code
+selects an entry. At four lanes the depth of 22 removes 10 of the 32 entries
+of release 1.0.
+
+The score FIFO keeps 3L + 1 entries, one for each cycle that a slot is held
+when ``sc_tready`` stays high. The reducer can start a query in every cycle,
+and its starts come in runs, for example one a cycle after a pause of the
+score stream. A depth sized by the average rate of L/8 would hold such runs
+back and return their credits late.
 
 Arithmetic
 ----------
@@ -390,7 +567,7 @@ of at most 16.7 ps.
 Clock gates (ICGx1, through ``sdp_clock_gate``) serve the loader, the
 register file, the counters and, in each lane, the read-data register, the
 state of each search, the adder, the accumulator and every entry of the
-partial FIFO, 155 gates at four lanes. Every caller ORs its synchronized
+partial FIFO, 27 + 4Q gates in all, 115 at four lanes. Every caller ORs its synchronized
 reset into the enable and connects ``scan_en`` to ``test_enable``.
 
 Clock domain crossings
