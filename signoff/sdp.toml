@@ -71,3 +71,10 @@ from = ["rst_n"]
 modes = ["func"]
 reason = "the raw core reset forces qry_tready, ld_tready and sc_tvalid low at once, and so also masks the transfer that the score FIFO counts; every flop it reaches is held by the synchronized reset from the third clk edge after either edge of rst_n, and a transfer that the core takes in the edges before is cleared there, seen only by a register read performed in those edges as the interface states under Resets"
 
+
+# open-query depth: a stream of one-element queries that all match, the credit limit, and wrap past the depth
+[[extra_bench]]
+top = "sdp_depth_tb"
+files = ["tb/sdp_tb_arith.sv", "tests/sdp_depth_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=stream", "+test=credits +seed=2", "+test=wrap +seed=3", "+test=wrap +seed=4"]
