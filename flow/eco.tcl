@@ -13,6 +13,11 @@ write_spef $layout/eco_before.spef
 foreach corner {slow fast} {
   read_spef -corner $corner $layout/eco_before.spef
 }
+
+# Port budgets count from the register at the mean clock arrival, which is chosen when the constraints are
+# read. Chosen on the extracted wires it sat 7.6 ps earlier at FF than on the estimates, as in sign-off.
+read_sdc $::env(SDC)
+hold_probe_loops
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
@@ -26,6 +31,10 @@ foreach inst [$block getInsts] {
 }
 remove_fillers
 global_route -start_incremental
+
+# slew on the extracted wires, which sign-off found 1 ps over the limit on five pins after the route stage
+repair_design -slew_margin 10 -cap_margin 10
+
 set_clock_uncertainty -hold 13 [all_clocks]
 repair_hold -0.1
 read_sdc $::env(SDC)

@@ -15,6 +15,7 @@ write_spef $layout/final.spef
 foreach corner {slow fast} {
   read_spef -corner $corner $layout/final.spef
 }
+read_sdc $::env(SDC)
 report_tns -digits 1
 report_wns -digits 1
 report_worst_slack -max -digits 1
