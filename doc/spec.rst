@@ -258,7 +258,7 @@ and then holds new queries at the dispatcher through the credits. With
 ``sc_tready`` low from reset the block accepts exactly Q + 3L + 2 one-element
 queries: Q that hold the credits, 3L + 1 that have started and hold the
 slots of the score FIFO, and one whose score waits in the output register.
-That is 27, 36 and 45 queries at three, four and five lanes. ``qry_tready``
+That is 28, 36 and 44 queries at three, four and five lanes. ``qry_tready``
 then stays low. The first query after that is accepted four edges after the
 first score is taken, because the freed slot lets the reducer start a query
 two edges after the transfer, and its credit is free two edges later.
@@ -386,8 +386,8 @@ The depth covers T at a burst, at L/8, and 8 more cycles in which the
 reducer may pause with the score FIFO full. ``sdp_top`` derives it from
 ``LANES`` as
 
-   Q = ceil(L x (CREDIT_HOLD + PAUSE_MARGIN) / 8), with CREDIT_HOLD = 31 + L
-   and PAUSE_MARGIN = 8.
+   Q = ceil(L x (CREDIT_HOLD + PAUSE_MARGIN) / 8), with CREDIT_HOLD = 35,
+   the credit hold T at a burst, and PAUSE_MARGIN = 8.
 
 .. list-table::
    :header-rows: 1
@@ -399,11 +399,11 @@ reducer may pause with the score FIFO full. ``sdp_top`` derives it from
      - pause margin at a burst
      - pause margin, steady
    * - 3
-     - 34
-     - 16
-     - 42.7
-     - 7.7
-     - 10.7
+     - 35
+     - 17
+     - 45.3
+     - 10.3
+     - 13.3
    * - 4
      - 35
      - 22
@@ -411,22 +411,18 @@ reducer may pause with the score FIFO full. ``sdp_top`` derives it from
      - 9
      - 12
    * - 5
-     - 36
-     - 28
-     - 44.8
-     - 9.8
+     - 35
+     - 27
+     - 43.2
+     - 8.2
      - none
-
-CREDIT_HOLD equals T at a burst only at four lanes. At three lanes it is one
-cycle short, so 16 credits leave 7.7 cycles of pause after a burst instead
-of 8, and a CREDIT_HOLD of 35 would give 17. At five lanes it is one cycle
-long, and 27 credits would meet the rule.
 
 The burst margin is a bound. Only the second element of each lane holds 35
 cycles, and a burst is followed by queries at L/8 at most. In run depth-1 a
 burst of 2L queries followed by a stream at L/8, with the reducer held from
 the edge at which it could start the burst's first query, first stalled at
-a pause of 14 cycles at four lanes and of 12 at three.
+a pause of 14 cycles at four lanes. That variant of the run is not kept in
+the testbench.
 
 The steady margin holds to the cycle. The ``stream`` run pauses the reducer
 for 8Q/L - 32 cycles (12 at four lanes) in every 201 cycles of the stream's

@@ -45,7 +45,7 @@ module sdp_top #(
   // Open-query depth: the credits that a stream of one-element queries at L/8 elements a cycle holds at
   // the start of a burst, with eight cycles to spare for a pause of the reducer. Derived in the
   // specification, section Flow control.
-  localparam int CREDIT_HOLD = 31 + LANES;
+  localparam int CREDIT_HOLD = 35;
   localparam int PAUSE_MARGIN = 8;
   localparam int QUERY_DEPTH = (LANES * (CREDIT_HOLD + PAUSE_MARGIN) + 7) / 8;
   localparam int LANE_BITS = $clog2(LANES);

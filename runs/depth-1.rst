@@ -70,6 +70,11 @@ fails as the specification says it must: 0.8915 of L/8, which is the
 accumulators' 8/9, with ``qry_tready`` low in 3,119 cycles. Its burst hold
 is 35 cycles there too.
 
+These copies carried the depth rule's first form, CREDIT_HOLD = 31 + L. The
+burst hold of 35 at every lane count measured here replaced it with
+CREDIT_HOLD = 35, which gives Q = 17 at three lanes and 27 at five and leaves
+four lanes at 22. The three- and five-lane copies were not run again.
+
 A variant of the stream run that was not kept held the reducer after a burst
 of 2L queries followed by a stream at L/8, from the edge at which it could
 start the burst's first query. STALLS first rose at a pause of 14 cycles at
