@@ -81,6 +81,25 @@ dict for {index chain} $chains {
   dict for {net arrival} $arrivals {
     dict lappend bands [expr {int(($latest - $arrival) / $band_width)}] $net
   }
+  # The chain's first flop is a port register, which must sit near the mean clock arrival. The write-data
+  # registers clocked late for the SRAMs' hold would otherwise lead the chains that hold them, so the chain
+  # starts on the latest leaf within 15 ps of the mean, and the leaves later than that follow it.
+  set sum 0.0
+  dict for {net flops} $leaves {
+    set sum [expr {$sum + [dict get $arrivals $net] * [llength $flops]}]
+  }
+  set mean [expr {$sum / ([llength $chain] - 1)}]
+  set head_leaf ""
+  dict for {net arrival} $arrivals {
+    if {$arrival <= $mean + 15.0 && ($head_leaf eq "" || $arrival > [dict get $arrivals $head_leaf])} {
+      set head_leaf $net
+    }
+  }
+  dict for {band nets} $bands {
+    dict set bands $band [lsearch -all -inline -not -exact $nets $head_leaf]
+  }
+  dict set bands -1 [list $head_leaf]
+
   set order {}
   set previous ""
   foreach band [lsort -integer [dict keys $bands]] {
