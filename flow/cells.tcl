@@ -7,15 +7,18 @@ set barred_cells {
      two entries below barred, synthesis gives 36,559 cells and 9,779.0 um2 (SRAMs included) in place of 38,998
      and 10,386.3, and the die shrinks from 19,913 to 18,777 um2. Every pin has access, and detailed routing
      closed without a marker in all four placements. Global route ended with 0 to 17 tracks of overflow on
-     edges with free tracks, against 0 to 1 with these cells barred (runs/cells-1.rst)"
+     edges with free tracks, against 0 to 1 with these cells barred (run record Small cell sizes
+     admitted)"
   {INVxp33_ASAP7* NAND2xp33_ASAP7* AOI21xp33_ASAP7* AOI22xp33_ASAP7* OAI21xp33_ASAP7* OAI22xp33_ASAP7*} {synthesis layout}
     "the weakest size of six gates whose next size up has the same footprint, so they save no area and only
      drive less. Admitted, synthesis took 14,223 of them and its estimate missed the clock by 11 ps at
-     9,772.6 um2, where it met it by 4 ps at 9,763.2 um2 without them (runs/cells-1.rst, lists A and C)"
+     9,772.6 um2, where it met it by 4 ps at 9,763.2 um2 without them (run record Small cell sizes
+     admitted, lists A and C)"
   {OAI31xp67_ASAP7*} {synthesis layout}
     "its A1 pin is a 72 nm stub at the cell edge. Beside a scan flop's SI pin the router could not clear the
      M2 end-of-line rules there, and every marker that detailed routing left in the candidate layouts (2 to 4
-     in three of eight) sat at one. The repairs bring it in by upsizing OAI31xp33 (runs/cells-1.rst)"
+     in three of eight) sat at one. The repairs bring it in by upsizing OAI31xp33 (run record Small cell
+     sizes admitted)"
   {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*} {synthesis layout}
     "delay cells, freed for hold repair alone, where one takes the place of several small buffers"
   {SDF*} {synthesis}
