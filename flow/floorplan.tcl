@@ -21,7 +21,13 @@ set row_height 0.270
 set core_sites [expr {round(sqrt($core_target * 1.4) / $site_width)}]
 set core_rows [expr {round($core_target / ($core_sites * $site_width) / $row_height)}]
 
-puts "outline from this netlist: $core_sites sites by $core_rows rows"
+# The outline was frozen with the RTL of release 1.1: 2,908 sites by 415 rows, which the netlist at the
+# freeze gave at 56%. A later netlist keeps it, and its utilization is printed below.
+set frozen_sites 2908
+set frozen_rows 415
+puts "outline from this netlist: $core_sites sites by $core_rows rows; frozen: $frozen_sites by $frozen_rows"
+set core_sites $frozen_sites
+set core_rows $frozen_rows
 set core_width [expr {$core_sites * $site_width}]
 set core_height [expr {$core_rows * $row_height}]
 
