@@ -171,6 +171,85 @@ chains stitched, clock tree and hold buffers, also proved equal to the RTL, in
 EQUIV_SCAN=1``). That job holds ``scan_en`` at 0 and leaves the scan outputs
 out of both designs.
 
+Release 1.1
+-----------
+
+Release 1.1 sizes the credits, each lane's query and partial FIFOs and the
+reducer's descriptor FIFO by the open-query depth Q that ``sdp_top``
+derives from the lane count (Beihai-SDP specification, section Flow
+control), and admits the small cell sizes that the run record Small cell
+sizes admitted supports. The frozen RTL of release 1.1 was synthesized with
+``make synth`` at three, four and five lanes with that cell list.
+
+.. list-table::
+   :header-rows: 1
+
+   * - lanes
+     - Q
+     - cells
+     - registers
+     - cell area (um2, SRAMs aside)
+     - SLVT share
+   * - 3
+     - 17
+     - 26,006
+     - 8,566
+     - 3,886
+     - 4.1%
+   * - 4
+     - 22
+     - 36,559
+     - 12,461
+     - 5,566
+     - 3.8%
+   * - 5
+     - 27
+     - 49,273
+     - 17,044
+     - 7,529
+     - 4.2%
+
+At four lanes this is 7,264 cells, 2,420 registers and 1,673 um2 (23%) less
+than release 1.0's netlist. The flops of every FIFO that Q sizes were
+counted in each netlist and equal the depth times the entry width, with
+pointers of ceil(log2 Q) bits, so the depth is carried through at each
+allowed lane count:
+
+.. list-table::
+   :header-rows: 1
+
+   * - FIFO (entry bits)
+     - 3 lanes, Q = 17
+     - 4 lanes, Q = 22
+     - 5 lanes, Q = 27
+   * - query FIFOs, L x Q x 8
+     - 408
+     - 704
+     - 1,080
+   * - partial FIFOs, L x Q x 48
+     - 2,448
+     - 4,224
+     - 6,480
+   * - descriptor first lane, Q x log2 L
+     - 34
+     - 44
+     - 81
+   * - descriptor tag, Q x 16
+     - 272
+     - 352
+     - 432
+   * - score FIFO, (3L + 1) x 32
+     - 320
+     - 416
+     - 512
+   * - credit count bits
+     - 5
+     - 5
+     - 5
+
+The estimate met the 1,000 ps clock with 2, 6 and 2 ps to spare. The
+four-lane netlist is the one that the layout of release 1.1 was built from.
+
 Not run
 -------
 
