@@ -3,12 +3,14 @@ Beihai-SDP design review
 
 The plan was reviewed against the requirements before design work, by
 working concrete cases through it. Findings R1 to R9 come from that review,
-and R10 and R11 from a second review of the fixed plan. Every fix is part of
+R10 and R11 from a second review of the fixed plan, and A1 to A4 from the
+review of the plan for release 1.1, which recovers area at four lanes. Every fix is part of
 Beihai-SDP specification and Beihai-SDP interface. Tests are runs of the
 top-level testbench, named by the plusargs with which the sign-off command
 runs them, and layout runs are named by their record in runs/. Unless a row
-says otherwise, a result is that of sign-off run 8, which passed on the
-signed-off layout of the frozen RTL (run route-14).
+says otherwise, a result of R1 to R11 is that of sign-off run 8, which passed
+on the signed-off layout of release 1.0 (run route-14), and a result of A1 to
+A4 that of sign-off run 12 on the layout of release 1.1 (run route-17).
 
 .. list-table::
    :header-rows: 1
@@ -163,3 +165,63 @@ signed-off layout of the frozen RTL (run route-14).
        next packet sent while the first is still open), and the check in
        every run that both readies are never high together
      - Pass.
+   * - A1
+     - The credit depth rested on a bound of 31 cycles for the credit hold
+       of a one-element query, which leaves out the lane's closes of the
+       queries that gave it no element. At four lanes and 16 credits, an
+       all-match stream of one-element queries holds a credit 35 cycles
+       after a burst and idles each lane's search.
+     - high
+     - The credit hold is derived again from the RTL (32 cycles in a stream
+       at L/8, 35 after a burst, at every lane count), and the depth covers
+       the burst value and 8 cycles of reducer pause: 22 credits at four
+       lanes (Beihai-SDP specification, section Flow control).
+     - second testbench ``+test=stream`` (burst, then 4,000 all-match
+       one-element queries at L/8 with the reducer paused 12 cycles in every
+       201), run depth-1
+     - Pass. 1.0001 of L/8, STALLS 0, longest hold measured from the ports
+       35 cycles after the burst and 32 in the stream.
+   * - A2
+     - A score FIFO sized by rate, ceil(13 x 4 / 8) = 7 slots, fills under
+       the reducer's bursts of four starts in eight cycles and delays the
+       credits.
+     - high, as first planned
+     - The score FIFO keeps 3L + 1 entries.
+     - second testbench ``+test=stream`` and ``+test=credits +seed=2`` (the
+       credit limit of Q + 3L + 2 = 36 queries with ``sc_tready`` low, and
+       the next query four edges after the first score is taken), run
+       depth-1
+     - Pass.
+   * - A3
+     - A depth that is not a power of two left pointer codes past the last
+       entry, so that at three lanes the 13th query wrote an entry that
+       does not exist. At five lanes an all-match stream of one-element
+       queries needs nine accumulator cycles in eight, so L/8 cannot be
+       reached at any depth.
+     - medium
+     - Every pointer and count that the depth sizes wraps at the depth, and
+       reads are clamped to the last entry. The specification states the
+       five-lane limit.
+     - second testbench ``+test=wrap +seed=3`` and ``+seed=4`` (3Q + 5
+       queries scored against the model); synthesis at three, four and five
+       lanes (the synthesis record's section Release 1.1)
+     - Pass. Every FIFO's flops equal the depth times its width at 17, 22
+       and 27 entries. The five-lane stream ran at 0.8915 of L/8 in run
+       depth-1, as the limit says.
+   * - A4
+     - The clock tree aimed each index SRAM's clock at the mean of its 73
+       load registers and about 115 loop registers, so delaying the load
+       registers 20 ps at FF would also move the SRAM clock about 8 ps
+       later, and the loop's paths to ``addr_in`` and ``ce_in`` would lose
+       that much hold.
+     - low
+     - Each SRAM's clock is aimed at its probe-loop and read registers
+       alone. The write-data registers are delayed by clock buffers sized
+       from their ``wd_in`` miss and bounded by the load bus's own slack.
+     - the clock-tree stage's SRAM clock report and the hold cells by class
+       of runs route-16n (no delay), route-16 and route-17 (run record Hold
+       at its cause)
+     - Pass. The index SRAMs' clocks lie within 10 ps of their loop and
+       read registers. Hold cells ahead of index ``wd_in`` fell from 196 to
+       29 with 38 delay buffers on the clock, and every hold cell from 821
+       on release 1.0 to 401.
