@@ -62,7 +62,7 @@ multiplier, the product FIFO and the adder follow the decision, and the lane
 shows its partial at edge a+28. The reducer's chain and the score output add
 the rest. A miss passes the adder by, so it is three cycles shorter. The
 testbench's ``edges`` run measures three isolated hits and three isolated
-misses. In sign-off run 8, on the frozen RTL, it
+misses. In sign-off run 12, on the frozen RTL of release 1.1, it
 printed 41 cycles for each hit and 38 for each miss, on the RTL and in every
 run on the synthesized and routed netlists. It fails unless every isolated
 hit takes exactly 41 cycles and every isolated miss exactly 38. The
@@ -538,27 +538,50 @@ from that buffer's input, and sized to bring the SRAM to its target at both
 corners. A late SRAM clock is never used, since it adds to the hold
 requirement of every SRAM input.
 
-The index SRAMs are balanced with their lane registers (the registers that
-drive their inputs or take their read data), because an early clock there
-would come off the probe loop. The value SRAMs are clocked 20 ps early at
-FF, which scales to 42 to 49 ps at SS. Every SRAM input needs 50 ps of hold,
-and the value SRAMs' input and read paths have over 400 ps of setup slack to
-give. The first clock trees had balanced every SRAM and counted few hold
-buffers at SRAM inputs, but that count followed only chains of new buffers.
-Counted by the pins that each buffer delays, route-3 had 609 hold buffers at
-SRAM inputs (Hold buffers by class, in runs/). On the signed-off layout (run
-route-14) the clock-tree stage gave the index SRAMs offsets of -15.0 to
--1.2 ps at the slow corner and -2.2 to +4.2 ps at the fast corner, and the
-value SRAMs -48.8 to -41.8 ps and -20.9 to -18.7 ps.
+Each SRAM's clock is aimed at the mean arrival of its probe-loop and read
+registers alone, the registers of the lane that drive its address and
+control pins or take its read data. The load's write registers
+(``load_index``, ``load_address``, ``load_active`` and ``load_value``) are
+left out of that mean, so that their own clocking does not move the SRAM
+clock. The index SRAMs are balanced with those registers, because an early
+clock there would come off the probe loop. The value SRAMs are clocked
+20 ps early at FF. Every SRAM input needs 50 ps of hold, and the value
+SRAMs' input and read paths have over 400 ps of setup slack to give. The
+first clock trees had balanced every SRAM and counted few hold buffers at
+SRAM inputs, but that count followed only chains of new buffers. Counted by
+the pins that each buffer delays, route-3 had 609 hold buffers at SRAM
+inputs (Hold buffers by class, in runs/), which led to the early value
+SRAM clock.
+
+The index SRAMs' write data cannot take an early clock, so the registers
+that drive it (``load_index``) are clocked late instead. They are not in
+the probe loop, and they keep over 400 ps of setup slack. After the SRAM
+clocks are joined to the tree, every leaf net that clocks ``load_index``
+registers gets a buffer in front of their clock pins, or two or three
+where one is not enough. The delay aims at the worst hold miss of the
+leaf's registers at ``wd_in`` plus 10 ps. It is bounded by the hold slack
+of the load bus into the same registers less 10 ps, so that no miss moves
+upstream, and each buffer is sized to keep the registers' clock slew under
+the tree's 50 ps aim. On route-17 this took 38 buffers on 28 of the 31
+leaf nets, and the worst hold at the index SRAMs' ``wd_in`` before repair
+went from -23.7 ps to -10.3 ps. Where the load bus had less slack than the
+miss, the rest is left to hold repair (Hold at its cause, in runs/).
+
+After the clock tree of the signed-off layout (run route-17) the index
+SRAMs lay within 10 ps of their loop and read registers (-9.6 to +8.9 ps at
+the slow corner, -7.7 to +6.0 ps at the fast corner), and the value SRAMs
+were 62.4 to 37.9 ps early at SS and 25.9 to 15.9 ps early at FF.
 
 The clock-pin slew limit is 60 ps at TT, and the port registers sit within
 30 ps of the mean clock arrival. The tree builder aims at 55 ps at the
 registers, and clock buffers whose slowest pin is over 50 ps at the slow
-corner are then upsized. On the signed-off layout (run route-14) the final
-stage of the flow measured a worst clock-pin slew of 51.0 ps at the slow
-corner, with no pin over 60 ps. Sign-off run 8, on the same layout,
-measured 32.9 ps at TT, a clock skew of 35.3 ps, and a port register skew
-of at most 16.7 ps.
+corner are then upsized. On the signed-off layout (run route-17) the final
+stage of the flow measured a worst clock-pin slew of 54.4 ps at the slow
+corner, with no pin over 60 ps. Sign-off run 12, on the same layout,
+measured 37.5 ps at TT, a clock skew of 90.8 ps, and a port register skew
+of at most 23.9 ps, at a write-data register of lane 1 (``load_index[27]``)
+at SS. The skew figure counts the late write-data registers, which are
+late on purpose.
 
 Clock gates (ICGx1, through ``sdp_clock_gate``) serve the loader, the
 register file, the counters and, in each lane, the read-data register, the
@@ -664,7 +687,7 @@ unknown sample never starts an access with holding registers that were
 never written, nor clears or steps the counters. The project's four-state
 reset check (``make check-xreset``) applies both resets at 16 ns from an
 unknown start. On the frozen RTL and on the netlist of the signed-off layout
-(run route-14) it found no unknown control output in 257 core and 64
+(run route-17) it found no unknown control output in 257 core and 64
 configuration samples.
 
 Scan
@@ -679,17 +702,40 @@ core. Once the clock tree is built, each chain is reordered within its own
 flops: its clock leaves go in bands of 5 ps of arrival from latest to
 earliest, each leaf's flops together and by nearest neighbour, so that a
 shift path rarely captures on a later leaf than it launches. A chain keeps
-its ports and its last flop, which is never a synchronizer's first stage. ``scan_en`` at 1 turns every clock gate on
-and holds the SRAMs' ``ce_in`` and ``we_in`` low, so a shift never reads or
-writes the lists.
+its ports and its last flop, which is never a synchronizer's first stage.
+``scan_en`` at 1 turns every clock gate on and holds the SRAMs' ``ce_in``
+and ``we_in`` low, so a shift never reads or writes the lists.
 
-The signed-off layout (run route-14) has 14,882 flops, of which 14,876 are
-scan flops on 16 chains: 15 of 986 or 987 flops on ``clk`` and one of 75 on
+A chain's first flop is a port register, and it must sit near the mean
+clock arrival (see Clocks and modes). The index SRAMs' write-data registers
+are clocked late on purpose, and a plain late-to-early order would start the
+chains that hold them on one of them. Each chain therefore starts on the
+latest leaf within 15 ps of the mean arrival, and the later leaves follow
+it.
+
+The signed-off layout (run route-17) has 12,461 flops, of which 12,455 are
+scan flops on 16 chains: 15 of 825 or 826 flops on ``clk`` and one of 75 on
 ``cfg_clk``. The six others are the reset synchronizers. A full shift
-therefore takes 987 cycles of 10 ns. These figures come from the project's
+therefore takes 826 cycles of 10 ns. These figures come from the project's
 floorplan and scan shift checks (``make checks``) on that layout, and the
 scan shift simulation delivered every chain's pattern after exactly its
 length.
+
+Cell list
+---------
+
+Synthesis and the layout's repairs may use every cell of the kit that the
+flow's cell list does not bar, and each entry of that list gives its reason.
+The small sizes of the inverting gates (the xp sizes of INV, NAND, NOR, AOI
+and OAI) and the complex gates that exist only in those sizes are admitted,
+although the platform's stock list bars them to ease congestion. Seven of
+them stay barred: the weakest size of six gates whose next size up has the same
+footprint (INVxp33, NAND2xp33, AOI21xp33, AOI22xp33, OAI21xp33 and
+OAI22xp33), which saves no area and only drives less, and OAI31xp67, whose
+edge pin left the only markers of detailed routing in the trial layouts.
+The delay cells (HB) serve hold repair alone. The measurements behind the
+list are in the run record Small cell sizes admitted (run cells-1, in
+runs/).
 
 Vt
 --
@@ -716,26 +762,14 @@ gives it.
      - RVT
      - LVT
      - SLVT
-   * - synthesis at four lanes (run synthesis)
-     - 56%
-     - 40%
-     - 3.7%
-   * - first placement (run place-1)
-     - 86%
-     - 11%
-     - 3%
-   * - first final layout (run checks, ``check-vt``)
-     - 89.7%
-     - 8.1%
-     - 2.3%
-   * - layout of run route-3 (``check-vt``)
-     - 88.6%
-     - 9.1%
-     - 2.3%
-   * - signed-off layout (run route-14, ``check-vt``)
-     - 88.3%
-     - 9.1%
-     - 2.6%
+   * - synthesis of release 1.1 at four lanes (run synthesis)
+     - 56.6%
+     - 39.5%
+     - 3.8%
+   * - signed-off layout (run route-17, ``check-vt``)
+     - 86.5%
+     - 9.3%
+     - 4.2%
 
 Floorplan
 ---------
@@ -748,11 +782,12 @@ macro area, divided by the starting utilization of 0.56, in a rectangle 1.4
 wide to 1 tall, rounded to whole sites and rows. The macro area at four
 lanes is 4 x (16.72 + 8.36) x 42.0 = 4,213.4 um2.
 
-The outline was frozen with the RTL, at commit 0e2a2e7, the last change to
-the RTL. The synthesized netlist of that RTL has 7,249.2 um2 of standard
-cells, so the
-core target is (7,249.2 + 4,213.4) / 0.56 = 20,469 um2. That gives the
-frozen outline:
+The outline of release 1.1 was frozen with the RTL at commit 96ca304. The
+RTL's last change is the commit before it, which sets the open-query depth
+rule. The synthesized netlist of that RTL has 36,559 cells, of which 12,461
+are registers, and its standard cells take 5,651.1 um2 by their footprints
+in the layout views, so the core target is (5,651.1 + 4,213.4) / 0.56 =
+17,615 um2. That gives the frozen outline:
 
 .. list-table::
    :header-rows: 1
@@ -760,20 +795,20 @@ frozen outline:
    * - item
      - value
    * - core
-     - 169.290 x 120.960 um, 3,135 sites by 448 rows, 20,477 um2
+     - 157.032 x 112.050 um, 2,908 sites by 415 rows, 17,595 um2
    * - aspect
-     - 1.3996
+     - 1.4014
    * - die
-     - 173.610 x 125.280 um, with a margin of 40 sites and 8 rows (2.16 um)
-       on every side for the pin wires
+     - 161.352 x 116.370 um (18,777 um2), with a margin of 40 sites and
+       8 rows (2.16 um) on every side for the pin wires
    * - starting utilization
-     - 56.0% (55.98%)
+     - 56.1% (56.06%)
 
 The floorplan script keeps these sites and rows for every later netlist and
 prints the utilization that the netlist gives in them. The project's
 floorplan check holds the outline to an aspect of 1.4 within 1% and the
 starting utilization to 56% within 0.5%. On the signed-off layout (run
-route-14) it found an aspect of 1.3996, a start of 55.98% and 63.9% of the
+route-17) it found an aspect of 1.4014, a start of 56.06% and 63.9% of the
 core used by cells, taps and macros after routing.
 
 SRAM row and channels
@@ -787,33 +822,42 @@ The SRAMs sit flush with the west, north and east core edges, and slices
 abut pinless edge to pinless edge.
 
 At four lanes the SRAMs take 4 x (16.72 + 8.36) = 100.32 um of the
-169.29 um core width. The remaining 68.97 um makes four channels of
-17.24 um. The channel is what the row leaves, and a floorplan at another
+157.032 um core width. The remaining 56.712 um makes four channels of
+14.178 um. The channel is what the row leaves, and a floorplan at another
 lane count is redrawn. The SRAMs keep a halo of 1.08 um for their pin wires.
 
 The channel carries the SRAM pin wires, the read-data and address registers
 of the probe loop, the load bus registers of the lane and the hold buffers of
 the SRAM inputs. Its utilization is watched on its own. After the clock tree
-of the signed-off layout (run route-14) the four channels held 53.2% to
-57.9% of their rows (53.2%, 57.0%, 55.5% and 57.9% from west to east).
+of the signed-off layout (run route-17) the four channels held 46.9% to
+57.1% of their rows (54.8%, 57.1%, 54.2% and 46.9% from west to east).
 
 Each lane's probe loop is held in an inclusive region along its index SRAM's
 pin edge, as tall as the SRAM and sized for half density. The floorplan
 script finds the loop by query: the lane's registers in the fan-in of the
 SRAM's ``addr_in`` pins, and the logic that their outputs and those pins
-share (256 to 271 cells a lane). Logic that the loops of two lanes share
-stays free. Other cells may still sit in the region.
+share (244 to 246 cells a lane on route-17). Logic that the loops of two
+lanes share stays free. Other cells may still sit in the region.
 
 Rows shorter than 14 um get no taps from the stock tap command, so the
 floorplan script places one tap in the middle of every row that the command
-left without one. At 17.24 um the channel rows are long enough for the
-stock command, and the script's pass found no row to fill (run early-1, and
-the floorplan of the frozen RTL).
+left without one. At 14.178 um the channel rows are still long enough for
+the stock command, and the script's pass found no row to fill on the frozen
+outline (floorplan of run route-17).
 
 Each lane's search control, multiplier and accumulator sit directly
 south of its slice. The dispatcher and the score FIFO sit at the west edge
 between their pins, the reducer south-west between the lanes' partials and
 the score FIFO, and the register block at the south edge.
+
+Each lane's query FIFO is held in an inclusive region two thirds of the way
+from the dispatcher to that lane's accumulator, a square sized for half
+density (11.8 um and 192 cells a lane on route-17). The placement script
+finds the dispatcher and the accumulator by query after the first global
+placement. The FIFO has few nets, so without the region the placer puts it
+wherever room is left, which in release 1.0 (run route-14) put two of the
+four at the east edge, across the die from both the dispatcher that writes
+them and the accumulators that read them.
 
 Pin edges
 ~~~~~~~~~
@@ -881,14 +925,13 @@ VSS with the timer's default activity. A pitch of 21.6 um for M7 and M8 gave
 2.84% on VDD, with the worst cells in the top rows of the channels, far from
 an M8 strap, so both were halved.
 
-Sign-off run 8, on the signed-off layout of run route-14, found every supply
-pin and shape of both rails connected to the M9 pins, and a worst static
-drop of 1.18% (8.2 mV) on VDD and 0.97% (6.8 mV) on VSS. The first full
-sign-off (run signoff-1) had found 1.17% and 0.98% on the layout of run
-route-1. These figures rest on the SRAMs' power and are estimates. Sign-off
-takes the SRAMs' power from their Liberty views with the workload's activity
-and adds the specification's figures above, 34.2 mW for the eight in run
-signoff-8.
+Sign-off run 12, on the signed-off layout of run route-17, found every
+supply pin and shape of both rails connected to the M9 pins, and a worst
+static drop of 1.22% (8.5 mV) on VDD and 0.88% (6.2 mV) on VSS, both at a
+value SRAM. These figures rest on the SRAMs' power and are estimates.
+Sign-off takes the SRAMs' power from their Liberty views with the
+workload's activity and adds the specification's figures above, 34.2 mW
+for the eight in run 12.
 
 Timing margins
 --------------
@@ -928,13 +971,13 @@ The clock to QN is that of SDFHx1 in the SS LVT library at a 20 ps clock
 slew and about 6 fF of load (the compare, one equality compare and the wire).
 The SRAM setup rests on the typical-only view and is an estimate.
 
-The signed-off layout (run route-14) gives the post-route setup slack of each
+The signed-off layout (run route-17) gives the post-route setup slack of each
 lane's loop at the slow corner in the table below. The first column is
 reported by the final stage of the layout flow on its own extraction. The
 others come from the project's probe-loop check (``make
 check-probe-loop``), which times the final netlist with its SPEF and the
 functional constraints, with propagated clocks, from all of the lane's
-registers, once with the flow's SPEF and once with that of sign-off run 8,
+registers, once with the flow's SPEF and once with that of sign-off run 12,
 and from its 64 read-data registers alone with the latter.
 
 .. list-table::
@@ -946,30 +989,33 @@ and from its 64 read-data registers alone with the latter.
      - with sign-off's extraction (ps)
      - from the read-data registers (ps)
    * - 0
-     - 268.7
-     - 269.0
-     - 280.7
-     - 304.6
+     - 319.3
+     - 320.2
+     - 336.1
+     - 358.8
    * - 1
-     - 259.2
-     - 271.6
-     - 280.7
-     - 300.4
+     - 310.2
+     - 310.3
+     - 321.6
+     - 381.4
    * - 2
-     - 289.7
-     - 290.3
-     - 299.6
-     - 319.2
+     - 297.4
+     - 297.5
+     - 310.0
+     - 321.9
    * - 3
-     - 273.0
-     - 275.9
-     - 281.8
-     - 288.1
+     - 272.0
+     - 272.1
+     - 286.0
+     - 358.4
 
-In every lane the worst path starts at a key register and runs through the
-at-most compare to ``addr_in``. The slacks rest on the SRAMs' typical view
-and are estimates. The probe-loop check also takes the SRAM setup time
-without the 10% derate, which the constraints apply to the SRAM delays only.
+In lanes 0 and 2 the worst path starts at a key register and runs through
+the at-most compare to ``addr_in``. In lanes 1 and 3 it starts at a control
+register (``element_count[0]`` of lane 1, ``current_searching`` of lane 3's
+search) and reaches ``addr_in`` through the choice of the next address. The
+slacks rest on the SRAMs' typical view and are estimates. The probe-loop
+check also takes the SRAM setup time without the 10% derate, which the
+constraints apply to the SRAM delays only.
 
 The loops are held alike by the layout, not left to the placement of each
 run. Each lane's loop lies in a region at its index SRAM's pin edge (see SRAM
@@ -983,16 +1029,17 @@ own branch rather than in the loop. Before these measures the four loops
 of one netlist read from 117 to 227 ps and moved by up to 90 ps from run to
 run (Probe loops of the four lanes, in runs/).
 
-The budget is optimistic. It leaves 445 ps, and the routed loops keep 259 to
-290 ps. The budget assumed LVT registers, while the built loop registers are
+The budget is optimistic. It leaves 445 ps, and the routed loops keep 272 to
+319 ps. The budget assumed LVT registers, while the built loop registers are
 RVT (see Vt), and the measured slack has not been broken down into the
 budget's items. The phase mux was moved out of the loop into registers and
 the at-most compare written as a prefix tree after the first placement,
 which had left only 110 to 141 ps with ideal clocks (run place-1).
 
 The probe loop is not the block's worst path. On the same layout the worst
-setup slack at SS is +27.1 ps in the final stage of the flow and +36.0 ps in
-sign-off run 8. The worst hold slack at FF is +5.4 ps in both.
+setup slack at SS is +31.7 ps in the final stage of the flow and +40.4 ps in
+sign-off run 12. The worst hold slack at FF is +5.0 ps in the final stage
+and +2.4 ps in sign-off run 12, at an index SRAM's ``wd_in``.
 
 SRAM read half
 ~~~~~~~~~~~~~~
@@ -1035,13 +1082,42 @@ Measured before any repair on the tree of route-3's netlist, the write data
 reached ``wd_in`` in about 57 ps at FF and missed by up to 14.9 ps at the
 index SRAMs and 16.8 ps at the value SRAMs. The value SRAMs are therefore
 clocked 20 ps early at FF, and their inputs need few cells. The index SRAMs
-stay balanced for the probe loop, so their write data takes delay cells.
-On the signed-off layout (run route-14) 347 of the 821 hold cells delay SRAM
-inputs, nearly all of them on the index SRAMs' ``wd_in``. Hold is repaired
-to zero after the tree and at global route, and to 5 ps on the extracted
-layout, which covers the largest difference of 3.5 ps that was measured
-between the flow's extraction and sign-off's (Hold buffers by class, in
-runs/).
+stay balanced for the probe loop, and their write-data registers are
+clocked late instead (see Clocks and modes). Release 1.0, whose index write
+data took delay cells, had 347 of its 821 hold cells on SRAM inputs (run
+route-14).
+
+Hold is repaired to zero after the tree and at global route, and to 5 ps on
+the extracted layout, which covers the largest difference of 3.5 ps that was
+measured between the flow's extraction and sign-off's (Hold buffers by
+class, in runs/). The repair pads only the ends that miss that margin, and
+ends that meet it are left alone. The ECO and final stages read the
+constraints again after extraction, so that the port budgets count from
+the register that sign-off takes for the mean arrival. The ECO stage also
+repairs the core clock's data inputs (the query and list streams and
+``scan_in[14:0]``) with 25 ps more hold margin, and ``sc_tready`` with
+12 ps, so that a top level that clocks their drivers as early as the
+block's earliest register still meets hold (see Beihai-SDP integration,
+section Hand-off views).
+
+The signed-off layout (run route-17) has 401 hold buffers, counted by the
+pins that each one delays, in the final stage of the flow:
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - hold buffers
+   * - scan shift
+     - 87
+   * - SRAM inputs
+     - 45 (index ``wd_in`` 29, value ``wd_in`` 10, value ``addr_in`` 6)
+   * - port inputs
+     - 106
+   * - functional
+     - 163
+   * - total
+     - 401
 
 Port budgets
 ~~~~~~~~~~~~
