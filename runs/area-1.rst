@@ -98,7 +98,7 @@ aside (``make checks``, check-vt).
      -
    * - probe loop slack at SS, lanes 0 to 3
      - 280.7, 280.7, 299.6, 281.8 ps (sign-off's extraction)
-     - 320.2, 310.3, 297.5, 272.1 ps (the flow's extraction)
+     - 336.1, 321.6, 310.0, 286.0 ps (sign-off's extraction)
      -
    * - hold cells: scan, SRAM, port, functional, crossing
      - 235, 347, 62, 177, 0 (821)
@@ -160,8 +160,6 @@ Failed attempts
 Left open
 ---------
 
-* The probe-loop slack of release 1.1 is the flow's extraction, where
-  release 1.0's figure was read with sign-off's.
 * Hold at FF is +2.4 ps at sign-off, where the flow's extraction reads
   +5.0 ps. The 5 ps ECO margin covered the difference again, with 2.6 ps
   measured against the 3.5 ps of the earlier comparison.
