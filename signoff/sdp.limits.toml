@@ -84,8 +84,8 @@ figure = "throughput_per_peak"
 value = "8.0 * bench_elements / (bench_lanes * bench_cycles)"
 min = 0.99
 
-# outline frozen with the RTL: die 173.610 x 125.280 um, core 169.290 x 120.960 um at 56% utilization;
-# the outline never grows
+# outline frozen with the release 1.1 RTL: die 161.352 x 116.370 um, core 157.032 x 112.050 um at 56%
+# starting utilization; the outline never grows
 [[goal]]
 figure = "die_area_um2"
-max = 21750
+max = 18777

@@ -21,6 +21,7 @@ model = ["tb/fakeram7_256x32.sv"]
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
+vars = { CORE_PERIOD_PS = "1000" }
 
 [[mode]]
 name = "shift"
