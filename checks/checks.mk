@@ -11,6 +11,7 @@ CHECK_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 .PHONY: checks check-xreset check-probe-loop check-vt check-floorplan check-scan check-wraps
 .PHONY: check-selftests check-xreset-selftest check-probe-loop-selftest check-vt-selftest
 .PHONY: check-floorplan-selftest check-scan-selftest check-wraps-selftest
+.PHONY: check-depth-lanes check-depth-lanes-selftest check-depth-pause check-depth-pause-selftest
 
 # every check on the final layout; each runs even when an earlier one fails
 checks:
@@ -200,3 +201,111 @@ check-wraps-selftest:
 	@! cmp -s checks/counter_preset.sv $(CHECK_DIR)/selftest/wraps/counter_preset.sv
 	$(call expect_failure,check-wraps WRAPS_PRESET=$(CHECK_DIR)/selftest/wraps/counter_preset.sv \
 	  WRAPS_OUT=$(CHECK_DIR)/selftest/wraps,$(CHECK_DIR)/selftest/wraps.log)
+
+# Open-query depth at other lane counts, on copies of the RTL whose default LANES is changed, since a bench
+# may not override parameters. DEPTH_LANES_DAMAGE lowers QUERY_DEPTH in every copy, for the self-tests.
+DEPTH_LANES_RTL ?= rtl
+DEPTH_LANES_OUT ?= build/depth-lanes
+DEPTH_LANES_DAMAGE ?=
+DEPTH_LANES_RUNS = test=stream test=credits,seed=2 test=wrap,seed=3 test=wrap,seed=4
+
+# end of the QUERY_DEPTH line of sdp_top, and the same lowered by DEPTH_LANES_DAMAGE
+depth_lanes_rule = + 7) / 8;
+depth_lanes_lowered = + 7) / 8 - $(DEPTH_LANES_DAMAGE);
+
+# copy at $$lanes in $$out, and the specification's depth ceil(L x (35 + 8) / 8) in $$depth
+define depth_lanes_copy
+mkdir -p $$out/rtl && rm -f $$out/rtl/*.sv && cp $(DEPTH_LANES_RTL)/*.sv $$out/rtl/ && \
+sed -i -e 's/parameter int LANES = 4$$/parameter int LANES = '$$lanes'/' \
+  $(if $(DEPTH_LANES_DAMAGE),-e 's|$(depth_lanes_rule)|$(depth_lanes_lowered)|') $$out/rtl/sdp_top.sv && \
+grep -q "parameter int LANES = $$lanes\$$" $$out/rtl/sdp_top.sv && \
+$(if $(DEPTH_LANES_DAMAGE),grep -q '$(depth_lanes_lowered)' $$out/rtl/sdp_top.sv,true) || status=1; \
+depth=$$(( (lanes * 43 + 7) / 8 )); \
+echo "lanes $$lanes: $$out/rtl, a copy of $(DEPTH_LANES_RTL) with LANES = $$lanes$(if $(DEPTH_LANES_DAMAGE), and \
+QUERY_DEPTH lowered by $(DEPTH_LANES_DAMAGE)), the specification's depth $$depth"
+endef
+
+# The depth bench's four runs at three and five lanes. At five lanes the stream run must fail as the
+# specification states, at about 8/9 of L/8 and only with the errors of that limit. The bench keeps the
+# depths of the rule before CREDIT_HOLD = 35 (16 and 28 at three and five lanes), so its credits run must
+# fail there with exactly one error, the specification's Q + 3L + 2 accepted against the bench's count.
+check-depth-lanes: $(CHECK_MODELS)
+	@status=0; \
+	for lanes in 3 5; do \
+	  out=$(DEPTH_LANES_OUT)/lanes$$lanes; \
+	  $(depth_lanes_copy); \
+	  case $$lanes in 3) bench_depth=16;; 5) bench_depth=28;; esac; \
+	  ls $$out/rtl/*.sv $(SRAM_MODELS) $(CHECK_MODELS) tb/sdp_tb_arith.sv tests/sdp_depth_tb.sv > $$out/depth.f \
+	    || status=1; \
+	  for run in $(DEPTH_LANES_RUNS); do \
+	    plusargs="+$$(echo $$run | sed 's/,/ +/g')"; \
+	    log=$$out/$$(echo $$run | sed 's/test=//; s/,seed=/-/').log; \
+	    echo "  $(call check_simulate_rtl,$$out/depth.f,sdp_depth_tb,1) $$plusargs > $$log"; \
+	    $(call check_simulate_rtl,$$out/depth.f,sdp_depth_tb,1) $$plusargs > $$log 2>&1; \
+	    code=$$?; \
+	    errors=$$(grep -c ' ERROR ' $$log); \
+	    ok=1; \
+	    grep -q "^lanes $$lanes\$$" $$log || ok=0; \
+	    case $$lanes/$$run in \
+	    5/test=stream) \
+	      expect="failure at the accumulators' limit"; \
+	      ratio=$$(sed -n 's/^stream: .* cycles, \([0-9.]*\) of L\/8$$/\1/p' $$log); \
+	      awk -v ratio="$${ratio:-0}" 'BEGIN { exit !(ratio >= 0.884 && ratio <= 0.894) }' || ok=0; \
+	      grep -q '^longest credit hold: 35 cycles after a burst' $$log || ok=0; \
+	      grep -q ' ERROR the stream reached ' $$log || ok=0; \
+	      ! grep ' ERROR ' $$log | grep -q -v -e ' ERROR the stream reached ' -e ' ERROR qry_tready low in ' \
+	        -e ' ERROR a query of the stream held its credit ' -e ' ERROR STALLS after the stream reads ' || ok=0; \
+	      grep -q "^BENCH FAIL $$errors errors" $$log && [ $$code = 1 ] || ok=0;; \
+	    */test=credits*) \
+	      limit=$$((depth + 3 * lanes + 2)); \
+	      expect="failure by $$limit queries at the credit limit against the bench's $$((bench_depth + 3 * lanes + 2))"; \
+	      grep -q " ERROR $$limit queries accepted with sc_tready low, expected $$((bench_depth + 3 * lanes + 2))\$$" \
+	        $$log || ok=0; \
+	      grep -q '^BENCH FAIL 1 errors' $$log && [ $$errors = 1 ] && [ $$code = 1 ] || ok=0;; \
+	    *) \
+	      expect="pass"; \
+	      grep -q '^BENCH PASS' $$log && [ $$errors = 0 ] && [ $$code = 0 ] || ok=0;; \
+	    esac; \
+	    if [ $$ok = 1 ]; then verdict=seen; else verdict="NOT SEEN"; status=1; fi; \
+	    echo "  lanes $$lanes $$plusargs: expected $$expect, $$verdict (exit status $$code, error lines $$errors)"; \
+	    grep -E '^(stream|credits|wrap):|^longest credit hold:' $$log | sed 's/^/    /'; \
+	    grep -m6 -E ' ERROR |^BENCH|rror:' $$log | sed 's/^/    /'; \
+	  done; \
+	done; \
+	if [ $$status = 0 ]; then \
+	  echo "check-depth-lanes PASS: every run of the depth bench at three and five lanes gave its expected result"; \
+	else \
+	  echo "check-depth-lanes FAIL: a run with another result, or a copy not made (logs in $(DEPTH_LANES_OUT))"; \
+	fi; exit $$status
+
+check-depth-lanes-selftest:
+	@mkdir -p $(DEPTH_LANES_OUT)/selftest
+	$(call expect_failure,check-depth-lanes DEPTH_LANES_DAMAGE=1 DEPTH_LANES_OUT=$(DEPTH_LANES_OUT)/selftest/lanes,\
+	  $(DEPTH_LANES_OUT)/selftest/lanes.log)
+
+# The pause bench at three, four and five lanes. After a burst in the stream's slots, the first reducer
+# pause at which STALLS rises must exceed the specification's margin of 8 cycles.
+check-depth-pause: $(CHECK_MODELS)
+	@status=0; \
+	for lanes in 3 4 5; do \
+	  out=$(DEPTH_LANES_OUT)/pause-lanes$$lanes; \
+	  $(depth_lanes_copy); \
+	  ls $$out/rtl/*.sv $(SRAM_MODELS) $(CHECK_MODELS) tb/sdp_tb_arith.sv tests/sdp_pause_tb.sv > $$out/pause.f \
+	    || status=1; \
+	  echo "  $(call check_simulate_rtl,$$out/pause.f,sdp_pause_tb,1) +seed=1 > $$out/pause.log"; \
+	  $(call check_simulate_rtl,$$out/pause.f,sdp_pause_tb,1) +seed=1 > $$out/pause.log 2>&1 \
+	    && grep -q "^lanes $$lanes\$$" $$out/pause.log && grep -q '^BENCH PASS' $$out/pause.log \
+	    && ! grep -q ' ERROR ' $$out/pause.log || status=1; \
+	  grep -E '^burst of|^pause [0-9]+: STALLS \+[1-9]' $$out/pause.log | sed 's/^/    /'; \
+	  grep -E '^pause:|^BENCH| ERROR |rror:' $$out/pause.log | head -6 | sed 's/^/    /'; \
+	done; \
+	if [ $$status = 0 ]; then \
+	  echo "check-depth-pause PASS: after a burst the depth carries more than the pause margin at 3, 4 and 5 lanes"; \
+	else \
+	  echo "check-depth-pause FAIL: a stall within the margin, or a run that did not finish (logs in $(DEPTH_LANES_OUT))"; \
+	fi; exit $$status
+
+check-depth-pause-selftest:
+	@mkdir -p $(DEPTH_LANES_OUT)/selftest
+	$(call expect_failure,check-depth-pause DEPTH_LANES_DAMAGE=3 DEPTH_LANES_OUT=$(DEPTH_LANES_OUT)/selftest/pause,\
+	  $(DEPTH_LANES_OUT)/selftest/pause.log)
