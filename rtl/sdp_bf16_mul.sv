@@ -56,55 +56,61 @@ module sdp_bf16_mul (
   assign a_exponent = a_exponent_zero ? -{7'd0, a_leading_zeros} : {2'd0, a[14:7]};
   assign b_exponent = b_exponent_zero ? -{7'd0, b_leading_zeros} : {2'd0, b[14:7]};
 
-  // special results
-  logic        special;
-  logic [31:0] special_value;
-  logic        sign;
+  // operand registers, taking the SRAM's read data and the query element already normalized
+  logic       operand_sign;
+  logic       operand_special;
+  logic       operand_nan;
+  logic       operand_inf;
+  logic [7:0] operand_a;
+  logic [7:0] operand_b;
+  logic [9:0] operand_exponent;
 
-  assign sign = a[15] ^ b[15];
-  assign special = a_nan || b_nan || a_inf || b_inf || a_zero || b_zero;
-  always_comb begin
-    if (a_nan || b_nan || (a_inf && b_zero) || (b_inf && a_zero)) begin
-      special_value = QUIET_NAN;
-    end else if (a_inf || b_inf) begin
-      special_value = {sign, 8'hFF, 23'd0};
-    end else begin
-      special_value = {sign, 31'd0};
-    end
+  always_ff @(posedge clk) begin
+    operand_sign <= a[15] ^ b[15];
+    operand_special <= a_nan || b_nan || a_inf || b_inf || a_zero || b_zero;
+    operand_nan <= a_nan || b_nan || (a_inf && b_zero) || (b_inf && a_zero);
+    operand_inf <= a_inf || b_inf;
+    operand_a <= a_significand;
+    operand_b <= b_significand;
+    operand_exponent <= a_exponent + b_exponent - 10'd127;
   end
 
-  // stage registers
-  logic        stage_special;
-  logic [31:0] stage_special_value;
+  // exact product
   logic        stage_sign;
-  logic [7:0]  stage_a;
-  logic [7:0]  stage_b;
+  logic        stage_special;
+  logic        stage_nan;
+  logic        stage_inf;
+  logic [15:0] stage_significand;
   logic [9:0]  stage_exponent;
 
   always_ff @(posedge clk) begin
-    stage_special <= special;
-    stage_special_value <= special_value;
-    stage_sign <= sign;
-    stage_a <= a_significand;
-    stage_b <= b_significand;
-    stage_exponent <= a_exponent + b_exponent - 10'd127;
+    stage_sign <= operand_sign;
+    stage_special <= operand_special;
+    stage_nan <= operand_nan;
+    stage_inf <= operand_inf;
+    stage_significand <= operand_a * operand_b;
+    stage_exponent <= operand_exponent;
   end
 
-  // exact product, normalized by at most one place
-  logic [15:0] significand;
+  // normalize by at most one place
   logic [9:0]  exponent;
   logic [22:0] fraction;
 
-  assign significand = stage_a * stage_b;
-  assign exponent = stage_exponent + {9'd0, significand[15]};
-  assign fraction = significand[15] ? {significand[14:0], 8'd0} : {significand[13:0], 9'd0};
+  assign exponent = stage_exponent + {9'd0, stage_significand[15]};
+  assign fraction = stage_significand[15] ? {stage_significand[14:0], 8'd0} : {stage_significand[13:0], 9'd0};
 
   // pack, flushing below the normal range
   logic [31:0] result;
 
   always_comb begin
     if (stage_special) begin
-      result = stage_special_value;
+      if (stage_nan) begin
+        result = QUIET_NAN;
+      end else if (stage_inf) begin
+        result = {stage_sign, 8'hFF, 23'd0};
+      end else begin
+        result = {stage_sign, 31'd0};
+      end
     end else if (exponent[9] || exponent == 10'd0) begin
       result = {stage_sign, 31'd0};
     end else if (exponent >= 10'd255) begin

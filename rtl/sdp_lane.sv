@@ -183,8 +183,6 @@ module sdp_lane #(
   // operands
   logic        operand_valid;
   logic        operand_match;
-  logic [15:0] operand_list;
-  logic [15:0] operand_element;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -196,20 +194,15 @@ module sdp_lane #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    operand_list <= read_half ? value_data[31:16] : value_data[15:0];
-    operand_element <= read_element;
-  end
-
-  // multiplier, two cycles
+  // multiplier: operand, product and packing stages
   logic [31:0] product;
   logic [1:0]  product_valid;
   logic [1:0]  product_match;
 
   sdp_bf16_mul u_multiplier (
     .clk(clk),
-    .a(operand_element),
-    .b(operand_list),
+    .a(read_element),
+    .b(read_half ? value_data[31:16] : value_data[15:0]),
     .product(product)
   );
 
@@ -225,16 +218,18 @@ module sdp_lane #(
 
   // Every element passes the product FIFO, a miss without a product, so that
   // elements finish in the order the lane took them.
-  logic [32:0] product_entry [4];
+  logic [33:0] product_entry [4];
   logic [1:0]  product_write_pointer;
   logic [1:0]  product_read_pointer;
   logic [2:0]  product_count;
   logic        product_nonempty;
   logic        product_head_match;
+  logic        product_head_zero;
   logic [31:0] product_head;
   logic        product_pop;
 
   assign product_nonempty = product_count != 3'd0;
+  assign product_head_zero = product_entry[product_read_pointer][33];
   assign product_head_match = product_entry[product_read_pointer][32];
   assign product_head = product_entry[product_read_pointer][31:0];
 
@@ -256,7 +251,7 @@ module sdp_lane #(
 
   always_ff @(posedge clk) begin
     if (product_valid[1]) begin
-      product_entry[product_write_pointer] <= {product_match[1], product};
+      product_entry[product_write_pointer] <= {product[30:23] == 8'd0, product_match[1], product};
     end
   end
 
@@ -298,6 +293,8 @@ module sdp_lane #(
   logic [2:0]  adding;
   logic [7:0]  finished;
   logic [31:0] partial;
+  logic [31:0] addend;
+  logic        addend_zero;
   logic [15:0] match_count;
   logic [31:0] sum;
   logic        add_issue;
@@ -328,8 +325,10 @@ module sdp_lane #(
 
   sdp_fp32_add u_adder (
     .clk(adder_clk),
-    .a(partial),
+    .a(addend),
     .b(product_head),
+    .a_zero(addend_zero),
+    .b_zero(product_head_zero),
     .sum(sum)
   );
 
@@ -340,17 +339,25 @@ module sdp_lane #(
     .gated_clk(accumulator_clk)
   );
 
+  // The adder reads its own copy of the partial, with its zero flag, so that the partial FIFO's entries do not
+  // load the adder's input.
   always_ff @(posedge accumulator_clk) begin
     if (rst) begin
       partial <= 32'd0;
+      addend <= 32'd0;
+      addend_zero <= 1'b1;
       match_count <= 16'd0;
       finished <= 8'd0;
     end else if (closing) begin
       partial <= 32'd0;
+      addend <= 32'd0;
+      addend_zero <= 1'b1;
       match_count <= 16'd0;
     end else begin
       if (adding[2]) begin
         partial <= sum;
+        addend <= sum;
+        addend_zero <= sum[30:23] == 8'd0;
       end
       if (add_issue) begin
         match_count <= match_count + 16'd1;

@@ -133,6 +133,8 @@ module sdp_reduce #(
     .clk(clk),
     .a(operand[0]),
     .b(operand[1]),
+    .a_zero(operand[0][30:23] == 8'd0),
+    .b_zero(operand[1][30:23] == 8'd0),
     .sum(chain_sum[0])
   );
 
@@ -147,6 +149,8 @@ module sdp_reduce #(
       .clk(clk),
       .a(chain_sum[k-1]),
       .b(delay[3*k-1]),
+      .a_zero(chain_sum[k-1][30:23] == 8'd0),
+      .b_zero(delay[3*k-1][30:23] == 8'd0),
       .sum(chain_sum[k])
     );
   end
