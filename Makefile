@@ -2,6 +2,10 @@
 LANES ?= 4
 export LANES
 
+# Synthesis and layout close the 1.1 GHz grade. Sign-off times each configuration at its own period.
+CORE_PERIOD_PS ?= 909
+export CORE_PERIOD_PS
+
 include tools/synthesis.mk
 include tools/layout.mk
 
@@ -178,10 +182,14 @@ doc-tables: $(VIEWS_DIR)/sdp_top_slow.lib $(VIEWS_DIR)/sdp_top_fast.lib $(LAYOUT
 ci:
 	bash scripts/ci.sh
 
-# the whole sign-off from a clean build: layout to GDS, the sign-off command and the project's own checks
-SIGNOFF_OUT ?= build/signoff/sdp
+# The whole sign-off from a clean build: layout to GDS, the sign-off command under both grades on the same
+# build, and the project's own checks. Each configuration sets its own period.
+SIGNOFF_OUT ?= build/signoff
 signoff: final
-	signoff run signoff/sdp.toml --out $(SIGNOFF_OUT) -j 8; status=$$?; \
+	status=0; \
+	for config in sdp_1g1 sdp; do \
+	  env -u CORE_PERIOD_PS signoff run signoff/$$config.toml --out $(SIGNOFF_OUT)/$$config -j 8 || status=1; \
+	done; \
 	$(MAKE) checks || status=1; exit $$status
 
 include checks/checks.mk

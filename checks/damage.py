@@ -48,7 +48,7 @@ def period(source, target, value):
     target = pathlib.Path(target)
     copy_folder(source, target, ".sdc")
     path = target / "func.sdc"
-    text = replace_once(path.read_text(), r"^set core_period \d+$", f"set core_period {value}", "core_period",
+    text = replace_once(path.read_text(), r"^set core_period .*$", f"set core_period {value}", "core_period",
                         re.M)
     path.write_text(text)
     print(f"damage: {path} has a core period of {value} ps")

@@ -1,11 +1,7 @@
 set constraints [file dirname [file normalize [info script]]]
 
-# core period: the specification's 1.0 ns, or the grade's from CORE_PERIOD_PS
-if {[info exists ::env(CORE_PERIOD_PS)]} {
-  set core_period $::env(CORE_PERIOD_PS)
-} else {
-  set core_period 1000
-}
+# core period: the specification's 1.0 ns, or the 1.1 GHz grade's 909 ps from CORE_PERIOD_PS
+set core_period [expr {[info exists ::env(CORE_PERIOD_PS)] ? $::env(CORE_PERIOD_PS) : 1000}]
 set config_period 4000
 source [file join $constraints clocks.sdc]
 

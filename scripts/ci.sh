@@ -27,9 +27,10 @@ step() {
 
 # signoff exits 1 on FAIL and 2 on ERROR; PARTIAL, the best verdict of a partial run, exits 0
 signoff_only() {
-  local out_dir=$1
-  shift
-  signoff run signoff/sdp.toml --out "$out_dir" -j 4 "$@"
+  local config=$1
+  local out_dir=$2
+  shift 2
+  signoff run "signoff/$config.toml" --out "$out_dir" -j 4 "$@"
 }
 
 # reference model
@@ -37,7 +38,8 @@ step model-selftest python3 model/test_model.py
 step model-cases python3 model/gen_cases.py --check
 
 # function: lock, design, bench, coverage and mutants
-step signoff-function signoff_only "$out/signoff-function" --only lock,design,bench,coverage,mutants
+step signoff-function signoff_only sdp "$out/signoff-function" --only lock,design,bench,coverage,mutants
+step signoff-function-1g1 signoff_only sdp_1g1 "$out/signoff-function-1g1" --only lock,design
 
 # flow through global placement, which stops on unconstrained endpoints, unmatched constraints,
 # illegal macros and unconnected supplies
@@ -47,8 +49,9 @@ step placement make place
 # equivalence of the placed, scan-stitched netlist with the RTL
 step equivalence make equivalence EQUIV_NETLIST=build/layout/place.v EQUIV_SCAN=1 EQUIV_DIR=build/ci/equivalence
 
-# constraints and taps on the placed layout
-step signoff-early signoff_only "$out/signoff-early" --early build/layout/place.def
+# constraints and taps on the placed layout, at either grade's period
+step signoff-early signoff_only sdp "$out/signoff-early" --early build/layout/place.def
+step signoff-early-1g1 signoff_only sdp_1g1 "$out/signoff-early-1g1" --early build/layout/place.def
 
 # floorplan and scan targets on the placed layout, and the check's own failure on a damaged copy
 step floorplan-targets make check-floorplan LAYOUT=build/layout/place.def
