@@ -78,7 +78,8 @@ views: $(VIEWS_DIR)/sdp_top_slow.lib $(VIEWS_DIR)/sdp_top_fast.lib $(VIEWS_DIR)/
 	cp $(LAYOUT_DIR)/final.spef $(VIEWS_DIR)/sdp_top.spef
 
 # One corner a session, so that the fast view keeps its own clock-to-output. The slow session also writes the
-# abstract, the netlist and the constraints of mode func.
+# abstract, the netlist and the constraints of mode func at 1.0 GHz (sdp_top_func.sdc) and at the 1.1 GHz
+# grade (sdp_top_func_1g1.sdc).
 $(VIEWS_DIR)/sdp_top_%.lib: $(VIEWS_INPUTS)
 	mkdir -p $(VIEWS_DIR)
 	VIEW_CORNER=$* VIEW_MODE=func VIEWS_DIR=$(VIEWS_DIR) $(LAYOUT_TOOL) $(LAYOUT_LOG_OPTION) $(VIEWS_DIR)/$*.log flow/views.tcl
@@ -119,7 +120,7 @@ views-check: $(if $(filter $(VIEWS_DIR),$(CHECKED_VIEWS)),views)
 	done; \
 	$(call views_step,corners.log,python3 checks/views_corners.py $(VIEWS_CHECK_OUT)/timing_slow.tsv \
 	  $(VIEWS_CHECK_OUT)/timing_fast.tsv) \
-	for mode in func shift; do \
+	for mode in func func_1g1 shift; do \
 	  $(call views_step,netlist_$$mode.log,$(VIEWS_CHECK_ENV) MODE=$$mode $(CHECK_STA) checks/views_netlist.tcl) \
 	done; \
 	if [ $$status = 0 ]; then echo "views-check PASS ($(CHECKED_VIEWS))"; \

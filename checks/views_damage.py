@@ -7,7 +7,7 @@ import sys
 # Every edit must find its text exactly once, so a copy that is not damaged is never handed on.
 
 VIEWS = ["sdp_top.gds", "sdp_top.lef", "sdp_top_slow.lib", "sdp_top_fast.lib", "sdp_top.v", "sdp_top.spef",
-         "sdp_top_func.sdc", "sdp_top_shift.sdc"]
+         "sdp_top_func.sdc", "sdp_top_func_1g1.sdc", "sdp_top_shift.sdc"]
 
 
 def replace_once(text, pattern, replacement, what, flags=0):

@@ -123,7 +123,8 @@ foreach text [lrange $absent 0 19] {
 # constraints of the top: the specification's clocks, driver and load
 # The clocks are propagated, because with ideal clocks the timer takes the model's insertion delay out of its
 # clock-to-output and setup arcs.
-create_clock -name clk -period 1000 [get_ports clk]
+set core_period [expr {[info exists ::env(CORE_PERIOD_PS)] ? $::env(CORE_PERIOD_PS) : 1000}]
+create_clock -name clk -period $core_period [get_ports clk]
 create_clock -name cfg_clk -period 4000 [get_ports cfg_clk]
 set_propagated_clock [get_clocks {clk cfg_clk}]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
@@ -149,7 +150,7 @@ proc insertion {clock} {
   }
   return [list $early $late]
 }
-foreach {clock period} {clk 1000 cfg_clk 4000} {
+foreach {clock period} [list clk $core_period cfg_clk 4000] {
   lassign [insertion $clock] early late
   set insertion_of($clock) [list $early $late]
   if {![dict exists $registers $clock] ||

@@ -21,6 +21,65 @@ hold_probe_loops
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
+# SLVT only where a path needs it. Synthesis and the repairs pick SLVT freely, and it leaks several times more
+# than LVT. A cell whose output keeps more than 40 ps of setup slack at SS becomes its LVT twin, which has the
+# same footprint and pins, so no wire moves. Where a path then falls below 10 ps (or below its slack before, if
+# less), its swapped cells go back to SLVT.
+proc worst_setup_path {} {
+  return [lindex [find_timing_paths -path_delay max -group_path_count 1] 0]
+}
+set slvt_keep 40.0
+set slvt_floor [expr {min(10.0, [get_property [worst_setup_path] slack])}]
+set slvt_swapped {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![string match *_ASAP7_75t_SL $master]} {
+    continue
+  }
+  set twin [[ord::get_db] findMaster [string range $master 0 end-2]L]
+  if {$twin eq "NULL"} {
+    continue
+  }
+  set slack ""
+  foreach term [$inst getITerms] {
+    if {[$term isOutputSignal]} {
+      set pin_slack [get_property [sta::find_pin [$inst getName]/[[$term getMTerm] getName]] slack_max]
+      if {$slack eq "" || $pin_slack < $slack} {
+        set slack $pin_slack
+      }
+    }
+  }
+  if {$slack ne "" && $slack > $slvt_keep} {
+    $inst swapMaster $twin
+    dict set slvt_swapped [$inst getName] $master
+  }
+}
+proc restore_slvt {floor} {
+  set restored 0
+  while 1 {
+    set back 0
+    foreach path [find_timing_paths -path_delay max -slack_max $floor -group_path_count 1000 -endpoint_path_count 1] {
+      foreach point [get_property $path points] {
+        set name [get_full_name [get_cells -of_objects [get_property $point pin]]]
+        if {[dict exists $::slvt_swapped $name]} {
+          [[ord::get_db_block] findInst $name] swapMaster [[ord::get_db] findMaster [dict get $::slvt_swapped $name]]
+          dict unset ::slvt_swapped $name
+          incr back
+        }
+      }
+    }
+    if {!$back} {
+      return $restored
+    }
+    incr restored $back
+  }
+}
+set slvt_restored [restore_slvt $slvt_floor]
+puts "eco: [expr {[dict size $slvt_swapped] + $slvt_restored}] SLVT cells above $slvt_keep ps of slack to LVT,\
+  $slvt_restored of them back to SLVT"
+report_vt_mix
+report_worst_slack -max -digits 1
+
 # The routed layout's hold is repaired to 5 ps above the limit. On layout route-3, sign-off's extraction
 # read hold at most 3.5 ps worse than the flow's at any endpoint. The 5 ps go on the hold uncertainty for
 # this repair alone, and the margin just under zero keeps out the router's own padding, as in earlier stages.
@@ -84,6 +143,15 @@ write_spef $layout/eco.spef
 foreach corner {slow fast} {
   read_spef -corner $corner $layout/eco.spef
 }
+
+# hold cells and rerouted wires take setup slack too: paths that fell below the floor get their SLVT cells back,
+# which changes no wire
+set slvt_late [restore_slvt $slvt_floor]
+puts "eco: $slvt_late more cells back to SLVT on the extracted ECO"
+if {$slvt_late} {
+  write_stage eco
+}
+report_vt_mix
 report_tns -digits 1
 report_wns -digits 1
 report_worst_slack -max -digits 1

@@ -13,8 +13,14 @@ if {$mode eq "func"} {
   write_timing_model -corner $corner -library_name sdp_top_$corner $views/sdp_top_$corner.lib
 }
 
-# constraints of each mode, and the corner-free views, from the slow sessions
-if {$corner eq "slow"} {
+# constraints of each mode, and the corner-free views, from the slow sessions; mode func at either grade
+if {$corner eq "slow" && $mode eq "func"} {
+  foreach {name period} {sdp_top_func 1000 sdp_top_func_1g1 909} {
+    set ::env(CORE_PERIOD_PS) $period
+    read_sdc $::env(SDC)
+    write_sdc $views/$name.sdc
+  }
+} elseif {$corner eq "slow"} {
   write_sdc $views/sdp_top_$mode.sdc
 }
 if {$corner eq "slow" && $mode eq "func"} {
