@@ -29,6 +29,17 @@ quietly spef [list read_spef $views/sdp_top.spef]
 # insertion tables at zero slew, so the arrivals compare with the models' own.
 unset_timing_derate
 
+# registers on port paths: the first register of each data input and the last of each output
+set port_registers [dict create]
+set data_inputs [get_ports -quiet {qry_* ld_* sc_tready cfg_req cfg_write cfg_addr* cfg_wdata* scan_in*}]
+foreach path [find_timing_paths -from $data_inputs -path_delay max -group_path_count 100000 \
+                -endpoint_path_count 1] {
+  dict set port_registers [get_full_name [get_cells -of_objects [get_property $path endpoint]]] 1
+}
+foreach path [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+  dict set port_registers [get_full_name [get_cells -of_objects [get_property $path startpoint]]] 1
+}
+
 # rising arrival at the register clock pins of each clock, SRAM clock pins apart
 set registers [dict create clk {} cfg_clk {}]
 set memories [dict create]
@@ -41,7 +52,8 @@ foreach pin [get_pins -hierarchical * -filter "is_clock == 1 && direction == inp
     continue
   }
   foreach clock $clocks {
-    set entry [list [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise] [get_full_name $pin]]
+    set entry [list [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise] [get_full_name $pin] \
+      [dict exists $port_registers [get_full_name [get_cells -of_objects $pin]]]]
     if {$memory} {
       dict lappend memories [get_name $clock] $entry
     } else {
@@ -83,20 +95,28 @@ dict for {clock entries} $registers {
     set sum [expr {$sum + [lindex $entry 1]}]
   }
   set mean [expr {$sum / [llength $entries]}]
-  set text [format "%d register clock pins, least %.1f ps at %s, mean %.1f ps" [llength $entries] \
-    [lindex $earliest 0] [lindex $earliest 2] $mean]
+  set port_entries [lmap entry $entries { expr {[lindex $entry 3] ? $entry : [continue]} }]
+  if {![llength $port_entries]} {
+    result $clock 0 "no register on a port path of $clock"
+    continue
+  }
+  set latest [lindex [lsort -real -decreasing -index 1 $port_entries] 0]
+  set text [format "%d register clock pins, least %.1f ps at %s, mean %.1f ps, latest of %d on port paths %.1f ps\
+    at %s" [llength $entries] [lindex $earliest 0] [lindex $earliest 2] $mean [llength $port_entries] \
+    [lindex $latest 1] [lindex $latest 2]]
   if {[dict exists $memories $clock]} {
     append text [format ", SRAM clock pins from %.1f ps not counted" \
       [lindex [lsort -real -index 0 [dict get $memories $clock]] 0 0]]
   }
   result $clock 1 $text
-  lappend rows [list $clock [llength $entries] [format %.2f [lindex $earliest 0]] [format %.2f $mean]]
+  lappend rows [list $clock [llength $entries] [format %.2f [lindex $earliest 0]] [format %.2f $mean] \
+    [format %.2f [lindex $latest 1]]]
 }
 
 # the table for the timing step, written only when every clock was measured
 if {![llength $::failures]} {
   set table [open $::env(OUTPUT) w]
-  puts $table [join {clock registers least mean} \t]
+  puts $table [join {clock registers least mean latest_port} \t]
   foreach row $rows {
     puts $table [join $row \t]
   }

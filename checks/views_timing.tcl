@@ -131,16 +131,17 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
 # The budgets count from the mean clock arrival at the block's registers. The top's own registers at these
-# ports are clocked early at the least arrival at a block register, taken from the netlist at this corner, and
-# late at the model's most insertion delay. The least rather than the mean is the conservative end for input
-# hold and output setup, and the model's least insertion is not used, since it can be that of an early SRAM.
+# ports are clocked early at the least arrival at a block register and late at the latest arrival at a block
+# register on a port path, both taken from the netlist at this corner. The least is the conservative end for
+# input hold and output setup. The model's own least and most insertion are not used: the least can be that
+# of an early SRAM, and the most is that of the write-data registers that are clocked late on purpose.
 if {[catch {open $::env(ARRIVALS)} table]} {
   stop arrival "no register arrivals of the netlist: $table"
 }
 set registers [dict create]
 foreach line [lrange [split [string trim [read $table]] \n] 1 end] {
-  lassign [split $line \t] clock count least mean
-  dict set registers $clock [list $least $mean]
+  lassign [split $line \t] clock count least mean latest
+  dict set registers $clock [list $least $mean $latest]
 }
 close $table
 proc insertion {clock} {
@@ -155,14 +156,15 @@ foreach {clock period} [list clk $core_period cfg_clk 4000] {
   set insertion_of($clock) [list $early $late]
   if {![dict exists $registers $clock] ||
       ![string is double -strict [lindex [dict get $registers $clock] 0]] ||
-      ![string is double -strict [lindex [dict get $registers $clock] 1]]} {
+      ![string is double -strict [lindex [dict get $registers $clock] 1]] ||
+      ![string is double -strict [lindex [dict get $registers $clock] 2]]} {
     stop arrival "no register arrival of $clock in $::env(ARRIVALS)"
   }
-  lassign [dict get $registers $clock] least mean
-  lappend aligned [format "%s %.1f ps (mean %.1f)" $clock $least $mean]
+  lassign [dict get $registers $clock] least mean latest
+  lappend aligned [format "%s %.1f to %.1f ps (mean %.1f)" $clock $least $latest $mean]
   create_clock -name ${clock}_outside -period $period
   set_clock_latency -source -early $least [get_clocks ${clock}_outside]
-  set_clock_latency -source -late $late [get_clocks ${clock}_outside]
+  set_clock_latency -source -late $latest [get_clocks ${clock}_outside]
 }
 result arrival 1 "top's registers from the least block register arrival: [join $aligned {, }]"
 set_clock_uncertainty -setup 30 [all_clocks]
