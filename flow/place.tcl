@@ -10,64 +10,34 @@ global_placement -timing_driven -routability_driven -density 0.65
 
 # Each lane's query FIFO has few nets, and the placer otherwise parks it wherever room is left, in one
 # layout across the die from both the dispatcher that writes it and the accumulator that reads it. It is
-# held in a region two thirds of the way from the dispatcher to its lane's accumulator.
+# held in a region two thirds of the way from the dispatcher to its lane's accumulator, as found on the
+# first placement of release 1.1 (layout route-17). The regions stay with the outline: a later netlist's
+# first placement put two accumulators side by side, and regions found again there overlapped.
 set block [ord::get_db_block]
-proc plain_name {inst} {
-  return [string map {\\ {}} [$inst getName]]
+set query_fifo_regions {
+  0 {36.003 48.924 47.834 60.755}
+  1 {80.443 28.828 92.274 40.659}
+  2 {73.795 54.308 85.626 66.139}
+  3 {95.621 44.007 107.452 55.838}
 }
-proc centroid {insts} {
-  set x 0.0
-  set y 0.0
-  foreach inst $insts {
-    set box [$inst getBBox]
-    set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
-    set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
-  }
-  return [list [expr {$x / [llength $insts]}] [expr {$y / [llength $insts]}]]
-}
-set dispatcher {}
 set query_fifo {}
-set accumulator {}
 foreach inst [$block getInsts] {
-  set name [plain_name $inst]
-  if {[string match u_dispatch.* $name]} {
-    lappend dispatcher $inst
-  } elseif {[regexp {^g_lane\[([0-9]+)\]\.u_lane\.query_(entry|count|read_pointer|write_pointer)} $name -> lane]} {
+  if {[regexp {^g_lane\[([0-9]+)\]\.u_lane\.query_(entry|count|read_pointer|write_pointer)} \
+        [string map {\\ {}} [$inst getName]] -> lane]} {
     dict lappend query_fifo $lane $inst
-  } elseif {[regexp {^g_lane\[([0-9]+)\]\.u_lane\.(finished|match_count|adding)\[} $name -> lane]} {
-    dict lappend accumulator $lane $inst
   }
 }
-lassign [centroid $dispatcher] dispatcher_x dispatcher_y
-set core [$block getCoreArea]
-set sram_bottom [$core yMax]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set sram_bottom [expr {min($sram_bottom, [[$inst getBBox] yMin])}]
-  }
-}
-set fifo_density 0.5
-dict for {lane members} $query_fifo {
-  lassign [centroid [dict get $accumulator $lane]] lane_x lane_y
-  set x [expr {$dispatcher_x + 2.0 * ($lane_x - $dispatcher_x) / 3.0}]
-  set y [expr {$dispatcher_y + 2.0 * ($lane_y - $dispatcher_y) / 3.0}]
-  set area 0.0
-  foreach inst $members {
-    set area [expr {$area + double([[$inst getMaster] getWidth]) * [[$inst getMaster] getHeight]}]
-  }
-  set side [expr {round(sqrt($area / $fifo_density))}]
-  set x_min [expr {max([$core xMin], min(round($x - $side / 2.0), [$core xMax] - $side))}]
-  set y_min [expr {max([$core yMin], min(round($y - $side / 2.0), $sram_bottom - [dbu 2.0] - $side))}]
+dict for {lane box} $query_fifo_regions {
+  lassign $box x_min y_min x_max y_max
   set region [odb::dbRegion_create $block "lane${lane}_query_fifo"]
   $region setRegionType INCLUSIVE
-  odb::dbBox_create $region $x_min $y_min [expr {$x_min + $side}] [expr {$y_min + $side}]
+  odb::dbBox_create $region [dbu $x_min] [dbu $y_min] [dbu $x_max] [dbu $y_max]
   set group [odb::dbGroup_create $region "lane${lane}_query_fifo"]
-  foreach inst $members {
+  foreach inst [dict get $query_fifo $lane] {
     $group addInst $inst
   }
-  puts [format "lane %s query fifo: %d cells in %.1f um square at %.1f %.1f; dispatcher at %.1f %.1f, accumulator at %.1f %.1f" \
-    $lane [llength $members] [microns $side] [microns $x_min] [microns $y_min] [microns $dispatcher_x] \
-    [microns $dispatcher_y] [microns $lane_x] [microns $lane_y]]
+  puts [format "lane %s query fifo: %d cells in %.3f to %.3f, %.3f to %.3f um" $lane \
+    [llength [dict get $query_fifo $lane]] $x_min $x_max $y_min $y_max]
 }
 global_placement -incremental -timing_driven -routability_driven -density 0.65
 source [file join [file dirname [info script]] scan_stitch.tcl]
