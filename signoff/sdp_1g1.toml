@@ -83,3 +83,11 @@ top = "sdp_depth_tb"
 files = ["tb/sdp_tb_arith.sv", "tests/sdp_depth_tb.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+test=stream", "+test=credits +seed=2", "+test=wrap +seed=3", "+test=wrap +seed=4"]
+
+# register port at the 1.1 GHz grade's core period against cfg_clk, a clock ratio of 4.4; the bench keeps its own
+# 0.909 ns core period and reads no +period_ns
+[[extra_bench]]
+top = "sdp_regport_tb"
+files = ["tb/sdp_tb_arith.sv", "tests/sdp_regport_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+seed=1", "+seed=2", "+seed=3", "+seed=4"]
