@@ -153,44 +153,10 @@ foreach row [$block getRows] {
 }
 puts "taps placed in short rows: $channel_taps"
 
-# pins: streams west below the srams, list load north over the channels, the rest south
-proc ports {pattern} {
-  set names {}
-  foreach port [get_ports $pattern] {
-    lappend names [get_full_name $port]
-  }
-  return $names
-}
-set sram_bottom [microns [[[dict get $index_srams 0] getBBox] yMin]]
-set_io_pin_constraint -pin_names [concat [ports qry_*] [ports sc_*]] -region left:0-[expr {$sram_bottom - 2.0}]
-set load_ports [ports ld_*]
-set per_channel [expr {([llength $load_ports] + $lanes - 1) / $lanes}]
-for {set lane 0} {$lane < $lanes} {incr lane} {
-  set west [microns [[[dict get $index_srams $lane] getBBox] xMax]]
-  set east [microns [[[dict get $value_srams $lane] getBBox] xMin]]
-  set group [lrange $load_ports [expr {$lane * $per_channel}] [expr {($lane + 1) * $per_channel - 1}]]
-  set_io_pin_constraint -pin_names $group -region top:[expr {$west + 1.0}]-[expr {$east - 1.0}]
-}
-set core_width_um [microns [expr {[$core xMax] - [$core xMin]}]]
-set register_west [expr {[microns [$core xMin]] + 0.75 * $core_width_um}]
-set_io_pin_constraint -pin_names [ports cfg_*] -region bottom:$register_west-[microns [$core xMax]]
-set_io_pin_constraint -pin_names [concat [ports test_mode] [ports scan_en] [ports rst_n]] -region bottom:*
-
-# the core clock enters at the middle of the south edge, under the lanes
-place_pin -pin_name clk -layer M5 -location [list [microns [expr {([$core xMin] + [$core xMax]) / 2}]] 0] -force_to_die_boundary
-
-# scan ports in pairs: the core chains spread along the south edge to meet their strips, the last chain
-# among the register port pins
-set chain_count [llength [get_ports scan_in*]]
-proc place_scan_pair {i x} {
-  place_pin -pin_name "scan_in\[$i\]" -layer M5 -location [list [expr {$x - 0.5}] 0] -force_to_die_boundary
-  place_pin -pin_name "scan_out\[$i\]" -layer M5 -location [list [expr {$x + 0.5}] 0] -force_to_die_boundary
-}
-for {set i 0} {$i < $chain_count - 1} {incr i} {
-  place_scan_pair $i [expr {[microns [$core xMin]] + ($i + 0.5) * $core_width_um / ($chain_count - 1)}]
-}
-place_scan_pair [expr {$chain_count - 1}] [expr {$register_west + 0.125 * $core_width_um}]
-place_pins -hor_layers M4 -ver_layers M5
+# Pins stay where release 1.1 put them, so that either grade drops into the same abstract: streams west below
+# the srams, list load north over the channels, the core clock at the middle of the south edge, the scan pairs
+# along the south edge and the rest south. The table is generated from that release's final layout.
+source [file join [file dirname [info script]] pin_places.tcl]
 
 # Each lane's probe loop (its registers and the logic between them and its index sram's address pins) is
 # held in a region beside that sram's pin edge, so that the four loops place alike. Logic that more than
