@@ -3,14 +3,18 @@ Beihai-SDP design review
 
 The plan was reviewed against the requirements before design work, by
 working concrete cases through it. Findings R1 to R9 come from that review,
-R10 and R11 from a second review of the fixed plan, and A1 to A4 from the
-review of the plan for release 1.1, which recovers area at four lanes. Every fix is part of
+R10 and R11 from a second review of the fixed plan, A1 to A4 from the
+review of the plan for release 1.1, which recovers area at four lanes, and
+B1 to B4 from the review of the plan for release 1.2, the 1.1 GHz grade. Every fix is part of
 Beihai-SDP specification and Beihai-SDP interface. Tests are runs of the
 top-level testbench, named by the plusargs with which the sign-off command
 runs them, and layout runs are named by their record in runs/. Unless a row
 says otherwise, a result of R1 to R11 is that of sign-off run 8, which passed
-on the signed-off layout of release 1.0 (run route-14), and a result of A1 to
-A4 that of sign-off run 12 on the layout of release 1.1 (run route-17).
+on the signed-off layout of release 1.0 (run route-14), a result of A1 to
+A4 that of sign-off run 12 on the layout of release 1.1 (run route-17), and
+a result of B1 to B4 that of sign-off runs signoff-14 (configuration
+``sdp_1g1``, 0.909 ns) and signoff-15 (configuration ``sdp``, 1.0 ns) on the
+layout of release 1.2 (run route-22).
 
 .. list-table::
    :header-rows: 1
@@ -225,3 +229,60 @@ A4 that of sign-off run 12 on the layout of release 1.1 (run route-17).
        read registers. Hold cells ahead of index ``wd_in`` fell from 196 to
        29 with 38 delay buffers on the clock, and every hold cell from 821
        on release 1.0 to 401.
+   * - B1
+     - One more pipeline stage anywhere, allowed by the plan as a fallback,
+       makes an isolated hit take 42 cycles against the locked 41, the
+       credit holds 33 and 36 against 32 and 35, and a reducer stage adds
+       three cycles to its 3L - 2 and 3L terms.
+     - high
+     - No unit's latency changes. The multiplier, the FP32 adder and the
+       lane are rebalanced inside their present stages (run record
+       Release 1.2: the 1.1 GHz grade).
+     - both locked testbenches unchanged: every run of the top-level
+       testbench, including ``+test=edges +seed=3`` (hit and miss latency),
+       and the second testbench's ``+test=stream`` and ``+test=credits
+       +seed=2``
+     - Pass. The bench check passed 16 of 16 items in both runs.
+   * - B2
+     - The floorplan check holds the synthesized netlist to 56% of the
+       frozen core within half a point, which leaves 77 um2 for it to grow.
+       Synthesis at 0.909 ns with leading-zero anticipators in seven adders
+       would exceed that.
+     - high
+     - The RTL changes are area-neutral and no anticipator is added, and the
+       layout's repairs do the sizing for the faster clock.
+     - the floorplan check (``make check-floorplan``) on the netlist of
+       release 1.2, and its synthesized area against 5,728 um2
+     - Pass. 5,560.1 um2 of standard cells by their footprints (5,651.1 in
+       release 1.1), a start of 55.55%, within the check's half point.
+   * - B3
+     - The locked testbench plans register accesses with a whole-number
+       clock ratio, 4 at 0.909 ns where the ratio is 4.4, so its register and
+       reset runs fail at the grade's period.
+     - medium
+     - The testbench runs at design.json's 1.0 ns. Configuration
+       ``sdp_1g1`` runs the power workload at 0.909 ns through its power
+       settings, and a third testbench runs register accesses and resets at
+       0.909 ns against the 4.0 ns ``cfg_clk``.
+     - register port testbench (``tests/sdp_regport_tb.sv``, seeds 1 to 4,
+       run regport-1), and the power check of ``sdp_1g1``
+     - Pass. Every access of four seeds matched the register model at
+       0.909 ns, and the testbench failed on a one-flop and a three-flop
+       synchronizer. The power check of ``sdp_1g1`` ran the
+       workload at 0.909 ns and passed, 52.34 mW at TT (run signoff-14).
+   * - B4
+     - Both the first and the second stage of the lane adder fail at 1.1 GHz,
+       and the plan moved only work of the second, which can only go
+       forward. The partial also drives the 22 partial FIFO entries, and the
+       product FIFO's head passes a 4:1 read multiplexer.
+     - medium
+     - The adder reads its own copy of the partial, and the operands' zero
+       flags are found at the partial's and the product FIFO's writes. The
+       first stage orders by exponent only and the second by mantissa.
+     - the lane adder's first and second stage endpoints at SS at 0.909 ns
+       on route-17 and route-22 (``scripts/path_classes.tcl``, run record
+       Release 1.2: the 1.1 GHz grade)
+     - Pass. First stage -24.6 ps (8 endpoints failing) to +23.4 ps, second
+       stage -51.1 ps (21 failing) to +22.1 ps on the flow's extraction.
+       With sign-off's extraction they read +32.3 and +30.3 ps (run
+       signoff-14).

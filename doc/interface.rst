@@ -24,7 +24,7 @@ Ports
      - 1
      -
      - south
-     - core clock, 1.0 GHz
+     - core clock, 1.0 GHz, or 1.1 GHz at the faster grade
    * - ``rst_n``
      - in
      - 1

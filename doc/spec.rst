@@ -10,7 +10,9 @@ of the lanes are added in a fixed order into the score.
 
 The block is one flat level, ``sdp``, with top module ``sdp_top`` and the
 parameter ``LANES``. It is built in ASAP7 for 1.0 GHz at SS (0.63 V, 100 C)
-with 5% OCV, and hold also closes at FF. What is seen at the ports and in the
+with 5% OCV, and hold also closes at FF. Release 1.2 is a 1.1 GHz grade of
+the same block (a 0.909 ns core clock), with the same outline, pins, SRAM
+places and cycle behaviour. One layout is signed off at either grade. What is seen at the ports and in the
 registers is defined in Beihai-SDP interface. This document gives the
 structure behind it, the rules of its implementation and the derivation of
 its main sizes and margins.
@@ -186,12 +188,17 @@ Value read, multiplier and accumulator
 
 On a match the lane reads word w of its value SRAM, which no search uses,
 and selects the half of the hit. The multiplier normalises subnormal BF16
-operands and forms the exact FP32 product in two stages. A miss passes the
-same stages without a product.
+operands on their way into its operand registers, forms the exact product of
+the significands in the next stage, and normalises and packs the FP32
+product in the last. A miss passes the same stages without a product.
 
-Every element, product or miss, enters a four-entry product FIFO. The accumulator adds them into the
-partial one at a time with ``sdp_fp32_add``, whose latency is exactly three
-cycles, so the next product waits until the previous sum returns. At most
+Every element, product or miss, enters a four-entry product FIFO, which
+stores with each product whether its exponent field is zero. The accumulator
+adds them into the partial one at a time with ``sdp_fp32_add``, whose
+latency is exactly three cycles, so the next product waits until the
+previous sum returns. The adder reads a copy of the partial kept beside it,
+with the same flag, because the partial itself also drives the entries of the
+partial FIFO. At most
 two products reach a lane in any 16 cycles, and four entries are enough. The
 partial of a query starts at +0.
 
@@ -258,8 +265,9 @@ and then holds new queries at the dispatcher through the credits. With
 ``sc_tready`` low from reset the block accepts exactly Q + 3L + 2 one-element
 queries: Q that hold the credits, 3L + 1 that have started and hold the
 slots of the score FIFO, and one whose score waits in the output register.
-That is 28, 36 and 44 queries at three, four and five lanes. ``qry_tready``
-then stays low. The first query after that is accepted four edges after the
+That is 28, 36 and 44 queries at three, four and five lanes. Run depth-2
+measured 28 and 44 at three and five lanes, and run depth-1 measured 36 at
+four. ``qry_tready`` then stays low. The first query after that is accepted four edges after the
 first score is taken, because the freed slot lets the reducer start a query
 two edges after the transfer, and its credit is free two edges later.
 
@@ -373,11 +381,13 @@ a stream reaches L/8 only while at most two thirds of its elements match.
 Queries of two or more elements need fewer closes and are not limited.
 
 The second testbench (``tests/sdp_depth_tb.sv``) measures T from the ports
-in its ``stream`` run. In run depth-1, at four lanes, the longest hold was
-35 cycles after a burst of eight queries and 32 cycles over the first 2,000
-queries of a stream at L/8, equal to the derived values. Built with three and five
-lanes, the same run measured 35 and 32 at three lanes, and 35 after the
-burst at five lanes, where the stream reached 0.89 of L/8.
+in its ``stream`` run. In run depth-1, at four lanes, the longest hold was 35
+cycles after a burst of eight queries and 32 cycles over the first 2,000
+queries of a stream at L/8, equal to the derived values. In run depth-2, on
+copies of the RTL built with three and five lanes and the depths of 17 and
+27, the same run measured 35 and 32 cycles at three lanes, and 35 cycles
+after the burst at five lanes, where the stream reached 0.8912 of L/8, the
+accumulators' limit of 8/9.
 
 Depth
 ~~~~~
@@ -418,11 +428,18 @@ reducer may pause with the score FIFO full. ``sdp_top`` derives it from
      - none
 
 The burst margin is a bound. Only the second element of each lane holds 35
-cycles, and a burst is followed by queries at L/8 at most. In run depth-1 a
-burst of 2L queries followed by a stream at L/8, with the reducer held from
-the edge at which it could start the burst's first query, first stalled at
-a pause of 14 cycles at four lanes. That variant of the run is not kept in
-the testbench.
+cycles, and a burst is followed by queries at L/8 at most, so that the burst
+takes the first 2L slots of the stream. The pause testbench
+(``tests/sdp_pause_tb.sv``) measures this case. With the score FIFO full, it
+holds the reducer from the edge at which the reducer could start the burst's
+first query, and it lengthens the pause one cycle at a time. In run depth-2
+STALLS first rose at a pause of 15, 14 and 13 cycles at three, four and five
+lanes, so the depth carries 14, 13 and 12 cycles. At five lanes every third
+query of that stream misses, because a stream in which every query matches
+cannot reach L/8 there. When the stream starts at L/8 only after the burst,
+the engine holds 2L(1 - L/8) queries more than that rate. STALLS then first
+rose at 5, 6 and 7 cycles, so after such a burst the depth carries less than
+the full pause margin.
 
 The steady margin holds to the cycle. The ``stream`` run pauses the reducer
 for 8Q/L - 32 cycles (12 at four lanes) in every 201 cycles of the stream's
@@ -452,6 +469,27 @@ stated in Beihai-SDP interface, section Function, and are not repeated here.
 The multiplier and every adder of the lanes and the reducer follow them. The
 adder has no reset, no valid and no enable, and its three-cycle latency is
 fixed, so the accumulator and the reducer time their operands by counting.
+
+The adder's three stages are split for the 1.1 GHz grade as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - work
+   * - into the first registers
+     - special operands, the exponent difference and its order, the
+       alignment shift and the sticky bit of either order, and the order of
+       the mantissas
+   * - into the second registers
+     - the swap by exponent, or by mantissa where the exponents are equal,
+       the alignment, and the add or subtract
+   * - into the sum register
+     - leading zeros, normalisation, rounding to nearest even, flushing and
+       packing
+
+Special results travel as two flags (quiet NaN, and the sign of an
+infinity) and are packed at the end.
 
 List load and mode changes
 --------------------------
@@ -518,7 +556,7 @@ Clocks and modes
      - shift
      - use
    * - ``clk``
-     - 1.0 ns (1.0 GHz)
+     - 1.0 ns (1.0 GHz), or 0.909 ns (1.1 GHz) at the faster grade
      - 10 ns (100 MHz)
      - core, three streams, 15 scan chains
    * - ``cfg_clk``
@@ -570,7 +608,10 @@ miss, the rest is left to hold repair (Hold at its cause, in runs/).
 After the clock tree of the signed-off layout (run route-17) the index
 SRAMs lay within 10 ps of their loop and read registers (-9.6 to +8.9 ps at
 the slow corner, -7.7 to +6.0 ps at the fast corner), and the value SRAMs
-were 62.4 to 37.9 ps early at SS and 25.9 to 15.9 ps early at FF.
+were 62.4 to 37.9 ps early at SS and 25.9 to 15.9 ps early at FF. On the
+layout of release 1.2 (run route-22) the index SRAMs lay -8.4 to +8.7 ps from
+them at SS and +1.4 to +5.9 ps at FF, and the value SRAMs were 61.9 to
+42.8 ps early at SS and 26.4 to 20.7 ps early at FF.
 
 The clock-pin slew limit is 60 ps at TT, and the port registers sit within
 30 ps of the mean clock arrival. The tree builder aims at 55 ps at the
@@ -581,7 +622,10 @@ corner, with no pin over 60 ps. Sign-off run 12, on the same layout,
 measured 37.5 ps at TT, a clock skew of 90.8 ps, and a port register skew
 of at most 23.9 ps, at a write-data register of lane 1 (``load_index[27]``)
 at SS. The skew figure counts the late write-data registers, which are
-late on purpose.
+late on purpose. On the layout of release 1.2 (run route-22) sign-off run
+signoff-14 measured 33.0 ps at TT, a clock skew of 94.3 ps and a port
+register skew of at most 24.2 ps, again at a write-data register of lane 1
+(``load_index[62]``).
 
 Clock gates (ICGx1, through ``sdp_clock_gate``) serve the loader, the
 register file, the counters and, in each lane, the read-data register, the
@@ -687,8 +731,8 @@ unknown sample never starts an access with holding registers that were
 never written, nor clears or steps the counters. The project's four-state
 reset check (``make check-xreset``) applies both resets at 16 ns from an
 unknown start. On the frozen RTL and on the netlist of the signed-off layout
-(run route-17) it found no unknown control output in 257 core and 64
-configuration samples.
+(run route-17, and run route-22 of release 1.2) it found no unknown control
+output in 257 core and 64 configuration samples.
 
 Scan
 ----
@@ -713,10 +757,11 @@ chains that hold them on one of them. Each chain therefore starts on the
 latest leaf within 15 ps of the mean arrival, and the later leaves follow
 it.
 
-The signed-off layout (run route-17) has 12,461 flops, of which 12,455 are
-scan flops on 16 chains: 15 of 825 or 826 flops on ``clk`` and one of 75 on
-``cfg_clk``. The six others are the reset synchronizers. A full shift
-therefore takes 826 cycles of 10 ns. These figures come from the project's
+The signed-off layout of release 1.2 (run route-22) has 12,054 flops, of
+which 12,048 are scan flops on 16 chains: 15 of 798 or 799 flops on ``clk``
+and one of 75 on ``cfg_clk``. The six others are the reset synchronizers. A
+full shift therefore takes 799 cycles of 10 ns. Release 1.1 (run route-17)
+had 12,461 flops and chains of 825 or 826. These figures come from the project's
 floorplan and scan shift checks (``make checks``) on that layout, and the
 scan shift simulation delivered every chain's pattern after exactly its
 length.
@@ -755,6 +800,16 @@ within the rule. LVT is not limited, the SLVT share is far below 35%, and
 RVT stands only where the slack allowed it, which is the use that the rule
 gives it.
 
+Synthesis and the repairs still take SLVT wherever it helps a little. The
+ECO stage therefore applies the rule's first clause itself: every SLVT cell
+whose output keeps more than 40 ps of setup slack at SS becomes its LVT
+twin, which has the same footprint and pins, so no wire moves. Where a path
+then falls below 10 ps, or below its slack before the swap if that was
+less, its swapped cells get SLVT back, once after the swap and again after
+the hold repair on the extracted result. On the layout of release 1.2 this
+took SLVT from 6.5% of the cells to 0.9% and the standard-cell leakage at TT
+from 19.1 uW (release 1.1) to 12.5 uW (run signoff-14).
+
 .. list-table::
    :header-rows: 1
 
@@ -770,6 +825,14 @@ gives it.
      - 86.5%
      - 9.3%
      - 4.2%
+   * - synthesis of release 1.2 at four lanes (run record Release 1.2)
+     - 52.6%
+     - 41.2%
+     - 6.2%
+   * - signed-off layout of release 1.2 (run route-22, ``check-vt``)
+     - 83.6%
+     - 15.5%
+     - 0.9%
 
 Floorplan
 ---------
@@ -802,14 +865,17 @@ in the layout views, so the core target is (5,651.1 + 4,213.4) / 0.56 =
      - 161.352 x 116.370 um (18,777 um2), with a margin of 40 sites and
        8 rows (2.16 um) on every side for the pin wires
    * - starting utilization
-     - 56.1% (56.06%)
+     - 56.1% (56.06%) with release 1.1's netlist, 55.6% (55.55%) with
+       release 1.2's
 
 The floorplan script keeps these sites and rows for every later netlist and
 prints the utilization that the netlist gives in them. The project's
 floorplan check holds the outline to an aspect of 1.4 within 1% and the
-starting utilization to 56% within 0.5%. On the signed-off layout (run
-route-17) it found an aspect of 1.4014, a start of 56.06% and 63.9% of the
-core used by cells, taps and macros after routing.
+starting utilization to 56% within 0.5%. On the signed-off layout of
+release 1.1 (run route-17) it found an aspect of 1.4014, a start of 56.06%
+and 63.9% of the core used by cells, taps and macros after routing, and on
+that of release 1.2 (run route-22) a start of 55.55% and 63.3% after
+routing. Release 1.2's start lies 0.05 points above the check's lower bound.
 
 SRAM row and channels
 ~~~~~~~~~~~~~~~~~~~~~
@@ -852,12 +918,30 @@ the score FIFO, and the register block at the south edge.
 
 Each lane's query FIFO is held in an inclusive region two thirds of the way
 from the dispatcher to that lane's accumulator, a square sized for half
-density (11.8 um and 192 cells a lane on route-17). The placement script
-finds the dispatcher and the accumulator by query after the first global
-placement. The FIFO has few nets, so without the region the placer puts it
-wherever room is left, which in release 1.0 (run route-14) put two of the
-four at the east edge, across the die from both the dispatcher that writes
-them and the accumulators that read them.
+density (11.8 um and 192 cells a lane). The places were found on the first
+global placement of release 1.1 (run route-17) and are kept with the
+outline, with these corners.
+
+.. list-table::
+   :header-rows: 1
+
+   * - lane
+     - region (um)
+   * - 0
+     - 36.003, 48.924 to 47.834, 60.755
+   * - 1
+     - 80.443, 28.828 to 92.274, 40.659
+   * - 2
+     - 73.795, 54.308 to 85.626, 66.139
+   * - 3
+     - 95.621, 44.007 to 107.452, 55.838
+
+The FIFO has few nets, so without the region the placer puts it wherever
+room is left, which in release 1.0 (run route-14) put two of the four at the
+east edge, across the die from both the dispatcher that writes them and the
+accumulators that read them. Regions found again on the first placement of
+the 1.1 GHz grade's netlist overlapped for lanes 0 and 1, and left 31 of
+lane 1's FIFO cells in lane 0's region (run route-20).
 
 Pin edges
 ~~~~~~~~~
@@ -931,7 +1015,9 @@ static drop of 1.22% (8.5 mV) on VDD and 0.88% (6.2 mV) on VSS, both at a
 value SRAM. These figures rest on the SRAMs' power and are estimates.
 Sign-off takes the SRAMs' power from their Liberty views with the
 workload's activity and adds the specification's figures above, 34.2 mW
-for the eight in run 12.
+for the eight in run 12. On the layout of release 1.2 (run route-22) the drop was 1.29% (9.1 mV)
+on VDD and 0.94% (6.6 mV) on VSS with the workload at 1.1 GHz (run
+signoff-14), and 1.21% and 0.88% at 1.0 GHz (run signoff-15).
 
 Timing margins
 --------------
@@ -1017,11 +1103,45 @@ slacks rest on the SRAMs' typical view and are estimates. The probe-loop
 check also takes the SRAM setup time without the 10% derate, which the
 constraints apply to the SRAM delays only.
 
+At the 1.1 GHz grade the same measures on the layout of release 1.2 (run
+route-22, sign-off run signoff-14) give the slacks below at 0.909 ns. In
+every lane the worst path now starts at ``current_key[29]`` of the search.
+
+.. list-table::
+   :header-rows: 1
+
+   * - lane
+     - final stage (ps)
+     - probe-loop check (ps)
+     - with sign-off's extraction (ps)
+     - from the read-data registers (ps)
+   * - 0
+     - 253.6
+     - 253.5
+     - 267.7
+     - 289.6
+   * - 1
+     - 236.3
+     - 236.4
+     - 247.5
+     - 275.9
+   * - 2
+     - 256.0
+     - 256.0
+     - 265.0
+     - 279.9
+   * - 3
+     - 295.7
+     - 297.9
+     - 305.1
+     - 312.1
+
 The loops are held alike by the layout, not left to the placement of each
 run. Each lane's loop lies in a region at its index SRAM's pin edge (see SRAM
 row and channels). The layout stages hold each loop to 180 ps of margin by
 a maximum delay of 820 ps from any register to the index SRAMs' address
-pins, so that the timing repairs do not trade the loop's slack for area.
+pins (729 ps at the 1.1 GHz grade, since the bound follows the period), so
+that the timing repairs do not trade the loop's slack for area.
 The exception is the flow's own, and sign-off and this check time the loop
 against the clock. Hold repair leaves the index SRAMs' address nets
 untouched, so the short path from the load address takes its delay on its
@@ -1039,7 +1159,10 @@ which had left only 110 to 141 ps with ideal clocks (run place-1).
 The probe loop is not the block's worst path. On the same layout the worst
 setup slack at SS is +31.7 ps in the final stage of the flow and +40.4 ps in
 sign-off run 12. The worst hold slack at FF is +5.0 ps in the final stage
-and +2.4 ps in sign-off run 12, at an index SRAM's ``wd_in``.
+and +2.4 ps in sign-off run 12, at an index SRAM's ``wd_in``. On the layout of release
+1.2 at 0.909 ns the worst setup slack at SS is +19.8 ps in the final stage
+and +23.7 ps in sign-off run signoff-14, and the worst hold slack at FF is
++5.0 ps and +3.7 ps.
 
 SRAM read half
 ~~~~~~~~~~~~~~
@@ -1100,30 +1223,39 @@ repairs the core clock's data inputs (the query and list streams and
 block's earliest register still meets hold (see Beihai-SDP integration,
 section Hand-off views).
 
-The signed-off layout (run route-17) has 401 hold buffers, counted by the
-pins that each one delays, in the final stage of the flow:
+The signed-off layouts of release 1.1 (run route-17) and release 1.2 (run
+route-22) have these hold buffers, counted by the pins that each one delays,
+in the final stage of the flow:
 
 .. list-table::
    :header-rows: 1
 
    * - class
-     - hold buffers
+     - route-17
+     - route-22
    * - scan shift
      - 87
+     - 78
    * - SRAM inputs
      - 45 (index ``wd_in`` 29, value ``wd_in`` 10, value ``addr_in`` 6)
+     - 21 (index ``wd_in`` 19, value ``wd_in`` 2)
    * - port inputs
      - 106
+     - 97
    * - functional
      - 163
+     - 164
    * - total
      - 401
+     - 360
 
 Port budgets
 ~~~~~~~~~~~~
 
 Each external delay is taken from the clock period, and the rest, less the
-setup uncertainty, is left for the path inside the block.
+setup uncertainty, is left for the path inside the block. The external
+delays are the same in nanoseconds at either grade, so the faster grade
+leaves 91 ps less inside the block on every core clock interface.
 
 .. list-table::
    :header-rows: 1
@@ -1131,30 +1263,37 @@ setup uncertainty, is left for the path inside the block.
    * - interface
      - clock
      - external delay
-     - inside the block
+     - inside the block, 1.0 GHz
+     - inside the block, 1.1 GHz
    * - query stream, inputs and ``qry_tready``
      - clk
      - 400 ps
      - 570 ps
+     - 479 ps
    * - list load, inputs and ``ld_tready``
      - clk
      - 500 ps
      - 470 ps
+     - 379 ps
    * - score stream, outputs and ``sc_tready``
      - clk
      - 450 ps
      - 520 ps
+     - 429 ps
    * - register port, each way
      - cfg_clk
      - 1.6 ns
+     - 2.37 ns
      - 2.37 ns
    * - test ports in ``func``, each way
      - clk
      - 40% of the period
      - 570 ps
+     - 515 ps
    * - every port in ``shift``, each way
      - 10 ns
      - 40% of the period
+     - 5.97 ns
      - 5.97 ns
 
 Every input is driven by BUFx4_ASAP7_75t_L and every output is loaded with
