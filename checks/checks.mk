@@ -97,7 +97,7 @@ check-probe-loop:
 	fi
 
 check-probe-loop-selftest:
-	@python3 checks/damage.py period constraints $(CHECK_DIR)/selftest/probe/constraints 700
+	@python3 checks/damage.py period constraints $(CHECK_DIR)/selftest/probe/constraints 600
 	$(call expect_failure,check-probe-loop PROBE_SDC=$(CHECK_DIR)/selftest/probe/constraints/func.sdc \
 	  PROBE_OUT=$(CHECK_DIR)/selftest/probe/probe_loop.txt,$(CHECK_DIR)/selftest/probe.log)
 

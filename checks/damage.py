@@ -75,12 +75,13 @@ def layout(source, target):
             cut = 1
         elif line.startswith("    - cfg_ack "):
             pin = number
-        elif pin is not None and "PLACED" in line and moved == 0:
+        elif pin is not None and re.search(r"(PLACED|FIXED) \(", line) and moved == 0:
             shape = re.search(r"LAYER \S+ \( -?\d+ (-?\d+) \) \( -?\d+ (-?\d+) \)", lines[number - 1])
             if not shape:
                 sys.exit("damage: cfg_ack has no shape ahead of its placement")
-            lines[number] = re.sub(r"PLACED \( (-?\d+) -?\d+ \) N",
-                                   lambda match: f"PLACED ( {match.group(1)} {top - int(shape.group(2))} ) N", line)
+            lines[number] = re.sub(r"(PLACED|FIXED) \( (-?\d+) -?\d+ \) N",
+                                   lambda match: f"{match.group(1)} ( {match.group(2)} {top - int(shape.group(2))} ) N",
+                                   line)
             moved = int(lines[number] != line)
             pin = None
         elif re.match(r"\s+- g_lane\\\[1\\\]\.u_lane\.u_index\.u_macro fakeram_256x64 .* S ;$", line):

@@ -25,7 +25,9 @@ read one, and fails if any one fails. Each check also has a self-test,
        ``constraints/func.sdc``, clocks propagated: worst setup slack from
        each lane's registers to its index SRAM's ``addr_in`` pins, and from
        its 64 read-data registers alone; writes ``build/checks/probe_loop.txt``
-     - constraints with the core period cut from 1000 to 700 ps
+     - constraints with the core period cut to 600 ps (700 ps until release
+       1.1; on route-22 at 700 ps the loops kept +27.4 ps, so the self-test
+       failed and the cut was deepened)
    * - ``check-vt``
      - share of each threshold flavour among the standard cells of the final
        netlist, fill, tap and decap cells left out; SLVT at most 35%
@@ -126,6 +128,28 @@ On the damaged preset it failed as it must:
 
    1639.360 ns ERROR round 0 after the preset, LOADS: register 7 reads 0000fffe, expected 0000ffff
    check-wraps FAIL: a counter off the model, a count that did not carry, or a run that did not finish
+
+Release 1.2
+-----------
+
+On the layout of release 1.2 (route-22), with ``CORE_PERIOD_PS`` at 909,
+``make checks`` passed, and ``make check-selftests`` passed once two damages
+were mended. The probe-loop self-test first passed its damaged copy, because
+the loops kept +27.4 ps at 700 ps, so the cut is now 600 ps. The floorplan
+damage looked for a ``PLACED`` pin, and the pins are now ``FIXED`` by the
+floorplan's table, so it moved no pin and stopped; it now takes either.
+
+.. code-block:: text
+
+   check-xreset PASS: no control output unknown after reset, RTL and build/layout/final.v
+   check-probe-loop PASS (build/checks/probe_loop.txt), worst: lane 1 236.4 ps
+   VT PASS: SLVT 0.9% of 40793 standard cells, limit 35%; LVT 15.5% (6316), RVT 83.6% (34097), SLVT 0.9% (380)
+   check-floorplan PASS (build/layout/final.def)
+   check-scan PASS: every chain of build/layout/final.v shifts its length, inverted as traced
+   check-wraps PASS: every counter carried past its upper half and matched the model
+   FAIL pins         sides north 132 south 110 west 133; 1 misplaced: cfg_ack on north, wants south
+   FAIL sram_orient  fakeram_256x64 R180, fakeram7_256x32 MX; 1 wrong: g_lane[1].u_lane.u_index.u_macro R0
+   check-probe-loop ... on a damaged copy: FAILED as it must, self-test PASS
 
 Limits of the checks
 --------------------
