@@ -51,6 +51,15 @@ No unit's latency changed. The changes stay inside the present stages.
   zero flag, and the product FIFO stores each product's zero flag, found at
   the FIFO's write. ``partial`` stays an IEEE value for the partial FIFO.
 
+Two steps of the plan were not taken, because the stages met without them.
+The multiplier still packs its product in its last stage rather than at the
+product FIFO's write, since that stage keeps +29.7 ps or more once the
+multiply moved forward. Of the operand flags only the zero flag is found at
+the writes. Infinity and NaN feed only the special-result registers, off the
+critical path, and stay in the adder's first stage, and the exponent compare
+is left there too, now as an 8-bit compare in place of the 31-bit magnitude
+compare.
+
 Both locked testbenches pass unchanged (``signoff run --only design,bench``,
 16 of 16 items), with the isolated hit and miss latencies of 41 and 38
 cycles and the credit holds of 32 and 35 cycles.
@@ -169,7 +178,16 @@ route-17's final DEF.
 
 Route-22 has the pin shapes of route-17 exactly, and the abstract that
 ``make views`` writes from it equals the one written from route-17 byte for
-byte. The SRAMs stand at the same places and orientations.
+byte. The SRAMs stand at the same places and orientations. The probe-loop
+regions stand at the same places, and their widths, sized from the loops'
+cells, differ from route-17's by at most 12 nm (1.770 to 1.775 um against
+1.775 to 1.782 um).
+
+The port paths met without a change of their own. At sign-off's extraction
+the worst input path keeps +23.0 ps (``qry_tlast`` to ``u_dispatch.ready``)
+and every output more than 100 ps at 0.909 ns, so the first and
+last registers of the ports were not moved or buffered beyond what the
+flow already does.
 
 Paths at 0.909 ns after
 -----------------------
