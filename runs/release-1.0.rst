@@ -42,7 +42,7 @@ judged the release bars, under which nothing may be open.
 
 .. code-block:: text
 
-   signoff 1.6d: sdp (block, asap7); logs in /var/cache/sdp-rel2/signoff/release
+   signoff 1.6d: sdp (block, asap7); logs in build/signoff/release
    PASS  lock         2 of 2 items passed, 0 s
    PASS  slack        36 of 36 items passed, 349 s
    PASS  bench        16 of 16 items passed, 476 s

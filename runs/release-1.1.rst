@@ -44,7 +44,7 @@ judged the release bars, under which nothing may be open. It took
 
 .. code-block:: text
 
-   signoff 1.6d: sdp (block, asap7); logs in /var/cache/sdp-rel11/signoff/release
+   signoff 1.6d: sdp (block, asap7); logs in build/signoff/release
    PASS  lock         3 of 3 items passed, 0 s
    PASS  slack        36 of 36 items passed, 141 s
    PASS  coverage     3 of 3 items passed, 848 s
@@ -75,7 +75,7 @@ run views-7:
    VIEWS NETLIST func PASS
    ok   slack        SS, mode shift: setup 5642.63 ps (TNS 0.00), hold 17.23 ps
    VIEWS NETLIST shift PASS
-   views-check PASS (/work/rel11/build/views)
+   views-check PASS (build/views)
 
 The continuous integration (``.ci/run``) passed on a fresh clone of the same
 commit with HOME unset: 9 passed, 0 failed, in 11 min 5 s.

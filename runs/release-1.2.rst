@@ -92,7 +92,7 @@ one of route-22, and so of route-17, byte for byte.
    ok   slack        SS, mode func: setup 113.11 ps (TNS 0.00), hold 16.11 ps
    ok   slack        SS, mode func_1g1: setup 22.11 ps (TNS 0.00), hold 16.11 ps
    ok   slack        SS, mode shift: setup 5640.94 ps (TNS 0.00), hold 23.15 ps
-   views-check PASS (/work/rel12/build/views)
+   views-check PASS (build/views)
 
 The continuous integration (``.ci/run``) ran on another fresh clone of the
 commit with ``HOME`` unset and passed: 11 passed, 0 failed, in about

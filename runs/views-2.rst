@@ -199,7 +199,7 @@ The check's own lines for the fast model:
        over budget: load hold_slack -0.7322198432417125 ps
        over budget: scan hold_slack -6.847696048690219 ps
   VIEWS TIMING fast FAIL: budgets
-  views-check FAIL (/work/main/build/views, logs in /work/main/build/views-check)
+  views-check FAIL (build/views, logs in build/views-check)
 
 The worst paths of the netlist at SS in mode ``func`` were these:
 
@@ -307,7 +307,7 @@ e092d85, and ``make views-check`` passed. The fast corner's lines:
   ok   arrival      top's registers from the least block register arrival: clk 124.8 ps (mean 141.8), cfg_clk 33.3 ps (mean 36.0)
   ok   budgets      every group within its budget at the top
   VIEWS TIMING fast PASS
-  views-check PASS (/work/main/build/views)
+  views-check PASS (build/views)
 
 Clock arrival at the block's register clock pins, and the models' least
 insertion at the small top (ps):

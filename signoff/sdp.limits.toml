@@ -89,3 +89,14 @@ min = 0.99
 [[goal]]
 figure = "die_area_um2"
 max = 18777
+
+# power at TT on the sustained workload at 1.0 GHz: the standard cells' own (release 1.2: 14.6 mW), and the
+# total with the SRAMs' assumed power (release 1.2: 48.8 mW)
+[[goal]]
+figure = "cell_power_mw"
+value = "power_mw - macro_power_mw"
+max = 11.4
+
+[[goal]]
+figure = "power_mw"
+max = 37.5

@@ -89,3 +89,14 @@ min = 0.99
 [[goal]]
 figure = "die_area_um2"
 max = 18777
+
+# power at TT on the sustained workload at 1.1 GHz: the standard cells' own (release 1.2: 16.0 mW), and the
+# total with the SRAMs' assumed power (release 1.2: 52.3 mW)
+[[goal]]
+figure = "cell_power_mw"
+value = "power_mw - macro_power_mw"
+max = 12.5
+
+[[goal]]
+figure = "power_mw"
+max = 40.0
