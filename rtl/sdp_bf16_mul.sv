@@ -1,5 +1,12 @@
 module sdp_bf16_mul (
   input  logic        clk,
+  input  logic        rst,
+  input  logic        scan_en,
+  // each stage's registers take the clock only in the cycles that they load a match's operands, product or
+  // result, in order: the operand registers, the exact product and the packed result
+  input  logic        operand_load,
+  input  logic        stage_load,
+  input  logic        product_load,
   input  logic [15:0] a,
   input  logic [15:0] b,
   output logic [31:0] product
@@ -56,6 +63,31 @@ module sdp_bf16_mul (
   assign a_exponent = a_exponent_zero ? -{7'd0, a_leading_zeros} : {2'd0, a[14:7]};
   assign b_exponent = b_exponent_zero ? -{7'd0, b_leading_zeros} : {2'd0, b[14:7]};
 
+  logic operand_clk;
+  logic stage_clk;
+  logic product_clk;
+
+  sdp_clock_gate u_operand_gate (
+    .clk(clk),
+    .enable(rst || operand_load),
+    .test_enable(scan_en),
+    .gated_clk(operand_clk)
+  );
+
+  sdp_clock_gate u_stage_gate (
+    .clk(clk),
+    .enable(rst || stage_load),
+    .test_enable(scan_en),
+    .gated_clk(stage_clk)
+  );
+
+  sdp_clock_gate u_product_gate (
+    .clk(clk),
+    .enable(rst || product_load),
+    .test_enable(scan_en),
+    .gated_clk(product_clk)
+  );
+
   // operand registers, taking the SRAM's read data and the query element already normalized
   logic       operand_sign;
   logic       operand_special;
@@ -65,7 +97,7 @@ module sdp_bf16_mul (
   logic [7:0] operand_b;
   logic [9:0] operand_exponent;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge operand_clk) begin
     operand_sign <= a[15] ^ b[15];
     operand_special <= a_nan || b_nan || a_inf || b_inf || a_zero || b_zero;
     operand_nan <= a_nan || b_nan || (a_inf && b_zero) || (b_inf && a_zero);
@@ -83,7 +115,7 @@ module sdp_bf16_mul (
   logic [15:0] stage_significand;
   logic [9:0]  stage_exponent;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk) begin
     stage_sign <= operand_sign;
     stage_special <= operand_special;
     stage_nan <= operand_nan;
@@ -120,7 +152,7 @@ module sdp_bf16_mul (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge product_clk) begin
     product <= result;
   end
 

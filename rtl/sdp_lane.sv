@@ -54,7 +54,17 @@ module sdp_lane #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The load bus changes only while a list is loaded, so its registers take the clock in load writes alone.
+  logic load_clk;
+
+  sdp_clock_gate u_load_gate (
+    .clk(clk),
+    .enable(rst || load_write),
+    .test_enable(scan_en),
+    .gated_clk(load_clk)
+  );
+
+  always_ff @(posedge load_clk) begin
     load_address <= load_addr;
     load_index <= load_index_word;
     load_value <= load_value_word;
@@ -90,10 +100,24 @@ module sdp_lane #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (elem_valid) begin
-      element_entry[element_write_pointer] <= {elem_value, elem_index};
+  // one clock gate an entry, enabled by the entry's write
+  for (genvar i = 0; i < ELEMENT_DEPTH; i++) begin : g_element
+    logic entry_clk;
+
+    sdp_clock_gate u_entry_gate (
+      .clk(clk),
+      .enable(rst || (elem_valid && element_write_pointer == 1'(i))),
+      .test_enable(scan_en),
+      .gated_clk(entry_clk)
+    );
+
+    logic [47:0] entry;
+
+    always_ff @(posedge entry_clk) begin
+      entry <= {elem_value, elem_index};
     end
+
+    assign element_entry[i] = entry;
   end
 
   // search
@@ -132,6 +156,7 @@ module sdp_lane #(
   // search and its mux stays off the probe loop.
   sdp_sram_index u_index (
     .clk(clk),
+    .rst(rst),
     .scan_en(scan_en),
     .ce_in(load_active || search_read),
     .we_in(load_active),
@@ -157,6 +182,7 @@ module sdp_lane #(
 
   sdp_sram_value u_value (
     .clk(clk),
+    .rst(rst),
     .scan_en(scan_en),
     .ce_in(load_active || decide_match),
     .we_in(load_active),
@@ -175,7 +201,17 @@ module sdp_lane #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // the query element and the half of the value word are taken only for a match, the multiplier's sole use
+  logic read_clk;
+
+  sdp_clock_gate u_read_gate (
+    .clk(clk),
+    .enable(rst || decide_match),
+    .test_enable(scan_en),
+    .gated_clk(read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
     read_half <= decide_position[0];
     read_element <= decide_value;
   end
@@ -199,8 +235,15 @@ module sdp_lane #(
   logic [1:0]  product_valid;
   logic [1:0]  product_match;
 
+  // Each multiplier stage takes the clock only when it holds a match's operands, product or result; a miss's
+  // product FIFO entry carries no product that the adder reads.
   sdp_bf16_mul u_multiplier (
     .clk(clk),
+    .rst(rst),
+    .scan_en(scan_en),
+    .operand_load(read_match),
+    .stage_load(operand_match),
+    .product_load(product_match[0]),
     .a(read_element),
     .b(read_half ? value_data[31:16] : value_data[15:0]),
     .product(product)
@@ -249,10 +292,24 @@ module sdp_lane #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (product_valid[1]) begin
-      product_entry[product_write_pointer] <= {product[30:23] == 8'd0, product_match[1], product};
+  // one clock gate an entry, enabled by the entry's write
+  for (genvar i = 0; i < 4; i++) begin : g_product
+    logic entry_clk;
+
+    sdp_clock_gate u_entry_gate (
+      .clk(clk),
+      .enable(rst || (product_valid[1] && product_write_pointer == 2'(i))),
+      .test_enable(scan_en),
+      .gated_clk(entry_clk)
+    );
+
+    logic [33:0] entry;
+
+    always_ff @(posedge entry_clk) begin
+      entry <= {product[30:23] == 8'd0, product_match[1], product};
     end
+
+    assign product_entry[i] = entry;
   end
 
   // query FIFO
@@ -283,10 +340,24 @@ module sdp_lane #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (qend_valid) begin
-      query_entry[query_write_pointer] <= qend_count;
+  // one clock gate an entry, enabled by the entry's write
+  for (genvar i = 0; i < QUERY_DEPTH; i++) begin : g_query
+    logic entry_clk;
+
+    sdp_clock_gate u_entry_gate (
+      .clk(clk),
+      .enable(rst || (qend_valid && query_write_pointer == QUERY_POINTER'(i))),
+      .test_enable(scan_en),
+      .gated_clk(entry_clk)
+    );
+
+    logic [7:0] entry;
+
+    always_ff @(posedge entry_clk) begin
+      entry <= qend_count;
     end
+
+    assign query_entry[i] = entry;
   end
 
   // accumulator

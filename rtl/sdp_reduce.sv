@@ -5,6 +5,7 @@ module sdp_reduce #(
 ) (
   input  logic                   clk,
   input  logic                   rst,
+  input  logic                   scan_en,
 
   // partial FIFO heads of the lanes
   input  logic [LANES-1:0]       part_valid,
@@ -49,11 +50,27 @@ module sdp_reduce #(
   logic [LANE_BITS-1:0]    first_lane;
   logic                    start;
 
-  always_ff @(posedge clk) begin
-    if (desc_valid) begin
-      first_lane_memory[write_pointer] <= desc_first_lane;
-      tag_memory[write_pointer] <= desc_tag;
+  // one clock gate an entry, enabled by the entry's write
+  for (genvar i = 0; i < QUERY_DEPTH; i++) begin : g_desc
+    logic entry_clk;
+
+    sdp_clock_gate u_entry_gate (
+      .clk(clk),
+      .enable(rst || (desc_valid && write_pointer == POINTER_BITS'(i))),
+      .test_enable(scan_en),
+      .gated_clk(entry_clk)
+    );
+
+    logic [LANE_BITS-1:0] first;
+    logic [15:0]          tag;
+
+    always_ff @(posedge entry_clk) begin
+      first <= desc_first_lane;
+      tag <= desc_tag;
     end
+
+    assign first_lane_memory[i] = first;
+    assign tag_memory[i] = tag;
   end
 
   always_ff @(posedge clk) begin
@@ -100,12 +117,20 @@ module sdp_reduce #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (start) begin
-      operand <= rotated;
-      meta_tag <= tag_memory[entry_of(read_pointer)];
-      lane_matches <= part_matches;
-    end
+  // the operands, tag and match counts load when a query starts
+  logic start_clk;
+
+  sdp_clock_gate u_start_gate (
+    .clk(clk),
+    .enable(rst || start),
+    .test_enable(scan_en),
+    .gated_clk(start_clk)
+  );
+
+  always_ff @(posedge start_clk) begin
+    operand <= rotated;
+    meta_tag <= tag_memory[entry_of(read_pointer)];
+    lane_matches <= part_matches;
   end
 
   // the partial FIFO heads arrive late in the cycle, so the match counts are summed after their register

@@ -5,6 +5,7 @@ module sdp_score_out #(
   input  logic        clk,
   input  logic        rst,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // from the reducer
   input  logic        reserve,
@@ -60,13 +61,38 @@ module sdp_score_out #(
   assign take = available != '0 && (!out_valid || sc_tready);
   assign score_room = reserved != COUNT_BITS'(DEPTH);
 
-  always_ff @(posedge clk) begin
-    if (meta_valid) begin
-      meta_memory[meta_pointer] <= {meta_matches, meta_tag};
+  // An entry's tag and match count, and its score, each have a clock gate enabled by their write.
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    logic meta_clk;
+    logic score_clk;
+
+    sdp_clock_gate u_meta_gate (
+      .clk(clk),
+      .enable(rst || (meta_valid && meta_pointer == POINTER_BITS'(i))),
+      .test_enable(scan_en),
+      .gated_clk(meta_clk)
+    );
+
+    sdp_clock_gate u_score_gate (
+      .clk(clk),
+      .enable(rst || (score_valid && score_pointer == POINTER_BITS'(i))),
+      .test_enable(scan_en),
+      .gated_clk(score_clk)
+    );
+
+    logic [31:0] meta;
+    logic [31:0] value;
+
+    always_ff @(posedge meta_clk) begin
+      meta <= {meta_matches, meta_tag};
     end
-    if (score_valid) begin
-      score_memory[score_pointer] <= score;
+
+    always_ff @(posedge score_clk) begin
+      value <= score;
     end
+
+    assign meta_memory[i] = meta;
+    assign score_memory[i] = value;
   end
 
   always_ff @(posedge clk) begin

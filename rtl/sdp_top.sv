@@ -260,6 +260,7 @@ module sdp_top #(
   ) u_reduce (
     .clk(clk),
     .rst(rst),
+    .scan_en(scan_en),
     .part_valid(part_valid),
     .part_sum(part_sum),
     .part_matches(part_matches),
@@ -283,6 +284,7 @@ module sdp_top #(
     .clk(clk),
     .rst(rst),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .reserve(reserve),
     .score_room(score_room),
     .meta_valid(meta_valid),
