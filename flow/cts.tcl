@@ -9,17 +9,56 @@ set block [ord::get_db_block]
 # The clock is routed on M5 and above, so the estimate takes M5's resistance rather than the platform's average.
 set_wire_rc -clock -layer M5
 
-# The tree builder would give the SRAMs a macro tree of their own, clocked well apart from the lane
-# registers. Their clock pins are taken off the net here and joined to the register tree below.
+# Each SRAM is clocked through a clock gate of its own. The tree builder would give the SRAMs a macro tree of
+# their own, clocked well apart from the lane registers, so each gate's clock input is taken off the net here and
+# joined to the register tree below, with the gate beside the SRAM's clock pin.
 set sram_clock_pins {}
+set sram_clock_gates {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     set pin [$inst findITerm clk]
+    set driver [[$pin getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
+      error "the clock pin of [$inst getName] is not driven by a clock gate"
+    }
+    set gate [$driver getInst]
     dict set sram_clock_pins $inst $pin
-    $pin disconnect
+    dict set sram_clock_gates $inst $gate
+    [$gate findITerm CLK] disconnect
   }
 }
+set sram_clock_gates_by_name [dict create {*}[concat {*}[lmap gate [dict values $sram_clock_gates] {list [$gate getName] 1}]]]
 set sram_names [lmap inst [dict keys $sram_clock_pins] {get_full_name [get_cells [$inst getName]]}]
+
+# The RTL instantiates every clock gate at the smallest size. A gate that drives a cluster of registers through
+# a buffer of its own takes its tap a level higher in the tree, and with some three hundred gates that loaded the
+# upper levels and made the whole tree later. Each gate is sized here by the registers behind it, so that most
+# gates drive their cluster directly.
+set clock_gate_steps {4 ICGx1_ASAP7_75t_L 10 ICGx2_ASAP7_75t_L 16 ICGx3_ASAP7_75t_L 24 ICGx4_ASAP7_75t_L
+                      1000000 ICGx5_ASAP7_75t_L}
+set sized_gates [dict create]
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]] || [dict exists $sram_clock_gates_by_name [$inst getName]]} {
+    continue
+  }
+  set sinks 0
+  foreach pin [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$pin isInputSignal]} {
+      incr sinks
+    }
+  }
+  foreach {limit size} $clock_gate_steps {
+    if {$sinks <= $limit} {
+      break
+    }
+  }
+  if {$size ne [[$inst getMaster] getName]} {
+    replace_cell $inst $size
+    dict incr sized_gates $size
+  }
+}
+puts "clock gates sized by their registers: $sized_gates"
+detailed_placement
 
 # One tree a clock from its port on the south edge. The clock pins' limit is 60 ps at the typical corner;
 # the tree is built under it at the slow one, and leaves of 32 pins keep wide gated clusters under it too.
@@ -100,14 +139,21 @@ while {[llength $queue]} {
 }
 puts "core tree: [dict size $tree_nets] nets ahead of the clock gates, [dict size $leaf_buffers] leaf buffers"
 
-# Each SRAM gets a buffer of its own beside a buffer of the core tree near its clock pin, fed from that
-# buffer's input. The index SRAMs take the edge with their lane registers, since an early clock there comes
-# off the probe loop. The value SRAMs take it 20 ps early at the fast corner: all their inputs need 50 ps of
-# hold, and their input and read paths have over 400 ps of setup slack to give.
+# Each SRAM's clock gate is placed beside its clock pin and fed from the input of a buffer of the core tree near
+# it. The index SRAMs take the edge with their lane registers, since an early clock there comes off the probe
+# loop. The value SRAMs take it 20 ps early at the fast corner: all their inputs need 50 ps of hold, and their
+# input and read paths have over 400 ps of setup slack to give.
 set sram_early {fakeram_256x64 0.0 fakeram7_256x32 20.0}
-set clock_buffer_sizes {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx10_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
+set clock_gate_sizes {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
+# a first guess of a gate's delay from its clock input to the SRAM's pin, at the fast corner
+set gate_delay_fast 27.0
+proc sram_offset {pin target_slow target_fast} {
+  return [expr {abs([clock_arrival $pin slow] - $target_slow) + abs([clock_arrival $pin fast] - $target_fast)}]
+}
 foreach inst [dict keys $sram_clock_pins] {
   set pin [dict get $sram_clock_pins $inst]
+  set gate [dict get $sram_clock_gates $inst]
+  set sram_pin [get_pins [$pin getName]]
   set lane_clocks [lane_register_clocks $inst]
   set lane_slow [mean_arrival $lane_clocks slow]
   set lane_fast [mean_arrival $lane_clocks fast]
@@ -117,51 +163,57 @@ foreach inst [dict keys $sram_clock_pins] {
   set pin_box [$pin getBBox]
   set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
   set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-  set best ""
-  set best_cost 0
+  $gate setLocation $pin_x [expr {$pin_y - [dbu 1.0]}]
+  $gate setPlacementStatus PLACED
+
+  # Feeds: the input nets of the core tree's buffers near the pin and of their drivers, ranked by their
+  # arrival at the fast corner plus the gate's delay and by distance. The best few are tried with every size.
+  set candidates {}
   dict for {tree_buffer tree_net} $tree_buffers {
     set box [$tree_buffer getBBox]
     set distance [microns [expr {abs([$box xMin] - $pin_x) + abs([$box yMin] - $pin_y)}]]
     if {$distance > 40.0} {
       continue
     }
-    set sinks {}
-    foreach sink [$tree_net getITerms] {
-      if {[$sink isInputSignal]} {
-        lappend sinks [get_pins [$sink getName]]
-      }
+    # the buffer's input net, and the net a level up, which also reaches the buffer
+    set feeds [list $tree_buffer]
+    set parent [[[$tree_buffer findITerm A] getNet] getFirstOutput]
+    if {$parent ne "NULL" && [dict exists $tree_buffers [$parent getInst]]} {
+      lappend feeds [$parent getInst]
     }
-    # half a picosecond a micron keeps the buffer's wire to the SRAM short
-    set cost [expr {abs([mean_arrival $sinks fast] - $target_fast) + 0.5 * $distance}]
-    if {$best eq "" || $cost < $best_cost} {
-      set best $tree_buffer
-      set best_cost $cost
+    foreach feed $feeds {
+      set feed_arrival [clock_arrival [get_pins [[$feed findITerm A] getName]] fast]
+      # half a picosecond a micron keeps the gate's clock wire short
+      set cost [expr {abs($feed_arrival + $gate_delay_fast - $target_fast) + 0.5 * $distance}]
+      lappend candidates [list $cost $feed]
     }
   }
-  if {$best eq ""} {
+  set candidates [lsort -unique -index 1 $candidates]
+  if {![llength $candidates]} {
     error "no buffer of the core tree within 40 um of [$inst getName]"
   }
-  set feed [[$best findITerm A] getNet]
-  $pin connect $feed
-  set buffer [insert_buffer -buffer_cell [[$best getMaster] getName] -load_pins [list [get_pins [$pin getName]]] \
-    -location [list [microns $pin_x] [microns [expr {$pin_y - [dbu 1.0]}]]] \
-    -buffer_name sram_clock_buffer -net_name sram_clock]
-
-  # The SRAM's pin loads its buffer more than a cluster of registers does, so the size that brings it closest
-  # to its target at both corners is kept.
-  set sram_pin [get_pins [$pin getName]]
-  set best_size ""
-  foreach size $clock_buffer_sizes {
-    replace_cell $buffer $size
-    set offset [expr {abs([clock_arrival $sram_pin slow] - $target_slow) + abs([clock_arrival $sram_pin fast] - $target_fast)}]
-    if {$best_size eq "" || $offset < $best_offset} {
-      set best_size $size
-      set best_offset $offset
+  set gate_clock [$gate findITerm CLK]
+  set best ""
+  foreach candidate [lrange [lsort -real -index 0 $candidates] 0 7] {
+    set tree_buffer [lindex $candidate 1]
+    set feed [[$tree_buffer findITerm A] getNet]
+    $gate_clock connect $feed
+    estimate_parasitics -placement
+    foreach size $clock_gate_sizes {
+      replace_cell $gate $size
+      set offset [sram_offset $sram_pin $target_slow $target_fast]
+      if {$best eq "" || $offset < [lindex $best 0]} {
+        set best [list $offset $tree_buffer $size]
+      }
     }
+    $gate_clock disconnect
   }
-  replace_cell $buffer $best_size
-  puts [format "%s: %d lane registers at %.1f ps fast, target %.1f ps, fed beside %s, %s" [$inst getName] \
-    [llength $lane_clocks] $lane_fast $target_fast [$best getName] $best_size]
+  lassign $best offset tree_buffer size
+  $gate_clock connect [[$tree_buffer findITerm A] getNet]
+  replace_cell $gate $size
+  estimate_parasitics -placement
+  puts [format "%s: %d lane registers at %.1f ps fast, target %.1f ps, gate %s fed at the input of %s, %s, offset %.1f ps" \
+    [$inst getName] [llength $lane_clocks] $lane_fast $target_fast [$gate getName] [$tree_buffer getName] $size $offset]
 }
 detailed_placement
 estimate_parasitics -placement
@@ -273,7 +325,7 @@ puts [format "index sram write data: worst hold %.1f ps before and %.1f ps after
 set clock_buffer_steps [lmap size {2 3 4 4f 5 6f 8 10 12 12f 16f 24} {format BUFx%s_ASAP7_75t_R $size}]
 foreach round {1 2 3 4} {
   set upsized 0
-  foreach buffer [get_cells -hierarchical {clkbuf_* sram_clock_buffer*}] {
+  foreach buffer [get_cells -hierarchical {clkbuf_*}] {
     set output [get_pins -of_objects $buffer -filter "direction == output"]
     set worst 0.0
     foreach load [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"] {

@@ -22,7 +22,7 @@ set query_fifo_regions {
 }
 set query_fifo {}
 foreach inst [$block getInsts] {
-  if {[regexp {^g_lane\[([0-9]+)\]\.u_lane\.query_(entry|count|read_pointer|write_pointer)} \
+  if {[regexp {^g_lane\[([0-9]+)\]\.u_lane\.(query_(count|read_pointer|write_pointer)|g_query\[[0-9]+\]\.)} \
         [string map {\\ {}} [$inst getName]] -> lane]} {
     dict lappend query_fifo $lane $inst
   }
