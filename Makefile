@@ -93,6 +93,9 @@ $(VIEWS_DIR)/sdp_top_shift.sdc: $(VIEWS_INPUTS)
 # The views read back as the top level reads them: abstract and stream at a small top, both timing models
 # against the port budgets with the top's registers at the block registers' arrival that the netlist gives at
 # each corner, and the netlist with its parasitics in each mode. Outside the landing checks.
+# A top level built for release 1.2 keeps its tree, so the models are also read with the top's registers at
+# release 1.2's arrivals, the tables checks/release_1.2_arrival_*.tsv that checks/views_arrival.tcl measured on
+# release 1.2's views (run views-12).
 CHECKED_VIEWS ?= $(VIEWS_DIR)
 VIEWS_CHECK_OUT ?= $(CURDIR)/build/views-check
 VIEWS_CHECK_ENV = PLATFORM_DIR=$(PLATFORM_DIR) VIEWS=$(CHECKED_VIEWS) TOP=$(CURDIR)/checks/views_top.v
@@ -117,6 +120,9 @@ views-check: $(if $(filter $(VIEWS_DIR),$(CHECKED_VIEWS)),views)
 	  $(call views_step,timing_$$corner.log,$(VIEWS_CHECK_ENV) CORNER=$$corner \
 	    ARRIVALS=$(VIEWS_CHECK_OUT)/arrival_$$corner.tsv \
 	    OUTPUT=$(VIEWS_CHECK_OUT)/timing_$$corner.tsv $(CHECK_STA) checks/views_timing.tcl) \
+	  $(call views_step,timing_release_1.2_$$corner.log,$(VIEWS_CHECK_ENV) CORNER=$$corner \
+	    ARRIVALS=$(CURDIR)/checks/release_1.2_arrival_$$corner.tsv \
+	    OUTPUT=$(VIEWS_CHECK_OUT)/timing_release_1.2_$$corner.tsv $(CHECK_STA) checks/views_timing.tcl) \
 	done; \
 	$(call views_step,corners.log,python3 checks/views_corners.py $(VIEWS_CHECK_OUT)/timing_slow.tsv \
 	  $(VIEWS_CHECK_OUT)/timing_fast.tsv) \
@@ -177,6 +183,34 @@ doc-tables: $(VIEWS_DIR)/sdp_top_slow.lib $(VIEWS_DIR)/sdp_top_fast.lib $(LAYOUT
 	python3 scripts/scan_table.py --run "$$run" $(VIEWS_DIR)/sdp_top.v $(VIEWS_DIR)/sdp_top.lef doc/scan_chains.rst && \
 	python3 scripts/latency_table.py --run "$$run" --views $(VIEWS_DIR) \
 	  $(DOC_TABLES_DIR)/latency_slow.txt $(DOC_TABLES_DIR)/latency_fast.txt doc/clock_latency.rst
+
+# Port-register insertion and SRAM clock offsets of the final layout against release 1.2's, one corner a
+# session. A top level built for release 1.2 balances its tree to that insertion.
+CLOCK_ARRIVALS_DIR = $(CURDIR)/build/checks/clock_arrivals
+.PHONY: check-clock-arrivals check-clock-arrivals-selftest
+check-clock-arrivals:
+	@mkdir -p $(CLOCK_ARRIVALS_DIR)
+	@rm -f $(CLOCK_ARRIVALS_DIR)/slow.txt $(CLOCK_ARRIVALS_DIR)/fast.txt
+	@for corner in slow fast; do \
+	  VIEW_CORNER=$$corner ARRIVALS_OUT=$(CLOCK_ARRIVALS_DIR)/$$corner.txt $(LAYOUT_TOOL) $(LAYOUT_LOG_OPTION) \
+	    $(CLOCK_ARRIVALS_DIR)/$$corner.log checks/clock_arrivals.tcl > /dev/null \
+	    || { tail -3 $(CLOCK_ARRIVALS_DIR)/$$corner.log; echo "check-clock-arrivals FAIL"; exit 1; }; \
+	done
+	@cat $(CLOCK_ARRIVALS_DIR)/slow.txt $(CLOCK_ARRIVALS_DIR)/fast.txt > $(CLOCK_ARRIVALS_DIR)/arrivals.txt
+	@python3 checks/clock_arrivals.py checks/release_1.2_clock_arrivals.txt $(CLOCK_ARRIVALS_DIR)/arrivals.txt \
+	  && echo "check-clock-arrivals PASS ($(LAYOUT_DIR))" || { echo "check-clock-arrivals FAIL"; exit 1; }
+
+# the measured table with the fast mean 6 ps late must fail
+check-clock-arrivals-selftest:
+	@test -s $(CLOCK_ARRIVALS_DIR)/arrivals.txt || { echo "run check-clock-arrivals first"; exit 1; }
+	@awk '$$1 == "ports" && $$2 == "fast" { $$5 = $$5 + 6.0 } { print }' $(CLOCK_ARRIVALS_DIR)/arrivals.txt \
+	  > $(CLOCK_ARRIVALS_DIR)/damaged.txt
+	@if python3 checks/clock_arrivals.py checks/release_1.2_clock_arrivals.txt $(CLOCK_ARRIVALS_DIR)/damaged.txt \
+	  > $(CLOCK_ARRIVALS_DIR)/damaged.log 2>&1; then \
+	  echo "check-clock-arrivals-selftest FAIL: the damaged table passed"; exit 1; \
+	else grep -q "^fast   mean .*FAIL" $(CLOCK_ARRIVALS_DIR)/damaged.log \
+	  && echo "check-clock-arrivals-selftest PASS: the fast mean 6 ps late fails" \
+	  || { echo "check-clock-arrivals-selftest FAIL: not failed on the mean"; exit 1; }; fi
 
 # landing checks, as the continuous integration runs them
 .PHONY: ci signoff

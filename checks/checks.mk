@@ -24,7 +24,7 @@ checks:
 
 check-selftests:
 	@status=0; \
-	for check in xreset probe-loop vt floorplan scan wraps; do \
+	for check in xreset probe-loop vt floorplan scan wraps clock-arrivals; do \
 	  $(CHECK_MAKE) check-$$check-selftest || status=1; \
 	done; exit $$status
 

@@ -14,8 +14,31 @@ set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set units [$block getDbUnitsPerMicron]
 
+# Items listed in the pending list as floorplan-ITEM are reported and not counted as failures. A listed item
+# that passes fails, so that its row is dropped.
+set listed {}
+if {[catch {open $::env(PENDING)} pending_file]} {
+  puts "Error: no pending list: $pending_file"
+  exit 1
+}
+foreach line [split [read $pending_file] \n] {
+  if {[regexp {^floorplan-(\S+)\s} $line -> item]} {
+    lappend listed $item
+  }
+}
+close $pending_file
+
 set failures {}
 proc result {item ok text} {
+  set is_listed [expr {$item in $::listed}]
+  if {$is_listed && !$ok} {
+    puts [format "%-4s %-12s %s (listed as pending)" LIST $item $text]
+    return
+  }
+  if {$is_listed} {
+    set ok 0
+    append text " (listed as pending, but met)"
+  }
   puts [format "%-4s %-12s %s" [expr {$ok ? "ok" : "FAIL"}] $item $text]
   if {!$ok} {
     lappend ::failures $item
