@@ -16,7 +16,7 @@ CHECK_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 # every check on the final layout; each runs even when an earlier one fails
 checks:
 	@status=0; \
-	for check in xreset probe-loop vt floorplan scan wraps; do \
+	for check in xreset probe-loop vt floorplan scan wraps clock-arrivals; do \
 	  $(CHECK_MAKE) check-$$check XRESET_NETLIST=$(CHECK_LAYOUT_DIR)/final.v \
 	    LAYOUT=$(CHECK_LAYOUT_DIR)/final.def SCAN_NETLIST=$(CHECK_LAYOUT_DIR)/final.v || status=1; \
 	done; \
@@ -118,14 +118,16 @@ check-vt-selftest:
 
 # floorplan, pins, srams, scan chains and routing layers of a placed or final layout
 LAYOUT ?= $(CHECK_LAYOUT_DIR)/place.def
+PENDING_LIST ?= signoff/pending
 FLOORPLAN_LOG ?= $(CHECK_DIR)/floorplan/$(notdir $(LAYOUT:.def=.log))
 
 check-floorplan:
 	@mkdir -p $(dir $(FLOORPLAN_LOG))
 	@PLATFORM_DIR=$(CHECK_PLATFORM) LAYOUT=$(LAYOUT) TARGETS=checks/targets.tcl NETLIST=$(CHECK_SYNTH_NETLIST) \
+	  PENDING=$(PENDING_LIST) \
 	  FLOW_DIR=flow $(CHECK_OPENROAD) checks/floorplan.tcl > $(FLOORPLAN_LOG) 2>&1; \
 	status=$$?; \
-	grep -E '^(ok|FAIL) |^FLOORPLAN|^\[ERROR|^Error' $(FLOORPLAN_LOG); \
+	grep -E '^(ok|FAIL|LIST) |^FLOORPLAN|^\[ERROR|^Error' $(FLOORPLAN_LOG); \
 	if [ $$status = 0 ] && grep -q '^FLOORPLAN PASS' $(FLOORPLAN_LOG); then \
 	  echo "check-floorplan PASS ($(LAYOUT))"; \
 	else \
@@ -309,3 +311,106 @@ check-depth-pause-selftest:
 	@mkdir -p $(DEPTH_LANES_OUT)/selftest
 	$(call expect_failure,check-depth-pause DEPTH_LANES_DAMAGE=3 DEPTH_LANES_OUT=$(DEPTH_LANES_OUT)/selftest/pause,\
 	  $(DEPTH_LANES_OUT)/selftest/pause.log)
+
+# Enable duty of every clock gate on the locked bench's workload at the 1.1 GHz grade's period, folded by gate
+# class and held to the bounds in checks/gate_activity.sv. The registers behind a class are counted from
+# synthesis' registers list, which may be older than GATES_RTL.
+.PHONY: check-gates check-gate-mutants
+GATES_RTL ?= rtl
+GATES_OUT ?= $(CHECK_DIR)/gates
+GATES_REGISTERS ?= build/synth/registers.tsv
+GATES_CHECK ?= checks/gate_activity.sv
+GATES_THREADS ?= 4
+GATES_MUTANTS_OUT ?= $(CHECK_DIR)/gate-mutants
+GATES_MUTANTS_RTL ?= rtl
+GATES_MUTANTS_THREADS ?= 1
+
+# A run of the simulator keeps two threads busy even at one thread, so two jobs take four.
+GATES_MUTANTS_JOBS ?= 2
+
+# $(call gates_simulate,FILES,TOP,SEED,THREADS): the thread count is replaced, so that parallel jobs keep to
+# their share of the machine
+gates_simulate = $(if $(findstring --threads 4 ,$(CHECK_SIMULATOR) ),\
+  $(subst --threads 4 ,--threads $(4) --build-threads $(4) ,$(call check_simulate_rtl,$(1),$(2),$(3))),\
+  $(error the simulator command has no --threads 4 to replace))
+
+check-gates: $(CHECK_MODELS)
+	@mkdir -p $(GATES_OUT)
+	@status=0; \
+	awk -F'\t' '$$2 == "kept" && $$6 ~ /^behind the clock gate / { \
+	  gate = $$6; sub(/^behind the clock gate /, "", gate); sub(/\.u_cell$$/, "", gate); \
+	  gsub(/\[[0-9]+\]/, "[*]", gate); count[gate]++ } END { for (gate in count) print gate, count[gate] }' \
+	  $(GATES_REGISTERS) > $(GATES_OUT)/registers.txt && [ -s $(GATES_OUT)/registers.txt ] \
+	  || { echo "no clock-gated register read from $(GATES_REGISTERS)"; status=1; }; \
+	ls $(GATES_RTL)/*.sv $(SRAM_MODELS) $(CHECK_MODELS) tb/sdp_tb_arith.sv tb/sdp_tb.sv $(GATES_CHECK) \
+	  > $(GATES_OUT)/files.f || status=1; \
+	$(call gates_simulate,$(GATES_OUT)/files.f,sdp_tb,1,$(GATES_THREADS)) +test=workload +period_ns=0.909 \
+	  +registers=$(GATES_OUT)/registers.txt > $(GATES_OUT)/workload.log 2>&1 || status=1; \
+	grep -q '^BENCH PASS' $(GATES_OUT)/workload.log && ! grep -q 'BENCH FAIL' $(GATES_OUT)/workload.log || status=1; \
+	grep -q '^GATE ACTIVITY PASS' $(GATES_OUT)/workload.log || status=1; \
+	grep -E '^throughput|^BENCH' $(GATES_OUT)/workload.log; \
+	sed -n '/^gate activity on/,/^GATE ACTIVITY/p' $(GATES_OUT)/workload.log | grep -v '^ *Time: '; \
+	grep -q '^gate activity on' $(GATES_OUT)/workload.log || grep -E -m12 'ERROR|rror' $(GATES_OUT)/workload.log; \
+	if [ $$status = 0 ]; then \
+	  echo "check-gates PASS: every gate class of $(GATES_RTL) within its duty bound on the workload"; \
+	else \
+	  echo "check-gates FAIL: a class over its bound, a class or bound unmatched, or a run that did not finish (log $(GATES_OUT)/workload.log)"; \
+	fi; exit $$status
+
+# Each new gate class with its enable stuck at 0 after reset, which a run of the locked benches must fail, and
+# stuck at 1, which must fail check-gates by its class's bound. A FIFO entry clocked in every cycle also loses
+# its data, so some stuck-at-1 copies fail the bench as well.
+check-gate-mutants: $(CHECK_MODELS)
+	@mkdir -p $(GATES_MUTANTS_OUT)
+	@python3 checks/gate_mutants.py --rtl $(GATES_MUTANTS_RTL) --out $(GATES_MUTANTS_OUT) --jobs $(GATES_MUTANTS_JOBS) \
+	  --simulate '$(call gates_simulate,FILES,TOP,1,$(GATES_MUTANTS_THREADS))' \
+	  --models '$(SRAM_MODELS) $(CHECK_MODELS)' \
+	  --gates '$(CHECK_MAKE) check-gates GATES_THREADS=$(GATES_MUTANTS_THREADS)' \
+	  > $(GATES_MUTANTS_OUT)/mutants.log 2>&1; \
+	status=$$?; \
+	cat $(GATES_MUTANTS_OUT)/mutants.log; \
+	if [ $$status = 0 ]; then \
+	  echo "check-gate-mutants PASS: every mutant of the new clock gate enables was caught"; \
+	else \
+	  echo "check-gate-mutants FAIL: a mutant not caught or not run, or a run that fails unchanged (log $(GATES_MUTANTS_OUT)/mutants.log)"; \
+	fi; exit $$status
+
+# Load-enable duty of the register groups on the workload at the 1.1 GHz grade's period, from a monitor bound
+# into sdp_top. It is built with Verilator, as the sign-off command builds the bench, and the clock gate cell
+# comes from the kit's models. RTL_DIR can name another release's rtl folder, extracted elsewhere.
+.PHONY: duty
+RTL_DIR ?= rtl
+DUTY_OUT ?= build/duty
+DUTY_MONITOR ?= checks/duty_monitor.sv
+DUTY_THREADS ?= 2
+DUTY_VERILATOR = verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+  --top-module sdp_tb -j $(DUTY_THREADS) --output-split 20000 --output-split-cfuncs 1000 \
+  -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0 OPT_GLOBAL=-O1"
+
+duty: $(CHECK_MODELS)
+	@mkdir -p $(DUTY_OUT)
+	@rm -f $(DUTY_OUT)/duty.txt
+	@status=0; \
+	python3 -c 'import json, sys; files = json.load(open("design.json"))["files"]; \
+	  assert all(f.startswith("rtl/") for f in files), "a design file outside rtl/"; \
+	  print("\n".join(sys.argv[1] + f[3:] for f in files))' $(RTL_DIR) > $(DUTY_OUT)/rtl.f || status=1; \
+	ls $$(cat $(DUTY_OUT)/rtl.f) > /dev/null || status=1; \
+	if [ $$status = 0 ]; then \
+	  timeout 1800 $(DUTY_VERILATOR) --Mdir $(DUTY_OUT)/obj -o bench $(CHECK_MODELS) $(SRAM_MODELS) \
+	    $$(cat $(DUTY_OUT)/rtl.f) tb/sdp_tb_arith.sv tb/sdp_tb.sv $(DUTY_MONITOR) > $(DUTY_OUT)/build.log 2>&1 \
+	    || { status=1; grep -A3 '%Error' $(DUTY_OUT)/build.log | head -20; }; \
+	fi; \
+	if [ $$status = 0 ]; then \
+	  timeout 300 $(DUTY_OUT)/obj/bench +test=workload +period_ns=0.909 > $(DUTY_OUT)/workload.log 2>&1 || status=1; \
+	  grep -q '^BENCH PASS' $(DUTY_OUT)/workload.log && ! grep -q 'BENCH FAIL' $(DUTY_OUT)/workload.log || status=1; \
+	  grep -q '^DUTY DONE' $(DUTY_OUT)/workload.log && ! grep -q '%Error' $(DUTY_OUT)/workload.log || status=1; \
+	  grep -E '^throughput|^BENCH|^MONITOR|^DUTY (lanes|score_out|reduce|dispatch)\.|^ENTRY|%Error|DUTY FAIL' \
+	    $(DUTY_OUT)/workload.log; \
+	fi; \
+	if [ $$status = 0 ]; then \
+	  { echo "# generated by make duty from $(DUTY_MONITOR) on $(RTL_DIR), test=workload at 0.909 ns"; \
+	    grep -E '^(MONITOR|DUTY|ENTRY) ' $(DUTY_OUT)/workload.log; } > $(DUTY_OUT)/duty.txt; \
+	  echo "duty PASS: $(DUTY_OUT)/duty.txt"; \
+	else \
+	  echo "duty FAIL: a build error, a missing signal, no cycle counted or a bench that did not pass (logs in $(DUTY_OUT))"; \
+	fi; exit $$status
