@@ -2,7 +2,7 @@ import csv
 import sys
 
 # Each timing model is written in a session of its own, so the fast model must be faster throughout: its
-# latest clock-to-output below the slow model's earliest in every group, and its insertion delay below the
+# latest clock-to-output below the slow model's earliest at every output, and its insertion delay below the
 # slow one's. A fast model that took the slow corner's delays would hide hold misses at the top.
 
 
@@ -36,18 +36,39 @@ failures = []
 def compare(name, what, fast_late, slow_bound, bound):
     ok = fast_late < slow_bound
     print("%-4s %-9s %-10s fast latest %6.1f ps, slow %s %6.1f ps"
-          % ("ok" if ok else "FAIL", name, what, fast_late, bound, slow_bound))
+          % ("ok" if ok else "FAIL", name, what, fast_late, bound.split(" at ")[0], slow_bound)
+          + (" (%s)" % bound.split(" at ")[1] if " at " in bound else ""))
     if not ok:
         failures.append(name)
 
 
-# resets are not timed early, so their forced outputs are held to the slow model's latest
+# Each output pin's latest arrival in the fast model lies below its earliest in the slow model. A group can
+# hold outputs of very different depth (the register port's acknowledge and read data), so pins are compared
+# one by one. Resets are not timed early, so their forced outputs are held to the slow model's latest.
+def read_outputs(path):
+    rows = read_table(path)
+    return {(row["group"], row["pin"]): row for row in rows}
+
+
+slow_outputs = read_outputs(slow_path[:-len(".tsv")] + "_outputs.tsv")
+fast_outputs = read_outputs(fast_path[:-len(".tsv")] + "_outputs.tsv")
+if set(slow_outputs) != set(fast_outputs):
+    sys.exit("VIEWS CORNERS FAIL: the output tables have different pins: %s"
+             % sorted(set(slow_outputs) ^ set(fast_outputs))[:5])
 for key in sorted(slow):
     group, clock = key
-    bound = "earliest" if slow[key]["output_early"] != "-" else "latest"
-    column = "output_early" if bound == "earliest" else "output_late"
-    compare(group, "outputs", number(fast[key]["output_late"], fast_path), number(slow[key][column], slow_path),
-            bound)
+    if slow[key]["output_early"] == "-":
+        compare(group, "outputs", number(fast[key]["output_late"], fast_path),
+                number(slow[key]["output_late"], slow_path), "latest")
+        continue
+    pins = [pin for (pin_group, pin) in slow_outputs if pin_group == group]
+    if not pins:
+        sys.exit("VIEWS CORNERS FAIL: no output pins of group %s" % group)
+    margins = [(number(slow_outputs[(group, pin)]["output_early"], slow_path)
+                - number(fast_outputs[(group, pin)]["output_late"], fast_path), pin) for pin in pins]
+    margin, pin = min(margins)
+    compare(group, "outputs", number(fast_outputs[(group, pin)]["output_late"], fast_path),
+            number(slow_outputs[(group, pin)]["output_early"], slow_path), "earliest at %s" % pin)
 
 for clock in sorted({clock for _, clock in slow}):
     key = next(key for key in sorted(slow) if key[1] == clock)

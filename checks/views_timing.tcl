@@ -209,6 +209,7 @@ proc worst {values mode} {
 # port by port, worst of each group
 set untimed {}
 set rows {}
+set pin_rows {}
 foreach {group clock budget inputs outputs} $groups {
   set setup_arcs {}; set hold_arcs {}; set setup_slacks {}; set hold_slacks {}
   set late_outputs {}; set early_outputs {}; set output_setup {}; set output_hold {}
@@ -235,6 +236,7 @@ foreach {group clock budget inputs outputs} $groups {
     lappend late_outputs [lindex $late 2]
     lappend output_hold [lindex $early 0]
     lappend early_outputs [lindex $early 2]
+    lappend pin_rows [list $group $pin [lindex $late 2] [lindex $early 2]]
   }
   lappend rows [list $group $clock $budget [llength $inputs] [worst $setup_arcs max] [worst $hold_arcs max] \
     [worst $setup_slacks min] [worst $hold_slacks min] [llength $outputs] [worst $late_outputs max] \
@@ -268,6 +270,14 @@ result timed [expr {![llength $untimed]}] "every pin of every group on a constra
 foreach text [lrange $untimed 0 9] {
   puts "     no constrained path: $text"
 }
+
+# each output's latest and earliest arrival, for the comparison of the two corners
+set pin_table [open [file rootname $::env(OUTPUT)]_outputs.tsv w]
+puts $pin_table [join {corner group pin output_late output_early} \t]
+foreach row $pin_rows {
+  puts $pin_table [join [concat $corner [lrange $row 0 1] [lmap value [lrange $row 2 3] {format %.1f $value}]] \t]
+}
+close $pin_table
 
 # the table, and a copy for the record
 set columns {group clock budget inputs setup_arc hold_arc setup_slack hold_slack outputs output_late

@@ -97,13 +97,17 @@ repair_design -slew_margin 10 -cap_margin 10
 # A top level may clock the registers that drive these inputs as early as the block's earliest register,
 # which is how make views-check reads the views. On layout route-16 it found the earliest register 21.1 ps
 # ahead of the mean arrival at FF, and the inputs of the core clock short of hold by up to 17.7 ps. They take
-# 25 ps more hold margin in this repair alone. sc_tready takes 12 ps, because its delay is shared with the
-# late path to the score stream's enables, which 25 ps pushed 6.8 ps past the score budget at SS.
+# 25 ps more hold margin in this repair alone. On the gated tree of route-26 the earliest register sat 18.3 ps
+# ahead of the mean at FF and 36.1 ps at SS, and sc_tready, at 12 ps, missed hold at the top by 2.2 and 8.2 ps,
+# so it takes 20 ps. Its late path to the score stream's enables keeps 66 ps of setup at SS in the views.
+# A top level built for release 1.2 clocks the register port's registers 2.8 ps earlier than this cfg_clk tree's
+# earliest register at FF, so those inputs take 5 ps.
 set_clock_uncertainty -hold 13 [all_clocks]
 set core_data_inputs [get_ports {qry_tvalid qry_tdata* qry_tlast ld_tvalid ld_tdata* ld_tlast}]
 set core_chain_inputs [get_ports [lmap chain {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14} {format {scan_in[%d]} $chain}]]
 set_input_delay {*}[at_mean_arrival clk] -min -25 [concat $core_data_inputs $core_chain_inputs]
-set_input_delay {*}[at_mean_arrival clk] -min -12 [get_ports sc_tready]
+set_input_delay {*}[at_mean_arrival clk] -min -20 [get_ports sc_tready]
+set_input_delay {*}[at_mean_arrival cfg_clk] -min -5 [get_ports {cfg_req cfg_write cfg_addr* cfg_wdata*}]
 repair_hold -0.1
 read_sdc $::env(SDC)
 hold_probe_loops
