@@ -87,3 +87,10 @@ top = "sdp_regport_tb"
 files = ["tb/sdp_tb_arith.sv", "tests/sdp_regport_tb.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+seed=1", "+seed=2", "+seed=3", "+seed=4"]
+
+# the score FIFO filled with sc_tready low and drained 3L + 1 times, the write pointer starting at each entry
+[[extra_bench]]
+top = "sdp_score_fill_tb"
+files = ["tb/sdp_tb_arith.sv", "tests/sdp_score_fill_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+seed=1", "+seed=2"]
