@@ -46,6 +46,11 @@ step signoff-function-1g1 signoff_only sdp_1g1 "$out/signoff-function-1g1" --onl
 step synthesis make synth
 step placement make place
 
+# clock gates: enable duty on the workload (the registers behind each gate from synthesis), and every new gate
+# class's enable stuck at 0 and at 1
+step clock-gates make check-gates
+step clock-gate-mutants make check-gate-mutants
+
 # equivalence of the placed, scan-stitched netlist with the RTL
 step equivalence make equivalence EQUIV_NETLIST=build/layout/place.v EQUIV_SCAN=1 EQUIV_DIR=build/ci/equivalence
 
