@@ -5,7 +5,9 @@ The plan was reviewed against the requirements before design work, by
 working concrete cases through it. Findings R1 to R9 come from that review,
 R10 and R11 from a second review of the fixed plan, A1 to A4 from the
 review of the plan for release 1.1, which recovers area at four lanes, and
-B1 to B4 from the review of the plan for release 1.2, the 1.1 GHz grade. Every fix is part of
+B1 to B4 from the review of the plan for release 1.2, the 1.1 GHz grade, and
+C1 to C4 from the review of the plan for release 1.3, the power recovery.
+Every fix is part of
 Beihai-SDP specification and Beihai-SDP interface. Tests are runs of the
 top-level testbench, named by the plusargs with which the sign-off command
 runs them, and layout runs are named by their record in runs/. Unless a row
@@ -14,7 +16,9 @@ on the signed-off layout of release 1.0 (run route-14), a result of A1 to
 A4 that of sign-off run 12 on the layout of release 1.1 (run route-17), and
 a result of B1 to B4 that of sign-off runs signoff-14 (configuration
 ``sdp_1g1``, 0.909 ns) and signoff-15 (configuration ``sdp``, 1.0 ns) on the
-layout of release 1.2 (run route-22).
+layout of release 1.2 (run route-22), and a result of C1 to C4 that of
+sign-off runs signoff-17 (``sdp_1g1``) and signoff-18 (``sdp``) on the
+layout of release 1.3 (run route-27).
 
 .. list-table::
    :header-rows: 1
@@ -286,3 +290,60 @@ layout of release 1.2 (run route-22).
        stage -51.1 ps (21 failing) to +22.1 ps on the flow's extraction.
        With sign-off's extraction they read +32.3 and +30.3 ps (run
        signoff-14).
+   * - C1
+     - The clock-tree stage takes every SRAM clock pin off the tree and
+       joins it to a tree net through a buffer of its own, so an SRAM clock
+       gate in the RTL loses its load, or stays in series and delays the
+       value SRAMs, whose read data starts the multiplier's worst path.
+     - high
+     - The stage takes the gate's clock input off the tree in place of the
+       SRAM pin, places the gate beside the pin, and feeds it from the tree
+       net and at the size that bring the SRAM to its target at both
+       corners. A gate that cannot keep its window would be left out.
+     - ``make check-clock-arrivals`` (each SRAM's offset from its lane
+       registers at SS and FF against release 1.2's window, and the SRAMs'
+       worst read-data path), and sign-off's equivalence and power checks
+     - Pass. All eight gates kept. Index SRAMs -8.0 to +2.7 ps from their
+       registers at SS and -3.2 to +1.3 ps at FF (-9.4 to +6.9 and +0.6 to
+       +5.8 ps on route-22), value SRAMs 33.5 to 43.3 ps early at SS and
+       14.0 to 19.0 ps at FF (35.4 to 56.5 and 18.9 to 27.4 ps). The worst
+       value SRAM read path keeps 96.6 ps at SS without derates (86.9 ps).
+   * - C2
+     - Gates on the eight SRAM clocks alone remove about 12 mW at 1.1 GHz,
+       nearly the whole cut to 40.0 mW, and all of it is clock-pin energy of
+       the kit's SRAM model that a compiled SRAM does not spend with CE low.
+     - high
+     - A second goal on the standard cells' own power, and a record that
+       keeps the SRAM saving apart as a figure of the kit's model.
+     - the locked goals ``cell_power_mw`` and ``power_mw`` of both
+       configurations, and the run record Power recovery
+     - Pass. Standard cells 16.00 to 9.44 mW at 1.1 GHz and 14.61 to
+       8.63 mW at 1.0 GHz (goals 12.5 and 11.4), the SRAMs' Liberty power
+       24.74 to 12.63 mW (model figure), totals 33.67 and 31.90 mW (goals
+       40.0 and 37.5) on route-27 (run record Power recovery).
+   * - C3
+     - Release 1.2 starts 8 um2 above the floorplan check's floor, and
+       gates in place of hold multiplexers take the start below it.
+     - high
+     - The check stays as it is. Its start item is a listed miss in the
+       pending list with the frozen outline as its cause. The netlist is
+       not padded and the outline does not change.
+     - ``make check-floorplan`` on the gated netlist (item start, listed as
+       ``floorplan-start``)
+     - Listed miss. 9,548.6 um2 with the SRAMs, 54.27% of the core against
+       56% within half a point. A core of 17,051 um2 in place of 17,595 um2
+       would bring it to 56%.
+   * - C4
+     - Gates near group roots and in the SRAM branches rebuild the tree and
+       move the insertion at the port registers, to which a top level built
+       for release 1.2 balances with only about 7 to 12 ps of input hold.
+     - medium
+     - The port registers' insertion (least, mean, latest at SS and FF)
+       stays within 5 ps of route-22's, and the views read back with release
+       1.2's top clocking as well as their own.
+     - ``make check-clock-arrivals``, and ``make views-check`` (run
+       views-14)
+     - Pass. Port insertion +0.5, +0.5 and +4.5 ps at SS and +1.3, +2.3 and
+       +2.3 ps at FF from route-22's. With release 1.2's top clocking the
+       inputs keep 7.1 to 8.9 ps of hold at FF (register port 5.4 ps), and
+       the scan input of ``cfg_clk`` 0.0 ps.

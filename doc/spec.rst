@@ -570,9 +570,10 @@ generated clocks. The setup uncertainty is 30 ps and the hold uncertainty
 and mode ``shift`` holds both at 1.
 
 Each clock has one tree from its pin on the south edge. The core tree drives
-the flops, the clock gates and the SRAM clock pins. Each SRAM has a clock
-buffer of its own beside a buffer of the core tree near its clock pin, fed
-from that buffer's input, and sized to bring the SRAM to its target at both
+the flops, the clock gates and the SRAMs' clock gates. Each SRAM's clock
+gate is placed beside the SRAM's clock pin and drives it alone. It is fed
+from the input net of a buffer of the core tree near the pin, or of that
+buffer's driver, and is sized, so that the SRAM reaches its target at both
 corners. A late SRAM clock is never used, since it adds to the hold
 requirement of every SRAM input.
 
@@ -611,7 +612,12 @@ the slow corner, -7.7 to +6.0 ps at the fast corner), and the value SRAMs
 were 62.4 to 37.9 ps early at SS and 25.9 to 15.9 ps early at FF. On the
 layout of release 1.2 (run route-22) the index SRAMs lay -8.4 to +8.7 ps from
 them at SS and +1.4 to +5.9 ps at FF, and the value SRAMs were 61.9 to
-42.8 ps early at SS and 26.4 to 20.7 ps early at FF.
+42.8 ps early at SS and 26.4 to 20.7 ps early at FF. With each SRAM behind
+its clock gate on the layout of release 1.3 (run route-27), the final
+layout's extraction without OCV derates put the index SRAMs -8.0 to +2.7 ps
+from them at SS and -3.2 to +1.3 ps at FF, and the value SRAMs 43.3 to
+33.5 ps early at SS and 19.0 to 14.0 ps early at FF, inside release 1.2's
+range widened by 5 ps (``make check-clock-arrivals``).
 
 The clock-pin slew limit is 60 ps at TT, and the port registers sit within
 30 ps of the mean clock arrival. The tree builder aims at 55 ps at the
@@ -625,13 +631,144 @@ at SS. The skew figure counts the late write-data registers, which are
 late on purpose. On the layout of release 1.2 (run route-22) sign-off run
 signoff-14 measured 33.0 ps at TT, a clock skew of 94.3 ps and a port
 register skew of at most 24.2 ps, again at a write-data register of lane 1
-(``load_index[62]``).
+(``load_index[62]``). On the layout of release 1.3 (run route-27) sign-off
+run signoff-17 measured 37.9 ps at TT, a clock skew of 60.9 ps and a port
+register skew of at most 28.3 ps, at a write-data register of lane 0
+(``load_index[33]``). The port registers' insertion stays within 5 ps of
+release 1.2's at SS and FF, since a top level balances to it.
 
-Clock gates (ICGx1, through ``sdp_clock_gate``) serve the loader, the
-register file, the counters and, in each lane, the read-data register, the
-state of each search, the adder, the accumulator and every entry of the
-partial FIFO, 27 + 4Q gates in all, 115 at four lanes. Every caller ORs its synchronized
-reset into the enable and connects ``scan_en`` to ``test_enable``.
+Clock gates
+~~~~~~~~~~~
+
+Every register group that holds its value in most cycles of the sustained
+workload has a clock gate, enabled by the condition that already loads it,
+and each SRAM has a clock gate enabled by the condition that drives its
+``ce_in``. A gate is an ICG cell instantiated through ``sdp_clock_gate``.
+Every caller ORs its synchronized reset into the enable and connects
+``scan_en`` to ``test_enable``, so that scan shift clocks every register and
+SRAM, while ``ce_in`` and ``we_in`` stay low in shift. The RTL instantiates
+each gate at the smallest size, and the clock-tree stage sizes it by the
+registers behind it (up to 4, 10, 16 and 24 registers for ICGx1 to ICGx4,
+ICGx5 above), so that most gates drive their cluster directly. The SRAMs'
+gates are sized to their targets, as above. A gate changes no cycle of any
+unit, and the query depth Q stays 22.
+
+The table lists the gates at four lanes, the registers behind them and
+their enable duty, the share of cycles after reset in which the enable is
+high, on the locked testbench's sustained workload at 0.909 ns (``make
+check-gates``, 9,252 cycles). Rows marked with a lane count are repeated in
+every lane. ``make check-gates`` holds each class to a bound a little above
+these figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - gates
+     - registers behind them
+     - enable
+     - duty
+   * - lane, list load registers
+     - 1 a lane
+     - 104 a lane
+     - ``load_write``
+     - 2.8%
+   * - lane, element FIFO entries
+     - 2 a lane
+     - 48 each
+     - write of the entry
+     - 5.4% for each entry
+   * - lane, search state
+     - 2 a lane
+     - 76 each
+     - start or continue of that search
+     - 43.2%
+   * - lane, search read data
+     - 1 a lane
+     - 64
+     - read issued
+     - 86.5%
+   * - lane, index SRAM clock
+     - 1 a lane
+     - the SRAM
+     - ``ce_in``
+     - 89.2%
+   * - lane, value SRAM clock
+     - 1 a lane
+     - the SRAM
+     - ``ce_in``
+     - 8.2%
+   * - lane, read registers
+     - 1 a lane
+     - 17
+     - ``decide_match``
+     - 5.4%
+   * - lane, multiplier operand, product and result stages
+     - 3 a lane
+     - 30, 30 and 32
+     - ``read_match``, ``operand_match``, ``product_match[0]``
+     - 5.4%
+   * - lane, product FIFO entries
+     - 4 a lane
+     - 34 each
+     - write of the entry
+     - 2.7% for each entry
+   * - lane, adder
+     - 1 a lane
+     - 143
+     - a product issued or in the adder
+     - 16.2%
+   * - lane, accumulator
+     - 1 a lane
+     - 89
+     - close, issue, skip or sum
+     - 59.4%
+   * - lane, query FIFO entries
+     - Q a lane
+     - 8 each
+     - write of the entry
+     - 2.0% for each entry
+   * - lane, partial FIFO entries
+     - Q a lane
+     - 48 each
+     - write of the entry
+     - 2.0% for each entry
+   * - loader
+     - 1
+     - 202
+     - load grant, load active or write
+     - 2.8%
+   * - register file and counters
+     - 6
+     - 177
+     - each register's or counter's update
+     - 0.0% to 43.2%
+   * - reducer, descriptor FIFO entries
+     - Q
+     - 18 each
+     - write of the entry
+     - 2.0% for each entry
+   * - reducer, operands, tag and match counts
+     - 1
+     - 208
+     - start of a query
+     - 43.2%
+   * - score output, tag and match count of each entry
+     - 3L + 1
+     - 32 each
+     - write of the entry's tag
+     - 3.3% for each entry
+   * - score output, score of each entry
+     - 3L + 1
+     - 32 each
+     - write of the entry's score
+     - 3.3% for each entry
+
+At four lanes this makes 304 gates (115 before release 1.3): 18 + 2Q in
+each lane, and Q + 2(3L + 1) + 8 outside them. Registers that load in most
+cycles stay on the free-running clock: the searches' compare registers, the
+dispatcher, the reducer's adder chain and the score output register, whose
+enable is high whenever ``sc_tready`` is.
 
 Clock domain crossings
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -1017,7 +1154,52 @@ Sign-off takes the SRAMs' power from their Liberty views with the
 workload's activity and adds the specification's figures above, 34.2 mW
 for the eight in run 12. On the layout of release 1.2 (run route-22) the drop was 1.29% (9.1 mV)
 on VDD and 0.94% (6.6 mV) on VSS with the workload at 1.1 GHz (run
-signoff-14), and 1.21% and 0.88% at 1.0 GHz (run signoff-15).
+signoff-14), and 1.21% and 0.88% at 1.0 GHz (run signoff-15). On the
+layout of release 1.3 (run route-27), with the SRAMs' clocks gated, it was
+0.78% (5.5 mV) on VDD and 0.59% (4.2 mV) on VSS at 1.1 GHz (run signoff-17),
+and 0.74% and 0.57% at 1.0 GHz (run signoff-18).
+
+Power
+~~~~~
+
+Power is measured by sign-off at TT on the sustained workload of the
+locked testbench. The standard cells' own power, the total less the SRAMs',
+is at most 12.5 mW at 1.1 GHz and 11.4 mW at 1.0 GHz, and the total with the
+SRAMs' Liberty power and the 11.6 mW assumed above at most 40.0 mW and
+37.5 mW. The SRAMs' Liberty view charges every clock edge, so their
+Liberty power follows the duty of their clock gates, which is a property
+of the kit's model.
+
+.. list-table:: Power in mW on layout route-27 (runs signoff-17 and signoff-18)
+   :header-rows: 1
+
+   * - part
+     - 1.1 GHz
+     - 1.0 GHz
+   * - registers
+     - 4.85
+     - 4.43
+   * - clock tree and clock gates
+     - 3.11
+     - 2.84
+   * - combinational logic
+     - 1.48
+     - 1.36
+   * - standard cells
+     - 9.44
+     - 8.63
+   * - SRAMs, Liberty view
+     - 12.63
+     - 11.67
+   * - SRAMs, assumed
+     - 11.60
+     - 11.60
+   * - total
+     - 33.67
+     - 31.90
+
+Release 1.2 drew 16.00 mW in its standard cells and 52.34 mW in all at
+1.1 GHz (run record Power recovery, in runs/).
 
 Timing margins
 --------------
