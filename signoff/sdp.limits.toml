@@ -84,11 +84,11 @@ figure = "throughput_per_peak"
 value = "8.0 * bench_elements / (bench_lanes * bench_cycles)"
 min = 0.99
 
-# outline frozen with the release 1.1 RTL: die 161.352 x 116.370 um, core 157.032 x 112.050 um at 56%
-# starting utilization; the outline never grows
+# outline of the clock-gated RTL at 56% starting utilization, 1.4 : 1: core about 154.6 x 110.4 um
+# (409 rows), die about 158.9 x 114.8 um; the outline never grows
 [[goal]]
 figure = "die_area_um2"
-max = 18777
+max = 18250
 
 # power at TT on the sustained workload at 1.0 GHz: the standard cells' own (release 1.2: 14.6 mW), and the
 # total with the SRAMs' assumed power (release 1.2: 48.8 mW)
