@@ -37,6 +37,26 @@ define expect_failure
 	fi
 endef
 
+# the pin table with ld_tvalid moved one track east must fail check-pins
+.PHONY: check-pins-selftest check-regions-selftest
+check-pins-selftest:
+	@mkdir -p $(CHECK_DIR)/pins
+	@python3 -c 'import re, sys; text = open("flow/pin_places.tcl").read(); \
+	  print(re.sub(r"(ld_tvalid\} -layer M5 -location \{)([0-9.]+)", \
+	  lambda m: m.group(1) + "%.3f" % (float(m.group(2)) + 0.048), text), end="")' > $(CHECK_DIR)/pins/damaged.tcl
+	@cmp -s flow/pin_places.tcl $(CHECK_DIR)/pins/damaged.tcl && { echo "check-pins-selftest: no damage made"; exit 1; } || true
+	$(call expect_failure,check-pins PIN_TABLE=$(CHECK_DIR)/pins/damaged.tcl,$(CHECK_DIR)/pins/selftest.log)
+
+# the place stage's stop: lane 1's query FIFO region moved onto lane 0's must stop it, the scaled corners not
+check-regions-selftest:
+	@printf '%s\n' 'source flow/query_regions.tcl' \
+	  'puts [stop_on_overlap [scaled_query_regions $$query_fifo_corners_1_3 $$query_fifo_core_1_3 {2.160 2.160 156.654 112.590}]]' \
+	  'dict set query_fifo_corners_1_3 1 {45.000 50.000 56.831 61.831}' \
+	  'if {[catch {stop_on_overlap $$query_fifo_corners_1_3} message]} {puts "stopped: $$message"; exit 0}' \
+	  'puts "overlapping regions passed"; exit 1' | tclsh \
+	  && echo "check-regions-selftest PASS: overlapping query FIFO regions stop the place stage" \
+	  || { echo "check-regions-selftest FAIL"; exit 1; }
+
 # platform cell models for the simulator, all three threshold flavours
 $(CHECK_MODELS): checks/cell_models.py
 	python3 checks/cell_models.py $(CHECK_PLATFORM)/verilog $@

@@ -1431,6 +1431,37 @@ in the final stage of the flow:
      - 401
      - 360
 
+SRAM clock windows
+~~~~~~~~~~~~~~~~~~
+
+Each SRAM's clock arrival is held, against the mean of its lane registers
+(those that drive its inputs and those that take its read data, the load's
+write registers left out), to the window that release 1.3 was held to:
+release 1.2's arrivals on layout route-22 widened by 5 ps on each side. The
+clock-tree stage aims at the window and the project's clock-arrival check
+fails a layout with an SRAM outside it, on the first layout of an outline as
+on the last.
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAMs
+     - at SS, against the lane registers
+     - at FF, against the lane registers
+   * - index
+     - -14.4 to +11.9 ps
+     - -4.4 to +10.8 ps
+   * - value
+     - -61.5 to -30.4 ps (30.4 to 61.5 ps early)
+     - -32.4 to -13.9 ps (13.9 to 32.4 ps early)
+
+The index SRAMs take the edge with their lane registers, since an early
+clock there comes off the probe loop. The value SRAMs' place in the window
+is chosen for hold: the tree stage aims at 24 ps early at FF, the middle of
+the window. At 20 ps (release 1.3, layout route-27) they came 14.0 to
+19.0 ps early, at the window's edge, and their inputs took 77 hold cells
+against 21 in release 1.2.
+
 Port budgets
 ~~~~~~~~~~~~
 

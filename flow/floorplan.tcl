@@ -21,10 +21,10 @@ set row_height 0.270
 set core_sites [expr {round(sqrt($core_target * 1.4) / $site_width)}]
 set core_rows [expr {round($core_target / ($core_sites * $site_width) / $row_height)}]
 
-# The outline was frozen with the RTL of release 1.1: 2,908 sites by 415 rows, which the netlist at the
-# freeze gave at 56%. A later netlist keeps it, and its utilization is printed below.
-set frozen_sites 2908
-set frozen_rows 415
+# The outline is derived by the rule above from the netlist of the gated RTL (2,861 sites by 409 rows, 55.97%)
+# and frozen with it: a later netlist keeps it, and its utilization is printed below.
+set frozen_sites 2861
+set frozen_rows 409
 puts "outline from this netlist: $core_sites sites by $core_rows rows; frozen: $frozen_sites by $frozen_rows"
 set core_sites $frozen_sites
 set core_rows $frozen_rows
@@ -153,9 +153,9 @@ foreach row [$block getRows] {
 }
 puts "taps placed in short rows: $channel_taps"
 
-# Pins stay where release 1.1 put them, so that either grade drops into the same abstract: streams west below
-# the srams, list load north over the channels, the core clock at the middle of the south edge, the scan pairs
-# along the south edge and the rest south. The table is generated from that release's final layout.
+# Pins keep release 1.3's edges and order at places given by the pin rule (specification, section Pins):
+# streams west below the srams, the list load north over the channels, the core clock near the middle of the
+# south edge, the scan pairs along the south edge and the rest south.
 source [file join [file dirname [info script]] pin_places.tcl]
 
 # Each lane's probe loop (its registers and the logic between them and its index sram's address pins) is

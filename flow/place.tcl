@@ -10,16 +10,15 @@ global_placement -timing_driven -routability_driven -density 0.65
 
 # Each lane's query FIFO has few nets, and the placer otherwise parks it wherever room is left, in one
 # layout across the die from both the dispatcher that writes it and the accumulator that reads it. It is
-# held in a region two thirds of the way from the dispatcher to its lane's accumulator, as found on the
-# first placement of release 1.1 (layout route-17). The regions stay with the outline: a later netlist's
-# first placement put two accumulators side by side, and regions found again there overlapped.
+# held in a region two thirds of the way from the dispatcher to its lane's accumulator, at release 1.3's
+# places scaled to the frozen outline; the stage stops if two regions overlap.
 set block [ord::get_db_block]
-set query_fifo_regions {
-  0 {36.003 48.924 47.834 60.755}
-  1 {80.443 28.828 92.274 40.659}
-  2 {73.795 54.308 85.626 66.139}
-  3 {95.621 44.007 107.452 55.838}
-}
+source [file join [file dirname [info script]] query_regions.tcl]
+set core [$block getCoreArea]
+set query_fifo_regions [scaled_query_regions $query_fifo_corners_1_3 $query_fifo_core_1_3 \
+  [list [microns [$core xMin]] [microns [$core yMin]] [microns [$core xMax]] [microns [$core yMax]]]]
+lassign [stop_on_overlap $query_fifo_regions] gap near far
+puts [format "query fifo regions: none overlap, lanes %s and %s closest at %.3f um" $near $far $gap]
 set query_fifo {}
 foreach inst [$block getInsts] {
   if {[regexp {^g_lane\[([0-9]+)\]\.u_lane\.(query_(count|read_pointer|write_pointer)|g_query\[[0-9]+\]\.)} \
