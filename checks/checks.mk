@@ -16,7 +16,7 @@ CHECK_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 # every check on the final layout; each runs even when an earlier one fails
 checks:
 	@status=0; \
-	for check in xreset probe-loop vt floorplan scan wraps clock-arrivals; do \
+	for check in xreset probe-loop vt floorplan scan wraps clock-arrivals pins; do \
 	  $(CHECK_MAKE) check-$$check XRESET_NETLIST=$(CHECK_LAYOUT_DIR)/final.v \
 	    LAYOUT=$(CHECK_LAYOUT_DIR)/final.def SCAN_NETLIST=$(CHECK_LAYOUT_DIR)/final.v || status=1; \
 	done; \
@@ -24,7 +24,7 @@ checks:
 
 check-selftests:
 	@status=0; \
-	for check in xreset probe-loop vt floorplan scan wraps clock-arrivals; do \
+	for check in xreset probe-loop vt floorplan scan wraps clock-arrivals pins regions; do \
 	  $(CHECK_MAKE) check-$$check-selftest || status=1; \
 	done; exit $$status
 

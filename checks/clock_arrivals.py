@@ -1,62 +1,86 @@
 import sys
 
-# The top level balances its tree to the port registers' insertion, so each of least, mean and latest stays
-# within this much of release 1.2's at either corner. Each SRAM's offset from its lane registers stays in the
-# range that release 1.2's SRAMs of its kind took at that corner, widened by the same amount.
+# The top level balances its trees to the port registers' insertion, so each of least, mean and latest stays
+# within this much of release 1.4's own, on clk and on cfg_clk at either corner.
 TOLERANCE_PS = 5.0
+
+# Beihai-SDP specification, section SRAM clock windows: ps from the mean of the lane registers
+KINDS = {"fakeram_256x64": "index", "fakeram7_256x32": "value"}
+WINDOWS = {
+    ("slow", "index"): (-14.4, 11.9),
+    ("fast", "index"): (-4.4, 10.8),
+    ("slow", "value"): (-61.5, -30.4),
+    ("fast", "value"): (-32.4, -13.9),
+}
+CORNERS = ("slow", "fast")
+CLOCKS = (("ports", "clk"), ("cfg_ports", "cfg_clk"))
+
+
+def fail(text):
+    sys.exit("CLOCK ARRIVALS FAIL: %s" % text)
 
 
 def read(path):
-    ports = {}
+    insertion = {}
     srams = {}
     try:
         lines = open(path).read().splitlines()
     except OSError as error:
-        sys.exit("CLOCK ARRIVALS FAIL: %s" % error)
+        fail(error)
     for number, line in enumerate(lines, 1):
         fields = line.split()
+        if not fields or line.startswith("#"):
+            continue
         try:
-            if not fields or fields[0] == "#":
-                continue
-            if fields[0] == "ports" and len(fields) == 6:
-                ports[fields[1]] = [float(value) for value in fields[3:6]]
-            elif fields[0] == "sram" and len(fields) == 8:
-                srams[(fields[1], fields[2])] = (fields[3], float(fields[6]))
+            if fields[0] in dict(CLOCKS) and len(fields) == 6 and fields[1] in CORNERS:
+                key = (fields[0], fields[1])
+                table = insertion
+                value = [float(figure) for figure in fields[3:6]]
+                int(fields[2])
+            elif fields[0] == "sram" and len(fields) == 8 and fields[1] in CORNERS and fields[3] in KINDS:
+                key = (fields[1], fields[2])
+                table = srams
+                value = (KINDS[fields[3]], float(fields[6]))
             else:
                 raise ValueError
         except ValueError:
-            sys.exit("CLOCK ARRIVALS FAIL: line %d of %s is not understood: %r" % (number, path, line))
-    if set(ports) != {"slow", "fast"} or len(srams) != 16:
-        sys.exit("CLOCK ARRIVALS FAIL: %s holds %d port rows and %d SRAM rows, not 2 and 16"
-                 % (path, len(ports), len(srams)))
-    return ports, srams
+            fail("line %d of %s is not understood: %r" % (number, path, line))
+        if key in table:
+            fail("line %d of %s repeats %s" % (number, path, " ".join(key)))
+        table[key] = value
+    missing = [" ".join((row, corner)) for row, _ in CLOCKS for corner in CORNERS if (row, corner) not in insertion]
+    if missing:
+        fail("%s has no row %s" % (path, ", ".join(missing)))
+    for corner in CORNERS:
+        count = sum(1 for other_corner, _ in srams if other_corner == corner)
+        if count != 8:
+            fail("%s holds %d SRAM rows at the %s corner, not 8" % (path, count, corner))
+    return insertion, srams
 
 
-reference_ports, reference_srams = read(sys.argv[1])
-ports, srams = read(sys.argv[2])
+reference_insertion, _ = read(sys.argv[1])
+insertion, srams = read(sys.argv[2])
 failures = 0
 
-print("%-6s %-7s %9s %9s %7s" % ("corner", "ports", "release", "now", "change"))
-for corner in ("slow", "fast"):
-    for name, reference, value in zip(("least", "mean", "latest"), reference_ports[corner], ports[corner]):
-        ok = abs(value - reference) <= TOLERANCE_PS
-        failures += not ok
-        print("%-6s %-7s %9.1f %9.1f %+7.1f %s" % (corner, name, reference, value, value - reference,
-                                                   "ok" if ok else "FAIL"))
+print("%-6s %-7s %-7s %9s %9s %7s" % ("corner", "clock", "ports", "release", "now", "change"))
+for row, clock in CLOCKS:
+    for corner in CORNERS:
+        for name, reference, value in zip(("least", "mean", "latest"), reference_insertion[(row, corner)],
+                                          insertion[(row, corner)]):
+            ok = abs(round(value - reference, 1)) <= TOLERANCE_PS
+            failures += not ok
+            print("%-6s %-7s %-7s %9.1f %9.1f %+7.1f %s" % (corner, clock, name, reference, value,
+                                                            value - reference, "ok" if ok else "FAIL"))
 
-print("%-6s %-36s %-16s %15s %8s" % ("corner", "sram", "kind", "release window", "offset"))
+print("%-6s %-36s %-6s %15s %8s" % ("corner", "sram", "kind", "window", "offset"))
 for (corner, name), (kind, offset) in sorted(srams.items()):
-    if (corner, name) not in reference_srams or reference_srams[(corner, name)][0] != kind:
-        sys.exit("CLOCK ARRIVALS FAIL: %s %s is not in the reference" % (corner, name))
-    window = [value for (other_corner, _), (other_kind, value) in reference_srams.items()
-              if other_corner == corner and other_kind == kind]
-    low, high = min(window) - TOLERANCE_PS, max(window) + TOLERANCE_PS
+    low, high = WINDOWS[(corner, kind)]
     ok = low <= offset <= high
     failures += not ok
-    print("%-6s %-36s %-16s %6.1f to %5.1f %+8.1f %s" % (corner, name, kind, low, high, offset,
+    print("%-6s %-36s %-6s %6.1f to %5.1f %+8.1f %s" % (corner, name, kind, low, high, offset,
                                                        "ok" if ok else "FAIL"))
 
 if failures:
-    sys.exit("CLOCK ARRIVALS FAIL: %d figures outside release 1.2's" % failures)
-print("CLOCK ARRIVALS PASS: port insertion within %.0f ps of release 1.2's, SRAM clocks in its windows"
-      % TOLERANCE_PS)
+    fail("%d figures outside release 1.4's insertion or the SRAM windows" % failures)
+print("CLOCK ARRIVALS PASS: port insertion on clk and cfg_clk within %.0f ps of release 1.4's, SRAM clocks in "
+      "their windows" % TOLERANCE_PS)

@@ -29,31 +29,85 @@ proc mean {values} {
   return [expr {$sum / [llength $values]}]
 }
 
-# port registers: the first register of each data input and the last of each output, on clk
+# insertion over one clock's port registers
+proc clock_of {cell} {
+  set pin [get_pins -of_objects $cell -filter "is_clock == 1 && direction == input"]
+  if {[llength $pin] != 1} {
+    return ""
+  }
+  set clocks [get_property $pin clocks]
+  return [expr {[llength $clocks] == 1 ? [get_name [lindex $clocks 0]] : ""}]
+}
+proc insertion_row {row clock registers minimum} {
+  set arrivals {}
+  dict for {_ cell} $registers {
+    if {[clock_of $cell] eq $clock} {
+      lappend arrivals [arrival [get_pins -of_objects $cell -filter "is_clock == 1 && direction == input"]]
+    }
+  }
+  if {[llength $arrivals] < $minimum} {
+    stop "only [llength $arrivals] port registers on $clock"
+  }
+  set arrivals [lsort -real $arrivals]
+  set line [format "%s %s %d %.1f %.1f %.1f" $row $::corner [llength $arrivals] [lindex $arrivals 0] \
+    [mean $arrivals] [lindex $arrivals end]]
+  puts $line
+  puts $::output $line
+}
+
+# clk port registers: the first register of each data input and the last of each output
 set port_registers [dict create]
 foreach path [find_timing_paths -from [get_ports {qry_* ld_* sc_tready}] -path_delay max -group_path_count 100000 \
                 -endpoint_path_count 1] {
-  dict set port_registers [get_full_name [get_cells -of_objects [get_property $path endpoint]]] 1
+  set cell [get_cells -of_objects [get_property $path endpoint]]
+  if {[llength $cell]} {
+    dict set port_registers [get_full_name $cell] $cell
+  }
 }
 foreach path [find_timing_paths -to [get_ports {qry_tready ld_tready sc_tvalid sc_tdata*}] -path_delay max \
                 -group_path_count 100000 -endpoint_path_count 1] {
-  dict set port_registers [get_full_name [get_cells -of_objects [get_property $path startpoint]]] 1
-}
-set arrivals {}
-dict for {register _} $port_registers {
-  set pin [get_pins -of_objects [get_cells $register] -filter "is_clock == 1 && direction == input"]
-  if {[llength $pin] == 1 && [get_name [get_property $pin clocks]] eq "clk"} {
-    lappend arrivals [arrival $pin]
+  set cell [get_cells -of_objects [get_property $path startpoint]]
+  if {[llength $cell]} {
+    dict set port_registers [get_full_name $cell] $cell
   }
 }
-if {[llength $arrivals] < 100} {
-  stop "only [llength $arrivals] port registers on clk"
+insertion_row ports clk $port_registers 100
+
+# cfg_clk port registers
+# The worst path to cfg_ack starts at cfg_rst_n, so one path an endpoint would hide the acknowledge
+# register. The register port is traced through the netlist instead.
+set config_registers [dict create]
+foreach pin [get_fanout -from [get_ports {cfg_req cfg_write cfg_addr* cfg_wdata*}] -endpoints_only -flat] {
+  set cell [get_property $pin instance]
+  if {[llength $cell]} {
+    dict set config_registers [get_full_name $cell] $cell
+  }
 }
-set arrivals [lsort -real $arrivals]
-set line [format "ports %s %d %.1f %.1f %.1f" $corner [llength $arrivals] [lindex $arrivals 0] [mean $arrivals] \
-  [lindex $arrivals end]]
-puts $line
-puts $output $line
+foreach pin [get_fanin -to [get_ports {cfg_ack cfg_rdata*}] -startpoints_only -flat] {
+  if {[get_property $pin is_clock]} {
+    set cell [get_property $pin instance]
+    dict set config_registers [get_full_name $cell] $cell
+  }
+}
+
+# chain 15's first flop, which shifts on cfg_clk
+set scan_flops {}
+foreach pin [get_fanout -from [get_ports {scan_in[15]}] -endpoints_only -flat] {
+  lappend scan_flops [get_property $pin instance]
+}
+if {[llength $scan_flops] != 1 || ![llength [lindex $scan_flops 0]]} {
+  stop "scan_in\[15\] reaches [llength $scan_flops] endpoints, not one flop"
+}
+set scan_flop [lindex $scan_flops 0]
+if {[clock_of $scan_flop] ne "cfg_clk"} {
+  stop "chain 15's first flop [get_full_name $scan_flop] is not on cfg_clk"
+}
+puts "chain 15's first flop: [get_full_name $scan_flop]"
+dict set config_registers [get_full_name $scan_flop] $scan_flop
+
+# at least one register a port bit
+set config_bits [llength [get_ports {cfg_req cfg_write cfg_addr* cfg_wdata* cfg_ack cfg_rdata*}]]
+insertion_row cfg_ports cfg_clk $config_registers $config_bits
 
 # Each SRAM against its lane registers: those that drive its inputs and those that take its read data, the
 # load's write registers left out, since they are clocked late on purpose.

@@ -100,14 +100,15 @@ repair_design -slew_margin 10 -cap_margin 10
 # 25 ps more hold margin in this repair alone. On the gated tree of route-26 the earliest register sat 18.3 ps
 # ahead of the mean at FF and 36.1 ps at SS, and sc_tready, at 12 ps, missed hold at the top by 2.2 and 8.2 ps,
 # so it takes 20 ps. Its late path to the score stream's enables keeps 66 ps of setup at SS in the views.
-# A top level built for release 1.2 clocks the register port's registers 2.8 ps earlier than this cfg_clk tree's
-# earliest register at FF, so those inputs take 5 ps.
+# The inputs on cfg_clk, the register port and scan_in[15], take that clock's spread at its port registers
+# (0.5 ps at FF, mean to earliest, on layout route-28) plus the 5 ps that the clock-arrival check lets a later
+# layout drift, rounded up to 6 ps. With release 1.2's top clocking, scan_in[15] kept 0.0 ps of hold.
 set_clock_uncertainty -hold 13 [all_clocks]
 set core_data_inputs [get_ports {qry_tvalid qry_tdata* qry_tlast ld_tvalid ld_tdata* ld_tlast}]
 set core_chain_inputs [get_ports [lmap chain {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14} {format {scan_in[%d]} $chain}]]
 set_input_delay {*}[at_mean_arrival clk] -min -25 [concat $core_data_inputs $core_chain_inputs]
 set_input_delay {*}[at_mean_arrival clk] -min -20 [get_ports sc_tready]
-set_input_delay {*}[at_mean_arrival cfg_clk] -min -5 [get_ports {cfg_req cfg_write cfg_addr* cfg_wdata*}]
+set_input_delay {*}[at_mean_arrival cfg_clk] -min -6 [get_ports {cfg_req cfg_write cfg_addr* cfg_wdata* scan_in[15]}]
 repair_hold -0.1
 read_sdc $::env(SDC)
 hold_probe_loops
