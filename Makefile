@@ -106,9 +106,9 @@ $(VIEWS_DIR)/sdp_top_shift.sdc: $(VIEWS_INPUTS)
 # The views read back as the top level reads them: abstract and stream at a small top, both timing models
 # against the port budgets with the top's registers at the block registers' arrival that the netlist gives at
 # each corner, and the netlist with its parasitics in each mode. Outside the landing checks.
-# A top level built for release 1.2 keeps its tree, so the models are also read with the top's registers at
-# release 1.2's arrivals, the tables checks/release_1.2_arrival_*.tsv that checks/views_arrival.tcl measured on
-# release 1.2's views (run views-12).
+# A top level built for release 1.4 keeps its tree, so the models are also read with the top's registers at
+# release 1.4's arrivals, the tables checks/release_1.4_arrival_*.tsv that checks/views_arrival.tcl measured on
+# release 1.4's views and make views-arrival-reference copied.
 CHECKED_VIEWS ?= $(VIEWS_DIR)
 VIEWS_CHECK_OUT ?= $(CURDIR)/build/views-check
 VIEWS_CHECK_ENV = PLATFORM_DIR=$(PLATFORM_DIR) VIEWS=$(CHECKED_VIEWS) TOP=$(CURDIR)/checks/views_top.v
@@ -133,9 +133,9 @@ views-check: $(if $(filter $(VIEWS_DIR),$(CHECKED_VIEWS)),views)
 	  $(call views_step,timing_$$corner.log,$(VIEWS_CHECK_ENV) CORNER=$$corner \
 	    ARRIVALS=$(VIEWS_CHECK_OUT)/arrival_$$corner.tsv \
 	    OUTPUT=$(VIEWS_CHECK_OUT)/timing_$$corner.tsv $(CHECK_STA) checks/views_timing.tcl) \
-	  $(call views_step,timing_release_1.2_$$corner.log,$(VIEWS_CHECK_ENV) CORNER=$$corner \
-	    ARRIVALS=$(CURDIR)/checks/release_1.2_arrival_$$corner.tsv \
-	    OUTPUT=$(VIEWS_CHECK_OUT)/timing_release_1.2_$$corner.tsv $(CHECK_STA) checks/views_timing.tcl) \
+	  $(call views_step,timing_release_1.4_$$corner.log,$(VIEWS_CHECK_ENV) CORNER=$$corner \
+	    ARRIVALS=$(CURDIR)/checks/release_1.4_arrival_$$corner.tsv \
+	    OUTPUT=$(VIEWS_CHECK_OUT)/timing_release_1.4_$$corner.tsv $(CHECK_STA) checks/views_timing.tcl) \
 	done; \
 	$(call views_step,corners.log,python3 checks/views_corners.py $(VIEWS_CHECK_OUT)/timing_slow.tsv \
 	  $(VIEWS_CHECK_OUT)/timing_fast.tsv) \
@@ -148,6 +148,16 @@ views-check: $(if $(filter $(VIEWS_DIR),$(CHECKED_VIEWS)),views)
 # Damaged copies in the check's own folder: a pin of the abstract, an arc of the slow model and a loaded net of
 # the parasitics taken out, then a cell of the netlist renamed, then the core clock of mode func left ideal.
 # Every step that reads a damaged view must fail.
+# release 1.4's top clocking, from a passing views-check of its views
+.PHONY: views-arrival-reference
+views-arrival-reference:
+	@for corner in slow fast; do \
+	  test -s $(VIEWS_CHECK_OUT)/arrival_$$corner.tsv || { echo "views-arrival-reference FAIL: run views-check first"; \
+	    exit 1; }; \
+	  cp $(VIEWS_CHECK_OUT)/arrival_$$corner.tsv checks/release_1.4_arrival_$$corner.tsv; \
+	done
+	@echo "views-arrival-reference: checks/release_1.4_arrival_slow.tsv and _fast.tsv written"
+
 VIEWS_SELFTEST = $(CURDIR)/build/views-check/selftest
 views-check-selftest: views
 	@python3 checks/views_damage.py $(VIEWS_DIR) $(VIEWS_SELFTEST)

@@ -242,6 +242,31 @@ set delay_steps {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4_
 set load_delay_buffers 0
 set worst_before ""
 set clock_slew_aim 50.0
+
+# The write-data registers are port registers of the load bus, so their delay is also bounded at the slow
+# corner by the port-register skew that the specification allows, 30 ps from the mean, less 2 ps for
+# sign-off's extraction. Unbounded, one of them sat 46.1 ps after the mean at sign-off (layout route-28), and
+# with a first stage let past the bound 36.8 ps (route-31).
+set port_skew_aim 28.0
+set port_clock_pins {}
+foreach path [find_timing_paths -from [get_ports {qry_* ld_* sc_tready}] -path_delay max -group_path_count 100000 \
+                -endpoint_path_count 1] {
+  lappend port_clock_pins {*}[get_pins -of_objects [get_cells -of_objects [get_property $path endpoint]] -filter "is_clock == 1"]
+}
+foreach path [find_timing_paths -to [get_ports {qry_tready ld_tready sc_tvalid sc_tdata*}] -path_delay max \
+                -group_path_count 100000 -endpoint_path_count 1] {
+  lappend port_clock_pins {*}[get_pins -of_objects [get_cells -of_objects [get_property $path startpoint]] -filter "is_clock == 1"]
+}
+set port_mean_slow [mean_arrival [lsort -unique $port_clock_pins] slow]
+proc latest_arrival {pins corner} {
+  set latest 0.0
+  foreach pin $pins {
+    set latest [expr {max($latest, [clock_arrival $pin $corner])}]
+  }
+  return $latest
+}
+puts [format "port registers: %d, mean %.1f ps slow; write-data registers held within %.1f ps of it" \
+  [llength [lsort -unique $port_clock_pins]] $port_mean_slow $port_skew_aim]
 proc worst_slew {pins} {
   set worst 0.0
   foreach pin $pins {
@@ -287,26 +312,35 @@ dict for {leaf registers} $write_leaves {
   while {$stages < 3 && [mean_arrival $pins fast] - $before_fast < $target} {
     set buffer [insert_buffer -buffer_cell [lindex $delay_steps 0] -load_pins $pins -location $location \
       -buffer_name load_clock_delay -net_name load_clock]
-    incr stages
-    incr load_delay_buffers
-    set chosen [lindex $delay_steps 0]
+    set chosen ""
     foreach size $delay_steps {
       replace_cell $buffer $size
       estimate_parasitics -placement
       if {[worst_slew $pins] > $clock_slew_aim} {
         continue
       }
+      if {[latest_arrival $pins slow] > $port_mean_slow + $port_skew_aim} {
+        break
+      }
       set chosen $size
       if {[mean_arrival $pins fast] - $before_fast >= $target} {
         break
       }
     }
+    if {$chosen eq ""} {
+      # no size keeps the bound, so the stage is taken out again
+      remove_buffers $buffer
+      estimate_parasitics -placement
+      break
+    }
     replace_cell $buffer $chosen
     estimate_parasitics -placement
+    incr stages
+    incr load_delay_buffers
   }
-  puts [format "  %s: %d write-data registers, miss %.1f ps, room %.1f ps, delayed %.1f ps fast and %.1f ps slow by %d buffers" \
+  puts [format "  %s: %d write-data registers, miss %.1f ps, room %.1f ps, delayed %.1f ps fast and %.1f ps slow by %d buffers, latest %+.1f ps from the port mean" \
     [$leaf getName] [llength $registers] $miss $room [expr {[mean_arrival $pins fast] - $before_fast}] \
-    [expr {[mean_arrival $pins slow] - $before_slow}] $stages]
+    [expr {[mean_arrival $pins slow] - $before_slow}] $stages [expr {[latest_arrival $pins slow] - $port_mean_slow}]]
 }
 detailed_placement
 estimate_parasitics -placement
