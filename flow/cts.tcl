@@ -142,7 +142,7 @@ puts "core tree: [dict size $tree_nets] nets ahead of the clock gates, [dict siz
 # Each SRAM's clock gate is placed beside its clock pin and fed from the input of a buffer of the core tree near
 # it. The index SRAMs take the edge with their lane registers, since an early clock there comes off the probe
 # loop. The value SRAMs take it 24 ps early at the fast corner, the middle of their window (specification,
-# section Hold at the SRAM inputs): all their inputs need 50 ps of hold, and their input and read paths have
+# section SRAM clock windows): all their inputs need 50 ps of hold, and their input and read paths have
 # over 400 ps of setup slack to give. At 20 ps, the gates came 14 to 19 ps early and the inputs took 77 hold
 # cells (layout route-27).
 set sram_early {fakeram_256x64 0.0 fakeram7_256x32 24.0}

@@ -17,7 +17,10 @@ report_worst_slack -min -digits 1
 # Setup and hold again on the routed estimate, hold to just under zero as after the tree
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup
+# Setup is repaired to 20 ps on the global routes. Aimed at the stock 1% of the period, the gated block in its
+# own outline signed off at +17.4 ps at 1.1 GHz (layout route-32), where its deeper clock tree costs about
+# 4 ps more of the OCV derates on the launching and capturing clock paths.
+repair_timing -setup -setup_margin 20
 repair_hold -0.1
 detailed_placement
 global_route -end_incremental -congestion_report_file $layout/route_congestion_repair.rpt
