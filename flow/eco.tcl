@@ -91,8 +91,13 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
-# slew on the extracted wires, which sign-off found 1 ps over the limit on five pins after the route stage
+# Slew on the extracted wires, which sign-off found 1 ps over the limit on five pins after the route stage.
+# The mode holds the test inputs constant, and the timer then gives their trees no slew, so the case analysis
+# is lifted for this repair: the tree stage's setup repair had left an INVx1 driving nine inverters of the
+# scan enable's tree, 355 ps at SS against 320 ps at sign-off (layout route-33).
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # A top level may clock the registers that drive these inputs as early as the block's earliest register,
 # which is how make views-check reads the views. On layout route-16 it found the earliest register 21.1 ps
