@@ -26,8 +26,7 @@ Size and throughput
    * - item
      - value
    * - lanes L
-     - 4 (3 to 5 allowed, set by the first synthesis to the count nearest
-       48,000 cells)
+     - 4, of the 3 to 5 allowed (see Lane count and size)
    * - index SRAM, one a lane
      - fakeram_256x64, 16.72 x 42.0 um, two ascending 32-bit indices a word
    * - value SRAM, one a lane
@@ -73,6 +72,25 @@ testbench does not measure the decision latency itself.
 The SRAM views of the kit are typical only (clock to output 218 ps, setup
 and hold 50 ps). Timing derates them by 10% at every corner, and every figure
 in this document that rests on them is marked as an estimate.
+
+Lane count and size
+~~~~~~~~~~~~~~~~~~~
+
+The requirements planned the block at about 48,000 cells and allowed three
+to five lanes, the count to be set once synthesis gave the area. Four lanes
+were set at the first synthesis, where their 43,823 cells were the nearest of
+the three counts to 48,000 (run record Synthesis and the lane count). The
+area recovery of release 1.1 and the power recovery of release 1.3 have
+since taken the block to 33,925 synthesized cells by the synthesis report
+(33,917 by sign-off's ``synth_cells`` figure) and 37,197 placed cells
+(layout route-27). This measured size takes the place of the planned one.
+The design is neither padded nor cut to come nearer 48,000.
+
+Five lanes synthesized at 49,273 cells on release 1.1's RTL (the same run
+record, section Release 1.1), nearer 48,000 than four lanes. Their
+accumulators, however, reach only 8/9 of L/8 on a stream of one-element
+queries that all match (0.8912 of L/8 in run depth-2, see Credit hold). Four
+lanes therefore stand on throughput.
 
 Units
 -----
@@ -584,7 +602,8 @@ control pins or take its read data. The load's write registers
 left out of that mean, so that their own clocking does not move the SRAM
 clock. The index SRAMs are balanced with those registers, because an early
 clock there would come off the probe loop. The value SRAMs are clocked
-20 ps early at FF. Every SRAM input needs 50 ps of hold, and the value
+early, aimed at 24 ps at FF, the middle of their window (see SRAM clock
+windows). Every SRAM input needs 50 ps of hold, and the value
 SRAMs' input and read paths have over 400 ps of setup slack to give. The
 first clock trees had balanced every SRAM and counted few hold buffers at
 SRAM inputs, but that count followed only chains of new buffers. Counted by
@@ -605,6 +624,17 @@ the tree's 50 ps aim. On route-17 this took 38 buffers on 28 of the 31
 leaf nets, and the worst hold at the index SRAMs' ``wd_in`` before repair
 went from -23.7 ps to -10.3 ps. Where the load bus had less slack than the
 miss, the rest is left to hold repair (Hold at its cause, in runs/).
+
+The ``load_index`` registers are also port registers of the list load, so
+the delay is bounded as well at SS by the port-register skew of 30 ps from
+the mean. The stage keeps each leaf's latest register within 28 ps of the
+port registers' mean in its own estimate, 2 ps under the limit for
+sign-off's extraction, and takes a buffer out again when no size keeps the
+bound. On release 1.4's first layout (run route-28) the unbounded delay put
+``load_index[10]`` 46.1 ps after the mean at sign-off. With the bound,
+route-32 delays 13 of the 16 leaf nets by one buffer each, its worst hold
+at ``wd_in`` before repair goes from -22.7 ps to -11.8 ps, and the rest
+takes 154 hold cells at the index SRAMs' write data.
 
 After the clock tree of the signed-off layout (run route-17) the index
 SRAMs lay within 10 ps of their loop and read registers (-9.6 to +8.9 ps at
@@ -634,8 +664,12 @@ register skew of at most 24.2 ps, again at a write-data register of lane 1
 (``load_index[62]``). On the layout of release 1.3 (run route-27) sign-off
 run signoff-17 measured 37.9 ps at TT, a clock skew of 60.9 ps and a port
 register skew of at most 28.3 ps, at a write-data register of lane 0
-(``load_index[33]``). The port registers' insertion stays within 5 ps of
-release 1.2's at SS and FF, since a top level balances to it.
+(``load_index[33]``). On the layout of release 1.4 (run route-32) sign-off
+measured 36.6 ps at TT, a clock skew of 59.7 ps and a port register skew
+of at most 26.0 ps at 0.909 ns. The port registers' insertion of release
+1.4 is the reference that the project's clock-arrival check holds later
+layouts of release 1.4 to, within 5 ps at SS and FF on ``clk`` and on
+``cfg_clk``, since a top level balances to it.
 
 Clock gates
 ~~~~~~~~~~~
@@ -979,15 +1013,18 @@ Outline
 
 The core area is the standard-cell area of the synthesized netlist plus the
 macro area, divided by the starting utilization of 0.56, in a rectangle 1.4
-wide to 1 tall, rounded to whole sites and rows. The macro area at four
-lanes is 4 x (16.72 + 8.36) x 42.0 = 4,213.4 um2.
+wide to 1 tall, rounded to whole sites (0.054 um) and rows (0.270 um). The
+die adds a margin of 40 sites and 8 rows (2.16 um) on every side for the pin
+wires. The macro area at four lanes is 4 x (16.72 + 8.36) x 42.0 =
+4,213.4 um2, and the die-area goal is at most 18,250 um2.
 
-The outline of release 1.1 was frozen with the RTL at commit 96ca304. The
-RTL's last change is the commit before it, which sets the open-query depth
-rule. The synthesized netlist of that RTL has 36,559 cells, of which 12,461
-are registers, and its standard cells take 5,651.1 um2 by their footprints
-in the layout views, so the core target is (5,651.1 + 4,213.4) / 0.56 =
-17,615 um2. That gives the frozen outline:
+The outline of release 1.4 is derived from the netlist of the frozen RTL
+(commit fd76a83) and frozen with it. The standard cells of that netlist take
+5,335.1 um2 by their footprints in the layout views, and with the macros the
+netlist takes 9,548.6 um2 (the areas added before rounding). The core target
+is therefore 9,548.6 / 0.56 = 17,051 um2. A 1.4 : 1 rectangle of that area
+is 154.50 um wide, which rounds to 2,861 sites, and the target over that
+width rounds to 409 rows.
 
 .. list-table::
    :header-rows: 1
@@ -995,24 +1032,28 @@ in the layout views, so the core target is (5,651.1 + 4,213.4) / 0.56 =
    * - item
      - value
    * - core
-     - 157.032 x 112.050 um, 2,908 sites by 415 rows, 17,595 um2
+     - 154.494 x 110.430 um, 2,861 sites by 409 rows, 17,060.8 um2
    * - aspect
-     - 1.4014
+     - 1.3990
    * - die
-     - 161.352 x 116.370 um (18,777 um2), with a margin of 40 sites and
-       8 rows (2.16 um) on every side for the pin wires
+     - 158.814 x 114.750 um, 18,223.9 um2
    * - starting utilization
-     - 56.1% (56.06%) with release 1.1's netlist, 55.6% (55.55%) with
-       release 1.2's
+     - 55.97%
 
-The floorplan script keeps these sites and rows for every later netlist and
-prints the utilization that the netlist gives in them. The project's
-floorplan check holds the outline to an aspect of 1.4 within 1% and the
-starting utilization to 56% within 0.5%. On the signed-off layout of
-release 1.1 (run route-17) it found an aspect of 1.4014, a start of 56.06%
-and 63.9% of the core used by cells, taps and macros after routing, and on
-that of release 1.2 (run route-22) a start of 55.55% and 63.3% after
-routing. Release 1.2's start lies 0.05 points above the check's lower bound.
+The floorplan script derives the outline from the netlist that it reads and
+prints it beside the frozen one. It keeps the frozen sites and rows for every
+later netlist and prints the utilization that the netlist gives in them. The
+project's floorplan check holds the outline to an aspect of 1.4 within 1% and
+the starting utilization to 56% within half a point. On the first layout of
+the outline (run route-28) it found an aspect of 1.3990, a start of 55.97%
+and 63.7% of the core used by cells, taps and macros after routing, with no
+item listed.
+
+Release 1.1's outline of 2,908 sites by 415 rows (core 157.032 x 112.050 um,
+die 161.352 x 116.370 um, 18,776.5 um2) was frozen with its RTL and kept by
+releases 1.2 and 1.3 as drop-ins. The gated netlist of release 1.3 filled
+that core to only 54.27%. Release 1.4's die is 552.6 um2 (2.9%) smaller,
+which is 8,842 um2 on the sixteen engines.
 
 SRAM row and channels
 ~~~~~~~~~~~~~~~~~~~~~
@@ -1025,28 +1066,59 @@ The SRAMs sit flush with the west, north and east core edges, and slices
 abut pinless edge to pinless edge.
 
 At four lanes the SRAMs take 4 x (16.72 + 8.36) = 100.32 um of the
-157.032 um core width. The remaining 56.712 um makes four channels of
-14.178 um. The channel is what the row leaves, and a floorplan at another
-lane count is redrawn. The SRAMs keep a halo of 1.08 um for their pin wires.
+154.494 um core width. The remaining 54.174 um makes four channels of
+13.543 um (14.178 um on release 1.3's outline). The channel is what the row
+leaves, and a floorplan at another lane count is redrawn. The SRAMs keep a
+halo of 1.08 um for their pin wires, so the rows in a channel are 11.29 to
+11.34 um long.
 
 The channel carries the SRAM pin wires, the read-data and address registers
 of the probe loop, the load bus registers of the lane and the hold buffers of
-the SRAM inputs. Its utilization is watched on its own. After the clock tree
-of the signed-off layout (run route-17) the four channels held 46.9% to
-57.1% of their rows (54.8%, 57.1%, 54.2% and 46.9% from west to east).
+the SRAM inputs. Its utilization is watched on its own, as the share of its
+rows that cells fill after the clock tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - channel
+     - route-28, release 1.4's outline
+     - route-27, release 1.3
+     - route-17, release 1.1
+   * - lane 0
+     - 54.8%
+     - 52.2%
+     - 54.8%
+   * - lane 1
+     - 55.5%
+     - 53.5%
+     - 57.1%
+   * - lane 2
+     - 51.8%
+     - 48.6%
+     - 54.2%
+   * - lane 3
+     - 51.1%
+     - 46.1%
+     - 46.9%
+
+The narrower channels hold 2.0 to 5.0 points more than release 1.3's, and
+less than the 60% that was expected for them.
+
+The floorplan uses the tap cell as the stock tap command's end cap, so the
+command puts a tap at both ends of every row, and further taps every 25 um.
+On release 1.4's outline every one of the 640 channel rows (160 in each
+channel) took its taps that way. The floorplan script's own pass, which
+places one tap in the middle of any row that the command left without one,
+therefore found no row to fill (floorplan of run route-28). It stays as a
+safeguard.
 
 Each lane's probe loop is held in an inclusive region along its index SRAM's
 pin edge, as tall as the SRAM and sized for half density. The floorplan
 script finds the loop by query: the lane's registers in the fan-in of the
 SRAM's ``addr_in`` pins, and the logic that their outputs and those pins
-share (244 to 246 cells a lane on route-17). Logic that the loops of two
-lanes share stays free. Other cells may still sit in the region.
-
-Rows shorter than 14 um get no taps from the stock tap command, so the
-floorplan script places one tap in the middle of every row that the command
-left without one. At 14.178 um the channel rows are still long enough for
-the stock command, and the script's pass found no row to fill on the frozen
-outline (floorplan of run route-17).
+share. On route-28 that is 243 to 245 cells a lane, in regions about 1.78 um
+wide (244 to 246 cells on route-17). Logic that the loops of two lanes share
+stays free. Other cells may still sit in the region.
 
 Each lane's search control, multiplier and accumulator sit directly
 south of its slice. The dispatcher and the score FIFO sit at the west edge
@@ -1054,34 +1126,44 @@ between their pins, the reducer south-west between the lanes' partials and
 the score FIFO, and the register block at the south edge.
 
 Each lane's query FIFO is held in an inclusive region two thirds of the way
-from the dispatcher to that lane's accumulator, a square sized for half
-density (11.8 um and 192 cells a lane). The places were found on the first
-global placement of release 1.1 (run route-17) and are kept with the
-outline, with these corners.
+from the dispatcher to that lane's accumulator. The FIFO has few nets, so
+without the region the placer puts it wherever room is left, which in
+release 1.0 (run route-14) put two of the four at the east edge, across the
+die from both the dispatcher that writes them and the accumulators that read
+them. The regions were found on the first global placement of release 1.1
+(run route-17) as squares of 11.8 um sized for half density, and releases
+1.1 to 1.3 kept them with the outline. On release 1.4's outline the place
+stage scales release 1.3's corners about the core's lower-left corner
+(2.160, 2.160 um) by 2,861/2,908 in x and 409/415 in y, which gives squares
+of about 11.6 um. Each held 214 cells on route-28.
 
 .. list-table::
    :header-rows: 1
 
    * - lane
-     - region (um)
+     - region, release 1.4 (um)
+     - region, release 1.3 (um)
    * - 0
+     - 35.456, 48.248 to 47.096, 59.908
      - 36.003, 48.924 to 47.834, 60.755
    * - 1
+     - 79.178, 28.442 to 90.818, 40.102
      - 80.443, 28.828 to 92.274, 40.659
    * - 2
+     - 72.637, 53.554 to 84.277, 65.214
      - 73.795, 54.308 to 85.626, 66.139
    * - 3
+     - 94.110, 43.402 to 105.750, 55.062
      - 95.621, 44.007 to 107.452, 55.838
 
-The FIFO has few nets, so without the region the placer puts it wherever
-room is left, which in release 1.0 (run route-14) put two of the four at the
-east edge, across the die from both the dispatcher that writes them and the
-accumulators that read them. Regions found again on the first placement of
-the 1.1 GHz grade's netlist overlapped for lanes 0 and 1, and left 31 of
-lane 1's FIFO cells in lane 0's region (run route-20).
+The closest pair, lanes 1 and 3, lie 3.300 um apart. The place stage stops
+with an error when two regions overlap, because regions found again on a
+first placement have overlapped once. On the first placement of the 1.1 GHz
+grade's netlist the regions of lanes 0 and 1 overlapped, and 31 of lane 1's
+FIFO cells were left in lane 0's region (run route-20).
 
-Pin edges
-~~~~~~~~~
+Pins
+~~~~
 
 .. list-table::
    :header-rows: 1
@@ -1101,6 +1183,86 @@ Pin edges
    * - east
      - none
      - 0
+
+Every pin keeps the edge, layer, size and order along the edge that it had
+in releases 1.1 to 1.3, and stays on the die's edge. The pin rule below
+gives its place on release 1.4's edges.
+
+On the west and south edges a pin's distance from the core's lower-left
+corner along the edge is scaled by the new core's side over the old one's
+(110.430 / 112.050 on the west edge, 154.494 / 157.032 on the south). The
+pin then goes to the nearest routing track of its layer, at least two tracks
+(0.096 um) after the pin before it. The tracks are the horizontal M4 tracks
+at 0.012 + k x 0.048 um for the west edge and the vertical M5 tracks at
+0.012 + k x 0.048 um for the south edge.
+
+The list load has no lane, since every lane writes every word. Its pins keep
+release 1.3's four groups, one over each channel, in release 1.3's order
+within each group. Each group is spread at a pitch of four M5 tracks
+(0.192 um), centred on its channel's middle. The control pins stay in lane
+0's group, over the west end of the bus and nearest the dispatcher.
+
+.. list-table::
+   :header-rows: 1
+
+   * - channel
+     - pins
+     - count
+     - span on release 1.4's outline (um)
+   * - lane 0
+     - ``ld_tdata`` bits 98 to 127, then ``ld_tvalid``, ``ld_tready`` and
+       ``ld_tlast`` at the group's east end
+     - 33
+     - 22.572 to 28.716
+   * - lane 1
+     - ``ld_tdata`` bits 65 to 97
+     - 33
+     - 61.212 to 67.356
+   * - lane 2
+     - ``ld_tdata`` bits 32 to 64
+     - 33
+     - 99.804 to 105.948
+   * - lane 3
+     - ``ld_tdata`` bits 0 to 31
+     - 32
+     - 138.540 to 144.492
+
+The pins of the tighter interfaces and the clocks move as below, along
+their edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - edge
+     - release 1.3 (um)
+     - release 1.4 (um)
+   * - ``ld_tvalid``
+     - north
+     - 31.788
+     - 28.332
+   * - ``sc_tready``
+     - west
+     - 23.532
+     - 23.244
+   * - ``clk``
+     - south
+     - 80.700
+     - 79.452
+   * - ``cfg_clk``
+     - south
+     - 132.780
+     - 130.716
+   * - ``scan_in[15]``
+     - south
+     - 139.068
+     - 136.860
+
+``clk`` lies 0.045 um east of the die's middle (79.407 um). ``make pins``
+generates the floorplan's pin table from release 1.3's table and the frozen
+outline, and ``make check-pins`` fails when the committed table differs from
+the rule's output. The floorplan check on route-28 found every pin on its
+edge.
 
 The load bus crosses the SRAMs on M5 to M7, above their obstructions, which
 end at M4.
@@ -1386,7 +1548,8 @@ clock would add its lateness to every one of these inputs.
 Measured before any repair on the tree of route-3's netlist, the write data
 reached ``wd_in`` in about 57 ps at FF and missed by up to 14.9 ps at the
 index SRAMs and 16.8 ps at the value SRAMs. The value SRAMs are therefore
-clocked 20 ps early at FF, and their inputs need few cells. The index SRAMs
+clocked early at FF (see SRAM clock windows), and their inputs need few
+cells. The index SRAMs
 stay balanced for the probe loop, and their write-data registers are
 clocked late instead (see Clocks and modes). Release 1.0, whose index write
 data took delay cells, had 347 of its 821 hold cells on SRAM inputs (run
@@ -1401,13 +1564,18 @@ constraints again after extraction, so that the port budgets count from
 the register that sign-off takes for the mean arrival. The ECO stage also
 repairs the core clock's data inputs (the query and list streams and
 ``scan_in[14:0]``) with 25 ps more hold margin, and ``sc_tready`` with
-12 ps, so that a top level that clocks their drivers as early as the
+20 ps, so that a top level that clocks their drivers as early as the
 block's earliest register still meets hold (see Beihai-SDP integration,
-section Hand-off views).
+section Hand-off views). The inputs on ``cfg_clk`` (the register port and
+``scan_in[15]``) take 6 ps, that clock's spread at its port registers
+(0.5 ps at FF) and the 5 ps that the clock-arrival check lets a later
+layout drift. The hold repair keeps 25 ps of setup in hand, so that it
+puts its delay on the branch that needs it and not on an input that also
+reaches early registers.
 
-The signed-off layouts of release 1.1 (run route-17) and release 1.2 (run
-route-22) have these hold buffers, counted by the pins that each one delays,
-in the final stage of the flow:
+The signed-off layouts of releases 1.1 to 1.4 (runs route-17, route-22,
+route-27 and route-34) have these hold buffers, counted by the pins that
+each one delays, in the final stage of the flow:
 
 .. list-table::
    :header-rows: 1
@@ -1415,21 +1583,38 @@ in the final stage of the flow:
    * - class
      - route-17
      - route-22
+     - route-27
+     - route-34
    * - scan shift
      - 87
      - 78
+     - 73
+     - 96
    * - SRAM inputs
      - 45 (index ``wd_in`` 29, value ``wd_in`` 10, value ``addr_in`` 6)
      - 21 (index ``wd_in`` 19, value ``wd_in`` 2)
+     - 77 (index ``wd_in`` 38, value ``wd_in`` 26, value ``addr_in`` 13)
+     - 164 (index ``wd_in`` 156, value ``wd_in`` 5, value ``addr_in`` 3)
    * - port inputs
      - 106
      - 97
+     - 52
+     - 82
    * - functional
      - 163
+     - 164
+     - 140
      - 164
    * - total
      - 401
      - 360
+     - 342
+     - 506
+
+On route-34 the value SRAMs, aimed at the middle of their window, take 8
+cells against 39 on route-27. The index SRAMs' write data takes 156, since
+the delay of its registers' clock is now bounded by the port-register skew
+(see Clocks and modes).
 
 SRAM clock windows
 ~~~~~~~~~~~~~~~~~~
