@@ -5,8 +5,10 @@ The plan was reviewed against the requirements before design work, by
 working concrete cases through it. Findings R1 to R9 come from that review,
 R10 and R11 from a second review of the fixed plan, A1 to A4 from the
 review of the plan for release 1.1, which recovers area at four lanes, and
-B1 to B4 from the review of the plan for release 1.2, the 1.1 GHz grade, and
-C1 to C4 from the review of the plan for release 1.3, the power recovery.
+B1 to B4 from the review of the plan for release 1.2, the 1.1 GHz grade,
+C1 to C4 from the review of the plan for release 1.3, the power recovery,
+and D1 to D5 from the review of the plan for release 1.4 (see Release 1.4
+review).
 Every fix is part of
 Beihai-SDP specification and Beihai-SDP interface. Tests are runs of the
 top-level testbench, named by the plusargs with which the sign-off command
@@ -63,7 +65,8 @@ layout of release 1.3 (run route-27).
        now 19 to 21 ps early at FF (42 to 49 ps at SS), the index SRAMs
        within -2.2 to +4.2 ps at FF, for the probe loop, and route-14 has
        347 of 821 hold cells at SRAM inputs, none on an index SRAM's
-       ``addr_in``.
+       ``addr_in``. Release 1.4 aims the value SRAMs at 24 ps early at FF
+       and holds each SRAM to a window in numbers (D3).
    * - R3
      - Flushing subnormal BF16 inputs gave +0 for 0x0001 x 0x7180, whose
        exact product 2^-33 is a normal FP32 value.
@@ -148,7 +151,9 @@ layout of release 1.3 (run route-27).
        and the project's floorplan check (``make check-floorplan``)
      - Pass. The channels were 16.9 um wide in place-1 and are 17.24 um in
        the frozen outline. The stock command tapped every channel row, and
-       the floorplan check passed on the layout of run route-14.
+       the floorplan check passed on the layout of run route-14. Release
+       1.4's outline leaves channels of 13.543 um, and the stock command
+       tapped every one of their rows (runs route-28 and route-34).
    * - R10
      - A configuration reset registered at the same ``cfg_clk`` edge as a
        write could clear part of the held write, so that the core performed
@@ -332,7 +337,9 @@ layout of release 1.3 (run route-27).
        ``floorplan-start``)
      - Listed miss. 9,548.6 um2 with the SRAMs, 54.27% of the core against
        56% within half a point. A core of 17,051 um2 in place of 17,595 um2
-       would bring it to 56%.
+       would bring it to 56%. Release 1.4 gives the same netlist an outline
+       of its own, which starts at 55.97%. The floorplan check passes on
+       route-34 with no listed item, and the item left the pending list.
    * - C4
      - Gates near group roots and in the SRAM branches rebuild the tree and
        move the insertion at the port registers, to which a top level built
@@ -346,4 +353,146 @@ layout of release 1.3 (run route-27).
      - Pass. Port insertion +0.5, +0.5 and +4.5 ps at SS and +1.3, +2.3 and
        +2.3 ps at FF from route-22's. With release 1.2's top clocking the
        inputs keep 7.1 to 8.9 ps of hold at FF (register port 5.4 ps), and
-       the scan input of ``cfg_clk`` 0.0 ps.
+       the scan input of ``cfg_clk`` 0.0 ps. Release 1.4 is not a drop-in,
+       so both checks now hold it to release 1.4's own insertion and top
+       clocking in place of release 1.2's (D3 and D4).
+
+Release 1.4 review
+------------------
+
+Release 1.4 puts the gated netlist of release 1.3 in an outline of its own,
+with new pins and a new clock tree, and is not a drop-in. Its plan was
+reviewed in one reading of the requirements and the plan, with the released
+project's scripts, checks and records for the facts, and the review found
+D1 to D5. Unless a row says otherwise, a result is that of sign-off runs
+signoff-22 (``sdp_1g1``) and signoff-23 (``sdp``) on the layout of release
+1.4 (run route-34), both of which gave SIGNOFF PASS.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 25 18 16
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - result
+   * - D1
+     - Query FIFO regions found again on a first placement can overlap. On
+       route-20 the first placement put the accumulators of lanes 0 and 1
+       side by side, their regions of 11.8 um overlapped, and sign-off found
+       31 of lane 1's FIFO cells in lane 0's region.
+     - medium
+     - Release 1.3's region corners are scaled about the core's lower-left
+       corner to the new core, which leaves the closest pair, lanes 1 and
+       3, 3.300 um apart, and the place stage stops with an error when two
+       regions overlap (Beihai-SDP specification, section SRAM row and
+       channels).
+     - run d1-stop (the place stage on route-28's floorplan with lane 1's
+       region moved onto lane 0's), ``make check-regions-selftest`` (the
+       same on the stage's procedure), and the first placement of run
+       route-28
+     - Pass. The place stage of d1-stop stopped on the overlap of lanes 0
+       and 1 and wrote no database. The self-test stops on the moved region
+       and passes the scaled corners. On route-28 each region held 214
+       cells, and the place stage of route-34 found no overlap, with lanes
+       1 and 3 closest at 3.300 um.
+   * - D2
+     - Every ``ld_tdata`` bit reaches all four lanes, so a pin rule that
+       gives each pin a lane has no answer for any load pin, and one that
+       invents a lane can move ``ld_tvalid`` and ``ld_tready``, the load
+       interface's tightest ports, up to three channels east of the
+       dispatcher.
+     - medium
+     - Release 1.3's four groups of load pins keep their channels and
+       order, each at an even pitch about its channel's middle, with
+       ``ld_tvalid``, ``ld_tready`` and ``ld_tlast`` in lane 0's group at
+       the west end (Beihai-SDP specification, section Pins).
+       ``scripts/pin_rule.py`` writes the pin table by that rule.
+     - ``make check-pins`` (the committed table against the rule's
+       output), ``make check-pins-selftest`` (``ld_tvalid`` moved one
+       track), and the load ports' worst setup slack at SS at 0.909 ns by
+       ``scripts/port_slack.py`` on sign-off's timing table, route-27
+       (signoff-17) against route-34 (signoff-22)
+     - Pass. ``make check-pins`` passes on the committed table and fails
+       on the one with ``ld_tvalid`` moved. At 0.909 ns the load ports keep 35.5 ps at
+       ``ld_tvalid``, 96.4 ps on ``ld_tdata`` and 89.7 ps at ``ld_tready``
+       (42.0, 124.3 and 89.0 ps on route-27). The pin rule moved
+       ``ld_tvalid`` 3.5 um west, nearer the dispatcher, so its loss of
+       6.5 ps is not the pins'. The new clock tree clocks the loader's
+       registers 42 ps before the port registers' mean (run record Own
+       outline of the gated block, section Before and after).
+   * - D3
+     - The value SRAMs' clock target was 20 ps early at FF in the
+       specification, 20 to 62 ps in the plan of release 1.3 and release
+       1.2's window widened by 5 ps (13.9 to 32.4 ps early) in the check.
+       Route-27 sat 14.0 to 19.0 ps early and passed only the last, one
+       lane by 0.1 ps, and a check re-based on release 1.4's own arrivals
+       could not fail on its first layout. SRAM input hold cells rose from
+       21 to 77 as the value SRAMs moved later.
+     - medium
+     - The specification gives both SRAM windows in numbers at SS and FF
+       (section SRAM clock windows) in commit fd27ae0, before the tree of
+       the first layout, route-28. The clock-tree stage aims the value
+       SRAMs at 24 ps early at FF, the window's middle. Only the
+       port-register insertion is re-based on release 1.4.
+     - ``make check-clock-arrivals`` on the first layout (route-28) and
+       the final one (route-34), and the hold cells at the SRAM inputs in
+       the flow's final stage
+     - Pass. On route-28 the index SRAMs lay -4.6 to +3.7 ps from their
+       lane registers at SS and -0.9 to +1.9 ps at FF, and the value SRAMs
+       46.7 to 53.3 ps and 20.8 to 25.4 ps early. On route-34 the index
+       SRAMs lay -7.1 to +3.7 ps and -2.4 to +1.8 ps, and the value SRAMs
+       45.2 to 53.1 ps and 20.7 to 25.4 ps early. SRAM input hold cells
+       went from 77 on route-27 (39 at the value SRAMs) to 18 on route-28
+       (5 at the value SRAMs), and to 164 on route-34 (8 at the value
+       SRAMs, 156 at the index SRAMs' ``wd_in``). The value SRAMs' share
+       stays low in the window's middle, and the rise is at the index
+       SRAMs' write data. Its registers' clock delay is now bounded by the
+       port-register skew, because unbounded on route-28 it put
+       ``load_index[10]`` 46.1 ps after the port registers' mean and failed
+       sign-off's port skew at 1.1 GHz (at most 45.45 ps). The write data
+       takes hold cells in place of the delay (run record Own outline of
+       the gated block, section First layout).
+   * - D4
+     - From release 1.2 to 1.3 the earliest ``cfg_clk`` register came
+       2.8 ps later at FF and no check failed. Only the read-back with
+       release 1.2's clocking showed ``scan_in[15]`` at 0.0 ps of hold,
+       since the clock-arrival check counted the port registers of ``clk``
+       alone.
+     - medium
+     - A ``cfg_clk`` row in the clock-arrival check (least, mean and latest
+       at SS and FF of the register port's 74 port registers, chain 15's
+       first flop among them, within 5 ps of release 1.4's), and an ECO
+       hold margin for the register port's inputs and ``scan_in[15]`` of
+       that clock's spread at those registers plus the check's 5 ps.
+     - ``make check-clock-arrivals``, ``make
+       check-clock-arrivals-selftest`` (a table with the ``cfg_clk`` mean
+       at FF 6 ps late), and the input hold of ``scan_in[15]`` in the
+       read-back with release 1.4's top clocking (run views-19)
+     - Pass. ``cfg_clk`` arrives at 62.8, 63.3 and 64.1 ps at SS and 33.7,
+       34.2 and 34.9 ps at FF (least, mean, latest), a spread of 0.5 ps at
+       FF, so the ECO margin is 6 ps. The self-test's table fails on its
+       ``cfg_clk`` mean line alone. In views-19 ``scan_in[15]`` keeps
+       +17.9 ps of hold at FF and the register port +8.0 ps.
+   * - D5
+     - Both locked limits files take a die of at most 18,250 um2, release
+       1.3's die is 18,776.5 um2, and the lock item requires the project's
+       copies of the limits to equal the lock, so any later sign-off or ECO
+       of release 1.3 fails.
+     - medium
+     - Release 1.4 supersedes release 1.3 for new top levels, and no later
+       release is a drop-in for release 1.2. Release 1.3 stays the drop-in
+       for a top level built for release 1.2 and its sign-off records
+       stand, a later job on its outline would get limits of its own in the
+       lock, and the README states under which limits each release was
+       signed off.
+     - the README, section Releases (the releases table and what ``make
+       signoff`` of an earlier commit gives under the current lock)
+     - Stated, not run. A ``make signoff`` of an earlier release's commit
+       rebuilds its layout and fails the lock item under the current lock.
+       Each commit's own limits carry that release's die goal (at most
+       21,750 um2 for releases 1.0 and 1.1, 18,777 um2 for 1.2 and 1.3),
+       so the die-area miss appears only when the release is held to the
+       current limits.

@@ -632,9 +632,9 @@ port registers' mean in its own estimate, 2 ps under the limit for
 sign-off's extraction, and takes a buffer out again when no size keeps the
 bound. On release 1.4's first layout (run route-28) the unbounded delay put
 ``load_index[10]`` 46.1 ps after the mean at sign-off. With the bound,
-route-32 delays 13 of the 16 leaf nets by one buffer each, its worst hold
-at ``wd_in`` before repair goes from -22.7 ps to -11.8 ps, and the rest
-takes 154 hold cells at the index SRAMs' write data.
+route-34 delays 11 of the 16 leaf nets with 13 buffers, its worst hold at
+``wd_in`` before repair goes from -22.7 ps to -11.8 ps, and the rest takes
+156 hold cells at the index SRAMs' write data.
 
 After the clock tree of the signed-off layout (run route-17) the index
 SRAMs lay within 10 ps of their loop and read registers (-9.6 to +8.9 ps at
@@ -664,9 +664,9 @@ register skew of at most 24.2 ps, again at a write-data register of lane 1
 (``load_index[62]``). On the layout of release 1.3 (run route-27) sign-off
 run signoff-17 measured 37.9 ps at TT, a clock skew of 60.9 ps and a port
 register skew of at most 28.3 ps, at a write-data register of lane 0
-(``load_index[33]``). On the layout of release 1.4 (run route-32) sign-off
-measured 36.6 ps at TT, a clock skew of 59.7 ps and a port register skew
-of at most 26.0 ps at 0.909 ns. The port registers' insertion of release
+(``load_index[33]``). On the layout of release 1.4 (run route-34) sign-off
+run signoff-22 measured 35.7 ps at TT, a clock skew of 59.5 ps and a port
+register skew of at most 25.9 ps at 0.909 ns. The port registers' insertion of release
 1.4 is the reference that the project's clock-arrival check holds later
 layouts of release 1.4 to, within 5 ps at SS and FF on ``clk`` and on
 ``cfg_clk``, since a top level balances to it.
@@ -1081,27 +1081,32 @@ rows that cells fill after the clock tree.
    :header-rows: 1
 
    * - channel
-     - route-28, release 1.4's outline
+     - route-34, release 1.4
+     - route-28, release 1.4's first layout
      - route-27, release 1.3
      - route-17, release 1.1
    * - lane 0
      - 54.8%
+     - 54.8%
      - 52.2%
      - 54.8%
    * - lane 1
+     - 56.0%
      - 55.5%
      - 53.5%
      - 57.1%
    * - lane 2
+     - 52.4%
      - 51.8%
      - 48.6%
      - 54.2%
    * - lane 3
+     - 51.2%
      - 51.1%
      - 46.1%
      - 46.9%
 
-The narrower channels hold 2.0 to 5.0 points more than release 1.3's, and
+The narrower channels hold 2.6 to 5.1 points more than release 1.3's, and
 less than the 60% that was expected for them.
 
 The floorplan uses the tap cell as the stock tap command's end cap, so the

@@ -230,7 +230,7 @@ extraction of signoff-22 and signoff-23). The load ports keep 35.5 ps at
 0.909 ns (42.0, 124.3 and 89.0 ps on route-27, ``scripts/port_slack.py`` on
 the sign-off timing table). The control pins moved 3.5 um west with the pin
 rule, nearer the dispatcher, and the loader's registers sit 42 ps before the
-port registers' mean on the new tree.
+port registers' mean on the new tree (route-32).
 
 Each SRAM lies inside its window on the first layout (route-28) and on
 route-34, and ``make check-clock-arrivals`` holds later layouts to these
