@@ -1650,7 +1650,11 @@ clock there comes off the probe loop. The value SRAMs' place in the window
 is chosen for hold: the tree stage aims at 24 ps early at FF, the middle of
 the window. At 20 ps (release 1.3, layout route-27) they came 14.0 to
 19.0 ps early, at the window's edge, and their inputs took 77 hold cells
-against 21 in release 1.2.
+against 21 in release 1.2. On release 1.4's first layout (run route-28) and
+on its signed-off layout (run route-34) every SRAM lay inside its window.
+On route-34 the index SRAMs sat -7.1 to +3.7 ps from their lane registers
+at SS and -2.4 to +1.8 ps at FF, and the value SRAMs 45.2 to 53.1 ps early
+at SS and 20.7 to 25.4 ps early at FF, with 8 hold cells at their inputs.
 
 Port budgets
 ~~~~~~~~~~~~
