@@ -5,7 +5,10 @@ Beihai-SDP is one flat block, ``sdp_top``, with two clocks. Everything on the
 three streams and on the scan ports belongs to the core clock ``clk``, and the
 register port belongs to the configuration clock ``cfg_clk``. The two clocks
 are asynchronous. This document gives what is seen at the ports and in the
-registers, fully enough to build a testbench from it.
+registers, fully enough to build a testbench from it. The edge column below
+gives the die edge of each port's pins. Their places along the edge follow
+the pin rule of Beihai-SDP specification, section Pins, and Beihai-SDP
+integration, section Pins, lists them.
 
 Ports
 -----
