@@ -126,3 +126,12 @@ proved the final netlist of the build equal to the RTL (run eq-34b):
    check-regions-selftest PASS: overlapping query FIFO regions stop the place stage
    Verdict: EQUIVALENT (exit 0)
 
+The continuous integration (``.ci/run``) passed on a fresh clone of the
+records commit a1b0c67, whose build inputs are those of the release, with
+HOME unset: 13 passed, 0 failed, in 13 min 34 s.
+
+Not run
+-------
+
+* A ``make signoff`` of an earlier release's commit under the current lock,
+  which the README states (design review D5).
