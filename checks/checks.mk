@@ -16,15 +16,16 @@ CHECK_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 # every check on the final layout; each runs even when an earlier one fails
 checks:
 	@status=0; \
-	for check in xreset probe-loop vt floorplan scan wraps clock-arrivals pins; do \
+	for check in xreset probe-loop vt floorplan scan wraps clock-arrivals pins clock-slew; do \
 	  $(CHECK_MAKE) check-$$check XRESET_NETLIST=$(CHECK_LAYOUT_DIR)/final.v \
-	    LAYOUT=$(CHECK_LAYOUT_DIR)/final.def SCAN_NETLIST=$(CHECK_LAYOUT_DIR)/final.v || status=1; \
+	    LAYOUT=$(CHECK_LAYOUT_DIR)/final.def SCAN_NETLIST=$(CHECK_LAYOUT_DIR)/final.v \
+	    CLOCK_SLEW_NETLIST=$(CHECK_LAYOUT_DIR)/final.v CLOCK_SLEW_SPEF=$(CHECK_LAYOUT_DIR)/final.spef || status=1; \
 	done; \
 	if [ $$status = 0 ]; then echo "checks PASS"; else echo "checks FAIL"; fi; exit $$status
 
 check-selftests:
 	@status=0; \
-	for check in xreset probe-loop vt floorplan scan wraps clock-arrivals pins regions; do \
+	for check in xreset probe-loop vt floorplan spares scan wraps clock-arrivals pins regions clock-slew; do \
 	  $(CHECK_MAKE) check-$$check-selftest || status=1; \
 	done; exit $$status
 
@@ -121,6 +122,90 @@ check-probe-loop-selftest:
 	$(call expect_failure,check-probe-loop PROBE_SDC=$(CHECK_DIR)/selftest/probe/constraints/func.sdc \
 	  PROBE_OUT=$(CHECK_DIR)/selftest/probe/probe_loop.txt,$(CHECK_DIR)/selftest/probe.log)
 
+# slew at every pin of the clock network, at each corner in both modes
+.PHONY: check-clock-slew check-clock-slew-selftest
+CLOCK_SLEW_NETLIST ?= $(CHECK_LAYOUT_DIR)/final.v
+CLOCK_SLEW_SPEF ?= $(CHECK_LAYOUT_DIR)/final.spef
+CLOCK_SLEW_OUT ?= $(CHECK_DIR)/clock_slew
+CLOCK_SLEW_SELFTEST_OUT ?= $(CHECK_DIR)/selftest/clock_slew
+CLOCK_SLEW_DAMAGED_SRAM ?= g_lane[0].u_lane.u_value.u_macro
+
+# $(call clock_slew_run,NETLIST,SPEF,CORNER,MODE,SDC,OUT): one timer session, true on its own PASS line
+clock_slew_run = PLATFORM_DIR=$(CHECK_PLATFORM) NETLIST=$(1) SPEF=$(2) CORNER=$(3) MODE=$(4) SDC=$(5) \
+  OUTPUT=$(6)/$(3)_$(4).txt timeout 1800 $(CHECK_STA) checks/clock_slew.tcl > $(6)/$(3)_$(4).log 2>&1 \
+  && grep -q "^CLOCK SLEW $(3) $(4) PASS: " $(6)/$(3)_$(4).log
+
+check-clock-slew:
+	@mkdir -p $(CLOCK_SLEW_OUT)
+	@rm -f $(CLOCK_SLEW_OUT)/*_func.txt $(CLOCK_SLEW_OUT)/*_func.log $(CLOCK_SLEW_OUT)/*_shift.txt \
+	  $(CLOCK_SLEW_OUT)/*_shift.log
+	@status=0; failed=0; \
+	for corner in SS TT FF; do \
+	  for mode in func shift; do \
+	    start=$$(date +%s); \
+	    sdc=constraints/$${mode}.sdc; \
+	    $(call clock_slew_run,$(CLOCK_SLEW_NETLIST),$(CLOCK_SLEW_SPEF),$${corner},$${mode},$${sdc},$(CLOCK_SLEW_OUT)) \
+	      || { status=1; failed=$$((failed + 1)); }; \
+	    log=$(CLOCK_SLEW_OUT)/$${corner}_$${mode}.log; \
+	    grep -m1 '^CLOCK SLEW ' $$log \
+	      || { echo "CLOCK SLEW $$corner $$mode: no result line"; grep -m3 -E '^Error|rror:' $$log; }; \
+	    echo "  $$corner $$mode: $$(($$(date +%s) - start)) s, table $(CLOCK_SLEW_OUT)/$${corner}_$${mode}.txt"; \
+	  done; \
+	done; \
+	if [ $$status = 0 ]; then \
+	  echo "check-clock-slew PASS: every clock-network pin at most 60 ps at SS, TT and FF in func and shift"; \
+	else \
+	  echo "check-clock-slew FAIL: $$failed of 6 runs with a pin over 60 ps, without slew or unreached, or unfinished"; \
+	fi; exit $$status
+
+# One SRAM's clock gate sized down to ICGx1 must fail both modes at SS with that SRAM's pin over the limit,
+# so the damage is seen even where the layout already fails. The same gate's arc disabled in func must leave
+# the pin without slew and fail.
+check-clock-slew-selftest:
+	@mkdir -p $(CLOCK_SLEW_SELFTEST_OUT)/no_slew
+	@rm -f $(CLOCK_SLEW_SELFTEST_OUT)/*.txt $(CLOCK_SLEW_SELFTEST_OUT)/*.log $(CLOCK_SLEW_SELFTEST_OUT)/no_slew/*
+	@status=0; \
+	out=$(CLOCK_SLEW_SELFTEST_OUT); \
+	pin='$(CLOCK_SLEW_DAMAGED_SRAM)/clk'; \
+	python3 checks/damage.py sram_gate $(CLOCK_SLEW_NETLIST) $$out/final.v '$(CLOCK_SLEW_DAMAGED_SRAM)' || status=1; \
+	for mode in func shift; do \
+	  [ $$status = 0 ] || break; \
+	  if $(call clock_slew_run,$$out/final.v,$(CLOCK_SLEW_SPEF),SS,$${mode},constraints/$${mode}.sdc,$$out); then \
+	    verdict="PASSED, so the self-test FAILS"; status=1; \
+	  elif grep -q "^CLOCK SLEW SS $$mode FAIL: " $$out/SS_$$mode.log \
+	    && awk -v pin="$$pin" '$$1 == pin && $$5 == "over" && $$4 > 60 { found = 1 } END { exit !found }' \
+	      $$out/SS_$$mode.txt; then \
+	    verdict="FAILED with $$pin over 60 ps, as it must"; \
+	  else \
+	    verdict="FAILED without $$pin over 60 ps, so the self-test FAILS"; status=1; \
+	  fi; \
+	  grep -m1 '^CLOCK SLEW ' $$out/SS_$$mode.log || grep -m3 -E '^Error|rror:' $$out/SS_$$mode.log; \
+	  awk -v pin="$$pin" '$$1 == pin' $$out/SS_$$mode.txt; \
+	  echo "check-clock-slew SS $$mode on the damaged netlist: $$verdict"; \
+	done; \
+	if [ $$status = 0 ]; then \
+	  { echo 'source constraints/func.sdc'; \
+	    echo "set_disable_timing -from CLK -to GCLK [get_cells -of_objects [get_pins -of_objects \
+	      [get_nets -of_objects [get_pins {$$pin}]] -filter {direction == output}]]"; } > $$out/no_slew/func.sdc; \
+	  sdc=$$out/no_slew/func.sdc; \
+	  if $(call clock_slew_run,$(CLOCK_SLEW_NETLIST),$(CLOCK_SLEW_SPEF),SS,func,$$sdc,$$out/no_slew); then \
+	    verdict="PASSED, so the self-test FAILS"; status=1; \
+	  elif grep -q '^CLOCK SLEW SS func FAIL: .* [1-9][0-9]* without slew' $$out/no_slew/SS_func.log \
+	    && awk -v pin="$$pin" '$$1 == pin && $$4 == "-" && $$5 == "no" { found = 1 } END { exit !found }' \
+	      $$out/no_slew/SS_func.txt; then \
+	    verdict="FAILED with $$pin without slew, as it must"; \
+	  else \
+	    verdict="FAILED without $$pin listed as without slew, so the self-test FAILS"; status=1; \
+	  fi; \
+	  awk -v pin="$$pin" '$$1 == pin' $$out/no_slew/SS_func.txt; \
+	  echo "check-clock-slew SS func with the gate's arc disabled: $$verdict"; \
+	fi; \
+	if [ $$status = 0 ]; then \
+	  echo "check-clock-slew-selftest PASS"; \
+	else \
+	  echo "check-clock-slew-selftest FAIL (logs in $(CLOCK_SLEW_SELFTEST_OUT))"; \
+	fi; exit $$status
+
 # threshold mix of the final netlist
 VT_NETLIST ?= $(CHECK_LAYOUT_DIR)/final.v
 
@@ -147,7 +232,7 @@ check-floorplan:
 	  PENDING=$(PENDING_LIST) \
 	  FLOW_DIR=flow $(CHECK_OPENROAD) checks/floorplan.tcl > $(FLOORPLAN_LOG) 2>&1; \
 	status=$$?; \
-	grep -E '^(ok|FAIL|LIST) |^FLOORPLAN|^\[ERROR|^Error' $(FLOORPLAN_LOG); \
+	grep -E '^(ok|FAIL|LIST|skip) |^FLOORPLAN|^\[ERROR|^Error' $(FLOORPLAN_LOG); \
 	if [ $$status = 0 ] && grep -q '^FLOORPLAN PASS' $(FLOORPLAN_LOG); then \
 	  echo "check-floorplan PASS ($(LAYOUT))"; \
 	else \
@@ -159,6 +244,17 @@ check-floorplan-selftest:
 	@python3 checks/damage.py layout $(LAYOUT) $(CHECK_DIR)/selftest/layout.def
 	$(call expect_failure,check-floorplan LAYOUT=$(CHECK_DIR)/selftest/layout.def \
 	  FLOORPLAN_LOG=$(CHECK_DIR)/selftest/floorplan/layout.log,$(CHECK_DIR)/selftest/floorplan.log)
+
+# the final layout without its south-west spare cluster must fail the spares item
+.PHONY: check-spares-selftest
+check-spares-selftest:
+	@mkdir -p $(CHECK_DIR)/selftest/floorplan
+	@python3 checks/damage.py spares $(CHECK_LAYOUT_DIR)/final.def $(CHECK_DIR)/selftest/spares.def 0
+	$(call expect_failure,check-floorplan LAYOUT=$(CHECK_DIR)/selftest/spares.def \
+	  FLOORPLAN_LOG=$(CHECK_DIR)/selftest/floorplan/spares.log,$(CHECK_DIR)/selftest/floorplan_spares.log)
+	@grep -q '^FAIL spares .*farthest row site' $(CHECK_DIR)/selftest/floorplan/spares.log \
+	  && echo "check-spares-selftest PASS: a missing cluster fails the spares item" \
+	  || { echo "check-spares-selftest FAIL: the missing cluster did not fail the spares item"; exit 1; }
 
 # scan shift through every chain of a netlist
 SCAN_NETLIST ?= $(CHECK_LAYOUT_DIR)/final.v

@@ -105,12 +105,53 @@ def scan(source, target):
     print(f"damage: {target} has the SI pin of {match.group(1)} open (was {match.group(3).strip()})")
 
 
+# one spare cluster taken out, its cells and their connections
+def spares(source, target, cluster):
+    text = pathlib.Path(source).read_text()
+    text, cells = re.subn(rf"^\s*- spare_{cluster}_\S+ \S+ \+ .*;\n", "", text, flags=re.M)
+    if cells == 0:
+        sys.exit(f"damage: no cell of spare cluster {cluster}")
+    text, pins = re.subn(rf"\( spare_{cluster}_\w+ \w+ \)", "", text)
+    count = re.search(r"^COMPONENTS (\d+) ;", text, re.M)
+    if not count:
+        sys.exit("damage: no COMPONENTS line")
+    text = text[:count.start(1)] + str(int(count.group(1)) - cells) + text[count.end(1):]
+    pathlib.Path(target).write_text(text)
+    print(f"damage: {target} lacks spare cluster {cluster} ({cells} cells, {pins} connections)")
+
+
+# one sram's clock gate sized down to the smallest, from the netlist's own connections
+def sram_gate(source, target, sram):
+    text = pathlib.Path(source).read_text()
+    instance = re.search(r"^\s*fakeram\w*\s+" + re.escape("\\" + sram) + r"\s+\(([^;]*)\);", text, re.M)
+    if not instance:
+        sys.exit(f"damage: no sram {sram}")
+    clock = re.search(r"\.clk\(\s*(\\\S+\s|[^()\s]+)\s*\)", instance.group(1))
+    if not clock:
+        sys.exit(f"damage: {sram} has no clk connection")
+    net = clock.group(1).strip()
+    drivers = list(re.finditer(r"\.(GCLK|Y)\(\s*" + re.escape(net) + r"\s*\)", text))
+    if len(drivers) != 1:
+        sys.exit(f"damage: the clock net {net} of {sram} has {len(drivers)} drivers")
+    start = text.rfind(";", 0, drivers[0].start()) + 1
+    statement = re.match(r"\s*(\w+)\s+(\\\S+|\w+)", text[start:])
+    master, gate = statement.group(1), statement.group(2)
+    if not master.startswith("ICG"):
+        sys.exit(f"damage: the clock of {sram} comes from {master} {gate}, not from a clock gate")
+    if master == "ICGx1_ASAP7_75t_L":
+        sys.exit(f"damage: the clock gate {gate} of {sram} is already the smallest")
+    text = text[:start] + text[start:].replace(master, "ICGx1_ASAP7_75t_L", 1)
+    pathlib.Path(target).write_text(text)
+    print(f"damage: {target} has the clock gate {gate.lstrip(chr(92))} of {sram} sized from {master} "
+          f"to ICGx1_ASAP7_75t_L")
+
+
 def main():
     commands = {"reset": (reset, 2), "slvt": (slvt, 2), "period": (period, 3), "layout": (layout, 2),
-                "scan": (scan, 2)}
+                "scan": (scan, 2), "spares": (spares, 3), "sram_gate": (sram_gate, 3)}
     if len(sys.argv) < 2 or sys.argv[1] not in commands or len(sys.argv) != commands[sys.argv[1]][1] + 2:
         sys.exit("usage: damage.py reset RTL_DIR OUT_DIR | slvt NETLIST OUT | period SDC_DIR OUT_DIR PS | "
-                 "layout DEF OUT | scan NETLIST OUT")
+                 "layout DEF OUT | scan NETLIST OUT | spares DEF OUT CLUSTER | sram_gate NETLIST OUT SRAM")
     function, _ = commands[sys.argv[1]]
     function(*sys.argv[2:])
 

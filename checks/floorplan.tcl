@@ -106,6 +106,119 @@ result start [expr {![dict size $unknown] && $start_area > 0 && abs($start - $st
     [expr {100 * $start}] [expr {100 * $start_utilization}] [expr {100 * $start_utilization_tolerance}] \
     [expr {[dict size $unknown] ? ", unknown cells: [dict keys $unknown]" : ""}]]
 
+# Spares: clusters of the generated mix, gate inputs and flop data on the cluster's tie cell, outputs open,
+# fixed in place, and every row site within reach of a cluster. The start counts them on top of the netlist.
+source $::env(FLOW_DIR)/spare_mix.tcl
+set clusters {}
+set spare_area 0.0
+set other_cells 0
+set spare_faults {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set name [$inst getName]
+  if {![regexp {^spare_([0-9]+)_} $name -> index]} {
+    if {![$master isBlock] && ![regexp {^(FILLER|TAPCELL)} [$master getName]]} {
+      incr other_cells
+    }
+    continue
+  }
+  set spare_area [expr {$spare_area + [area $master]}]
+  dict lappend clusters $index $inst
+  if {[$inst getPlacementStatus] ne "FIRM"} {
+    lappend spare_faults "$name not fixed"
+  }
+}
+set mix [dict create]
+foreach {name count} $spare_mix {
+  dict set mix $name $count
+}
+dict set mix TIELOx1_ASAP7_75t_R 1
+set reach_points {}
+dict for {index cells} $clusters {
+  set found [dict create]
+  set tie_net ""
+  foreach inst $cells {
+    dict incr found [[$inst getMaster] getName]
+    if {[string match TIE* [[$inst getMaster] getName]]} {
+      set tie_net [[$inst findITerm L] getNet]
+    }
+  }
+  if {[lsort -stride 2 [dict get $found]] ne [lsort -stride 2 [dict get $mix]]} {
+    lappend spare_faults "cluster $index holds [dict get $found]"
+  }
+  set x 0.0
+  set y 0.0
+  foreach inst $cells {
+    set box [$inst getBBox]
+    set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0 / [llength $cells]}]
+    set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0 / [llength $cells]}]
+    set master [[$inst getMaster] getName]
+    foreach pin [$inst getITerms] {
+      set net [$pin getNet]
+      set pin_name [[$pin getMTerm] getName]
+      if {[$pin getSigType] in {POWER GROUND}} {
+        continue
+      }
+      if {[$pin isOutputSignal] && ![string match TIE* $master] && $net ne "NULL" && \
+          [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && ![string match SDFH* $master]} {
+        lappend spare_faults "[$inst getName]/$pin_name drives [$net getName]"
+      }
+      if {[$pin isInputSignal] && $pin_name ni {CLK SE SI} && ($tie_net eq "" || $net ne $tie_net)} {
+        lappend spare_faults "[$inst getName]/$pin_name is not on its cluster's tie"
+      }
+      if {[$pin isInputSignal] && $pin_name in {CLK SE SI} && ($net eq "NULL" || $net eq $tie_net)} {
+        lappend spare_faults "[$inst getName]/$pin_name is open or tied"
+      }
+    }
+  }
+  lappend reach_points [list $x $y]
+}
+set farthest 0.0
+set farthest_at {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+  for {set x [$box xMin]} {$x <= [$box xMax] + $units / 2} {incr x $units} {
+    set x [expr {min($x, [$box xMax])}]
+    set near ""
+    foreach point $reach_points {
+      set distance [expr {abs($x - [lindex $point 0]) + abs($y - [lindex $point 1])}]
+      if {$near eq "" || $distance < $near} {
+        set near $distance
+      }
+    }
+    if {$near eq "" || [microns $near] > $farthest} {
+      set farthest [expr {$near eq "" ? 1e9 : [microns $near]}]
+      set farthest_at [format "%.3f %.3f" [microns $x] [microns $y]]
+    }
+  }
+}
+set tree_built 0
+foreach inst [$block getInsts] {
+  if {[string match clkbuf_* [$inst getName]]} {
+    set tree_built 1
+    break
+  }
+}
+set spare_count [llength [join [dict values $clusters]]]
+set share [expr {$other_cells ? double($spare_count) / $other_cells : 0.0}]
+if {!$tree_built && ![dict size $clusters]} {
+  puts "skip spares       the spares are placed with the clock tree, after this layout's stage"
+  puts "skip start_spares the spares are placed with the clock tree, after this layout's stage"
+} else {
+  result spares [expr {[dict size $clusters] && ![llength $spare_faults] && $share >= $spare_share_min && \
+      $farthest <= $spare_reach_um}] \
+    [format "%d clusters, %d cells (%.2f%% of %d, at least %.1f%%), %.1f um2; farthest row site %.1f um from a cluster at %s, reach %.0f um%s" \
+      [dict size $clusters] $spare_count [expr {100 * $share}] $other_cells [expr {100 * $spare_share_min}] $spare_area \
+      $farthest $farthest_at $spare_reach_um [expr {[llength $spare_faults] ? ": [join [lrange $spare_faults 0 5] {, }]" : ""}]]
+  set start_spares [expr {($start_area + $spare_area) / $core_area}]
+  result start_spares [expr {$start_area > 0 && $spare_area > 0 && \
+      abs($start_spares - $start_utilization) <= $start_utilization_tolerance}] \
+    [format "synthesized netlist and spares %.1f um2 are %.2f%% of the core, target %.0f%% within %.1f%%" \
+      [expr {$start_area + $spare_area}] [expr {100 * $start_spares}] [expr {100 * $start_utilization}] \
+      [expr {100 * $start_utilization_tolerance}]]
+}
+
 # pins: the edge each one touches, against the first pattern that matches its name
 set die [$block getDieArea]
 set wrong {}
@@ -552,4 +665,4 @@ if {[llength $failures]} {
   puts "FLOORPLAN FAIL: [join $failures {, }] ($layout)"
   exit 1
 }
-puts "FLOORPLAN PASS: aspect, utilization, pins, srams, halo, scan chains and layers ($layout)"
+puts "FLOORPLAN PASS: aspect, utilization, [expr {$tree_built || [dict size $clusters] ? "spares, " : ""}]pins, srams, halo, scan chains and layers ($layout)"

@@ -5,6 +5,10 @@ set start_utilization 0.56
 # the outline is rounded to whole sites and rows
 set start_utilization_tolerance 0.005
 
+# spares: a share of the placed cells, and the reach from any row site to a cluster's centre
+set spare_share_min 0.009
+set spare_reach_um 25.0
+
 # pins by edge, the first matching pattern gives the side
 set pin_sides {
   qry_* west

@@ -62,6 +62,11 @@ detailed_placement
 
 # One tree a clock from its port on the south edge. The clock pins' limit is 60 ps at the typical corner;
 # the tree is built under it at the slow one, and leaves of 32 pins keep wide gated clusters under it too.
+# The builder takes its slew aim from the bounds above. With the SDC's clock-path limit in force it built
+# another tree on the same placement, with 1,007 buffers for 646 and the port registers' insertion 25 ps earlier
+# at SS (layout route-37), so the limit is lifted for the build; the slew round below holds every pin of the
+# network to the aim, and the constraints are read again once the tree is done.
+set_max_transition 1000 -clock_path [all_clocks]
 clock_tree_synthesis -sink_clustering_size 32 {*}$::env(CLOCK_TREE_BOUNDS)
 estimate_parasitics -placement
 
@@ -145,10 +150,21 @@ puts "core tree: [dict size $tree_nets] nets ahead of the clock gates, [dict siz
 # section SRAM clock windows): all their inputs need 50 ps of hold, and their input and read paths have
 # over 400 ps of setup slack to give. At 20 ps, the gates came 14 to 19 ps early and the inputs took 77 hold
 # cells (layout route-27).
+# An SRAM clock pin loads about 25 fF, which ICGx5 drives in about 65 ps at the slow corner, so each gate takes
+# the feed and size nearest its target among those that keep the edge under the aim. A gate loads its feed, and
+# moving it moves the registers below: with lane 0's index gate off release 1.4's feed, the dispatcher's entry
+# registers came 7 ps earlier (layout route-39). A feed other than release 1.4's therefore costs 4 ps.
+source [file join [file dirname [info script]] sram_feeds.tcl]
+set new_feed_cost 4.0
 set sram_early {fakeram_256x64 0.0 fakeram7_256x32 24.0}
-set clock_gate_sizes {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
+set clock_gate_sizes {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L
+                      ICGx5p33DC_ASAP7_75t_L ICGx6p67DC_ASAP7_75t_L ICGx8DC_ASAP7_75t_L}
+set clock_slew_aim 50.0
 # a first guess of a gate's delay from its clock input to the SRAM's pin, at the fast corner
 set gate_delay_fast 27.0
+proc edge {pins} {
+  return [tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin slew_max}]]
+}
 proc sram_offset {pin target_slow target_fast} {
   return [expr {abs([clock_arrival $pin slow] - $target_slow) + abs([clock_arrival $pin fast] - $target_fast)}]
 }
@@ -195,27 +211,67 @@ foreach inst [dict keys $sram_clock_pins] {
     error "no buffer of the core tree within 40 um of [$inst getName]"
   }
   set gate_clock [$gate findITerm CLK]
+  set feeds [lmap candidate [lrange [lsort -real -index 0 $candidates] 0 7] {lindex $candidate 1}]
+  set old_feed [$block findInst [dict get $release_1_4_feeds [string map {\\ {}} [$inst getName]]]]
+  if {$old_feed eq "NULL"} {
+    error "release 1.4's feed of [$inst getName] is not in the tree"
+  }
+  set feeds [concat [list $old_feed] [lsearch -all -inline -not -exact $feeds $old_feed]]
+  set gate_output [get_pins [[$gate findITerm GCLK] getName]]
   set best ""
-  foreach candidate [lrange [lsort -real -index 0 $candidates] 0 7] {
-    set tree_buffer [lindex $candidate 1]
-    set feed [[$tree_buffer findITerm A] getNet]
-    $gate_clock connect $feed
+  foreach tree_buffer $feeds {
+    $gate_clock connect [[$tree_buffer findITerm A] getNet]
     estimate_parasitics -placement
     foreach size $clock_gate_sizes {
       replace_cell $gate $size
       set offset [sram_offset $sram_pin $target_slow $target_fast]
-      if {$best eq "" || $offset < [lindex $best 0]} {
-        set best [list $offset $tree_buffer $size]
+      set slew [edge [list $sram_pin $gate_output]]
+      set cost [expr {($slew > $clock_slew_aim ? 1000.0 + $slew : $offset) + ($tree_buffer eq $old_feed ? 0.0 : $new_feed_cost)}]
+      if {$best eq "" || $cost < [lindex $best 0]} {
+        set best [list $cost $tree_buffer $size ""]
       }
     }
     $gate_clock disconnect
   }
-  lassign $best offset tree_buffer size
+
+  # The larger gates no longer trim the arrival, so where none comes within 3 ps a buffer beside the pin
+  # takes the edge, and the gate and buffer sizes trim.
+  if {[lindex $best 0] > 3.0} {
+    set sram_buffer [insert_buffer -buffer_cell BUFx8_ASAP7_75t_R -load_pins [list $sram_pin] \
+      -location [list [microns $pin_x] [microns [expr {$pin_y + [dbu 1.0]}]]] -buffer_name sram_clock_buffer \
+      -net_name sram_clock]
+    set buffer_output [get_pins -of_objects [get_cells [$sram_buffer getName]] -filter "direction == output"]
+    foreach tree_buffer [lrange $feeds 0 5] {
+      $gate_clock connect [[$tree_buffer findITerm A] getNet]
+      foreach size [lrange $clock_gate_sizes 0 4] {
+        replace_cell $gate $size
+        foreach buffer_size {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R} {
+          replace_cell $sram_buffer $buffer_size
+          estimate_parasitics -placement
+          set offset [sram_offset $sram_pin $target_slow $target_fast]
+          set slew [edge [list $sram_pin $gate_output $buffer_output]]
+          set cost [expr {($slew > $clock_slew_aim ? 1000.0 + $slew : $offset) + ($tree_buffer eq $old_feed ? 0.0 : $new_feed_cost)}]
+          if {$cost < [lindex $best 0]} {
+            set best [list $cost $tree_buffer $size $buffer_size]
+          }
+        }
+      }
+      $gate_clock disconnect
+    }
+    if {[lindex $best 3] eq ""} {
+      remove_buffers $sram_buffer
+    } else {
+      replace_cell $sram_buffer [lindex $best 3]
+    }
+  }
+  lassign $best cost tree_buffer size buffer_size
   $gate_clock connect [[$tree_buffer findITerm A] getNet]
   replace_cell $gate $size
   estimate_parasitics -placement
-  puts [format "%s: %d lane registers at %.1f ps fast, target %.1f ps, gate %s fed at the input of %s, %s, offset %.1f ps" \
-    [$inst getName] [llength $lane_clocks] $lane_fast $target_fast [$gate getName] [$tree_buffer getName] $size $offset]
+  puts [format "%s: %d lane registers at %.1f ps fast, target %.1f ps, gate %s fed at the input of %s, %s%s, offset %.1f ps, edge %.1f ps slow" \
+    [$inst getName] [llength $lane_clocks] $lane_fast $target_fast [$gate getName] [$tree_buffer getName] $size \
+    [expr {$buffer_size eq "" ? "" : " and $buffer_size beside the pin"}] [sram_offset $sram_pin $target_slow $target_fast] \
+    [get_property $sram_pin slew_max]]
 }
 detailed_placement
 estimate_parasitics -placement
@@ -241,7 +297,6 @@ set delay_steps {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4_
                  BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx2_ASAP7_75t_R}
 set load_delay_buffers 0
 set worst_before ""
-set clock_slew_aim 50.0
 
 # The write-data registers are port registers of the load bus, so their delay is also bounded at the slow
 # corner by the port-register skew that the specification allows, 30 ps from the mean, less 2 ps for
@@ -258,6 +313,23 @@ foreach path [find_timing_paths -to [get_ports {qry_tready ld_tready sc_tvalid s
   lappend port_clock_pins {*}[get_pins -of_objects [get_cells -of_objects [get_property $path startpoint]] -filter "is_clock == 1"]
 }
 set port_mean_slow [mean_arrival [lsort -unique $port_clock_pins] slow]
+
+# The latest port register is also held to release 1.4's latest at the slow corner plus the 5 ps that the
+# clock-arrival check allows, less the 2 ps, since a drop-in's top balances to that table. Re-fed index SRAMs
+# can come later within their window, and the write data's delay would follow them past it. The tree's
+# estimate here reads later than sign-off's extraction, so the bound is taken from the table's mean.
+set reference [open $::env(CLOCK_ARRIVALS_REFERENCE)]
+set latest_after_mean ""
+foreach line [split [read $reference] "\n"] {
+  if {[lindex $line 0] eq "ports" && [lindex $line 1] eq "slow"} {
+    set latest_after_mean [expr {[lindex $line 5] - [lindex $line 4] + 5.0 - 2.0}]
+  }
+}
+close $reference
+if {$latest_after_mean eq ""} {
+  error "no port-register line at the slow corner in $::env(CLOCK_ARRIVALS_REFERENCE)"
+}
+set write_latest [expr {$port_mean_slow + min($port_skew_aim, $latest_after_mean)}]
 proc latest_arrival {pins corner} {
   set latest 0.0
   foreach pin $pins {
@@ -265,8 +337,8 @@ proc latest_arrival {pins corner} {
   }
   return $latest
 }
-puts [format "port registers: %d, mean %.1f ps slow; write-data registers held within %.1f ps of it" \
-  [llength [lsort -unique $port_clock_pins]] $port_mean_slow $port_skew_aim]
+puts [format "port registers: %d, mean %.1f ps slow; write-data registers held to %.1f ps, %.1f ps after it" \
+  [llength [lsort -unique $port_clock_pins]] $port_mean_slow $write_latest [expr {$write_latest - $port_mean_slow}]]
 proc worst_slew {pins} {
   set worst 0.0
   foreach pin $pins {
@@ -319,7 +391,7 @@ dict for {leaf registers} $write_leaves {
       if {[worst_slew $pins] > $clock_slew_aim} {
         continue
       }
-      if {[latest_arrival $pins slow] > $port_mean_slow + $port_skew_aim} {
+      if {[latest_arrival $pins slow] > $write_latest} {
         break
       }
       set chosen $size
@@ -356,32 +428,114 @@ dict for {leaf registers} $write_leaves {
 puts [format "index sram write data: worst hold %.1f ps before and %.1f ps after %d delay buffers, aim %.1f ps" \
   $worst_before $worst_after $load_delay_buffers $hold_aim]
 
-# A leaf net that joins clock gates far apart can miss the clock pins' slew aim at the slow corner. Its
-# buffer takes the next size up until the slowest pin meets the aim.
-set clock_buffer_steps [lmap size {2 3 4 4f 5 6f 8 10 12 12f 16f 24} {format BUFx%s_ASAP7_75t_R $size}]
-foreach round {1 2 3 4} {
-  set upsized 0
-  foreach buffer [get_cells -hierarchical {clkbuf_*}] {
-    set output [get_pins -of_objects $buffer -filter "direction == output"]
-    set worst 0.0
-    foreach load [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"] {
-      set slew [get_property $load slew_max]
+source [file join [file dirname [info script]] spares.tcl]
+
+# Every driver of the clock network, from the ports through tree buffers, clock gates and the write-data delay
+# buffers, takes the next size up while its output or a pin that it drives is over the aim at the slow corner. A gate at its
+# largest size gets a buffer below it.
+proc clock_network_drivers {} {
+  set block [ord::get_db_block]
+  set drivers {}
+  set queue [lmap port {clk cfg_clk} {[$block findBTerm $port] getNet}]
+  set seen {}
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {[dict exists $seen $net]} {
+      continue
+    }
+    dict set seen $net 1
+    foreach pin [$net getITerms] {
+      if {![$pin isInputSignal]} {
+        continue
+      }
+      set inst [$pin getInst]
+      set master [[$inst getMaster] getName]
+      set input [[$pin getMTerm] getName]
+      if {[regexp {^(BUF|INV|HB)} $master] && $input eq "A"} {
+        set output [[$inst findITerm Y] getNet]
+      } elseif {[string match ICG* $master] && $input eq "CLK"} {
+        set output [[$inst findITerm GCLK] getNet]
+      } else {
+        continue
+      }
+      if {$output ne "NULL"} {
+        dict set drivers $inst $output
+        lappend queue $output
+      }
+    }
+  }
+  return $drivers
+}
+proc load_slew {net} {
+  set worst 0.0
+  foreach pin [$net getITerms] {
+    if {[$pin isInputSignal] || [$pin isOutputSignal]} {
+      set slew [get_property [get_pins [$pin getName]] slew_max]
       if {$slew ne "" && $slew > $worst} {
         set worst $slew
       }
     }
-    set size [lsearch $clock_buffer_steps [get_property $buffer ref_name]]
-    if {$worst > $clock_slew_aim && $size >= 0 && $size < [llength $clock_buffer_steps] - 1} {
-      replace_cell $buffer [lindex $clock_buffer_steps [expr {$size + 1}]]
-      incr upsized
+  }
+  return $worst
+}
+# the next size of a buffer in its own flavour, or of a gate
+set buffer_sizes {2 3 4 4f 5 6f 8 10 12 12f 16f 24}
+proc next_size {master} {
+  if {[string match ICG* $master]} {
+    set step [lsearch $::clock_gate_sizes $master]
+    return [expr {$step >= 0 && $step < [llength $::clock_gate_sizes] - 1 ? [lindex $::clock_gate_sizes $step+1] : ""}]
+  }
+  if {![regexp {^BUFx([0-9]+f?)_ASAP7_75t_(\w+)$} $master -> size flavour]} {
+    return ""
+  }
+  set step [lsearch $::buffer_sizes $size]
+  while {$step >= 0 && [incr step] < [llength $::buffer_sizes]} {
+    set name [format BUFx%s_ASAP7_75t_%s [lindex $::buffer_sizes $step] $flavour]
+    if {[[ord::get_db] findMaster $name] ne "NULL"} {
+      return $name
     }
   }
-  puts "clock slew round $round: $upsized buffers upsized"
-  if {$upsized == 0} {
+  return ""
+}
+set gate_buffers 0
+foreach round {1 2 3 4 5 6} {
+  set upsized {}
+  set below 0
+  dict for {inst net} [clock_network_drivers] {
+    if {[load_slew $net] <= $clock_slew_aim} {
+      continue
+    }
+    set master [[$inst getMaster] getName]
+    set size [next_size $master]
+    if {$size ne ""} {
+      replace_cell $inst $size
+      dict incr upsized [regsub {x.*} $master {}]
+    } elseif {[string match ICG* $master]} {
+      set loads [lmap pin [$net getITerms] {expr {[$pin isInputSignal] ? [get_pins [$pin getName]] : [continue]}}]
+      insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -load_pins $loads -buffer_name clock_gate_buffer \
+        -net_name clock_gate_buffered
+      incr below
+      incr gate_buffers
+    }
+  }
+  puts "clock slew round $round: upsized $upsized, buffers below gates $below"
+  if {![dict size $upsized] && !$below} {
     break
   }
   detailed_placement
   estimate_parasitics -placement
+}
+set worst_by_class {}
+dict for {inst net} [clock_network_drivers] {
+  set class [expr {[string match ICG* [[$inst getMaster] getName]] ? "gate" : "buffer"}]
+  set slew [load_slew $net]
+  if {![dict exists $worst_by_class $class] || $slew > [lindex [dict get $worst_by_class $class] 0]} {
+    dict set worst_by_class $class [list $slew [$inst getName]]
+  }
+}
+dict for {class worst} $worst_by_class {
+  puts [format "clock network: worst %s load slew %.1f ps slow, below %s" $class {*}$worst]
 }
 
 # the sram clock against its lane registers
