@@ -22,7 +22,8 @@ unit_patterns = [
     ("score output", re.compile(r"^u_score_out\.")),
     ("register file and port", re.compile(r"^u_(regs|cfg_port|cfg_reset)\.")),
 ]
-clock_pattern = re.compile(r"^(clkbuf|sram_clock_buffer)")
+clock_pattern = re.compile(r"^(clkbuf|sram_clock_buffer|load_clock_delay)")
+spare_pattern = re.compile(r"^spare_(\d+)_")
 sram_names = {"u_index": "idx", "u_value": "val"}
 pin_units = [
     (re.compile(r"^qry_"), "dispatcher"),
@@ -151,6 +152,7 @@ for site, x, y, count, step in rows:
 unit_of = {}
 macros = []
 cells = {}
+spare_clusters = {}
 for name, master, location, orientation in components:
     (width, height), usage = masters[master]
     width, height = round(width * micron), round(height * micron)
@@ -161,6 +163,10 @@ for name, master, location, orientation in components:
         macros.append((name, box))
         continue
     if usage != "CORE":
+        continue
+    spare = spare_pattern.match(name)
+    if spare:
+        spare_clusters[spare.group(1)] = spare_clusters.get(spare.group(1), db.Box()) + box
         continue
     cells[name] = box
     lane = lane_pattern.match(name)
@@ -238,6 +244,7 @@ strap_layer = layer(0xDADADA)
 macro_layer = layer(0xE2E2E2, 0x303030)
 unit_layers = {unit: layer(colours[unit]) for unit in units}
 pin_layers = {unit: layer(colours[unit]) for unit in units + ["clock, reset and scan"]}
+spare_layer = layer(0x000000)
 
 # The viewer marks each text origin with a dot in the frame colour, so text layers take their background's.
 text_layer = layer(0xFFFFFF)
@@ -250,6 +257,14 @@ for layer_name, width, x1, y1, x2, y2 in straps:
         strap_layer.insert(db.Path([db.Point(x1, y1), db.Point(x2, y2)], width))
 for name, box in cells.items():
     unit_layers[unit_of[name]].insert(box)
+
+# spare clusters are a few microns wide, so each is drawn as a ring around its cells
+ring = round(1.5 * micron)
+for box in spare_clusters.values():
+    outer = box.enlarged(ring, ring)
+    inner = box.enlarged(ring // 2, ring // 2)
+    spare_layer.insert(db.Region(outer) - db.Region(inner))
+print("%d spare clusters" % len(spare_clusters))
 
 # srams with short names, the lane from the instance path
 for name, box in macros:
@@ -311,6 +326,11 @@ pin_swatch = db.Box(legend_x + (swatch - mark_width) / 2, die.top - (row + 2) * 
                     legend_x + (swatch + mark_width) / 2, die.top - (row + 2) * pitch)
 legend(row + 2, "clock, reset and scan pins", pin_layers["clock, reset and scan"], pin_swatch)
 legend(row + 3, "other pins in their unit's colour")
+if spare_clusters:
+    spare_swatch = db.Region(db.Box(legend_x, die.top - (row + 4) * pitch - swatch, legend_x + swatch,
+                                    die.top - (row + 4) * pitch))
+    spare_swatch -= spare_swatch.sized(-round(0.8 * micron))
+    legend(row + 4, "spare clusters (%d)" % len(spare_clusters), spare_layer, spare_swatch)
 title = "%s, %d lanes, die %.1f x %.1f um" % (design, len(lanes), die.width() / micron, die.height() / micron)
 title_size = text_size * 1.2
 text_layer.insert(db.Text(title, db.Trans(db.Vector(die.left, die.top + mark_length + 2.0 * micron)), title_size, -1))

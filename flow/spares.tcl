@@ -136,6 +136,12 @@ proc place_cluster {x y} {
     lappend cells $inst
     set sum_x [expr {$sum_x + $start + [$master getWidth] / 2}]
     set sum_y [expr {$sum_y + $row_y + $::row_height / 2}]
+
+    # the rest of the cluster gathers round its first cell
+    if {[llength $cells] == 1} {
+      set x [expr {$start + [$master getWidth] / 2}]
+      set y [expr {$row_y + $::row_height / 2}]
+    }
   }
 
   # inputs tied low, outputs open; a flop takes the nearest leaf of the tree and the scan enable

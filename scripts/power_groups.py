@@ -12,7 +12,8 @@ REGISTER_CELL = re.compile(r"^(SDF|DFF)")
 GATE_CELL = re.compile(r"^ICG")
 SRAM_CELL = re.compile(r"^fakeram")
 PHYSICAL_CELL = re.compile(r"^(FILLER|TAPCELL|DECAP)")
-TREE_NAME = re.compile(r"^(clkbuf_|sram_clock_buffer|load_clock_delay)")
+TREE_NAME = re.compile(r"^(clkbuf_|sram_clock_buffer|load_clock_delay|clock_gate_buffer)")
+SPARE_NAME = re.compile(r"^spare_")
 UNITS = ["u_dispatch", "u_reduce", "u_score_out", "u_loader", "u_regs", "u_cfg_port"]
 
 # lane sub-units by the instance name below g_lane[i].u_lane, first match wins
@@ -120,6 +121,8 @@ def tree_position(instance, net_driver, input_net, gates):
 
 
 def group_of(instance, cell, clock_drivers):
+    if SPARE_NAME.match(instance):
+        return "spare register" if REGISTER_CELL.match(cell) else "spare logic"
     if SRAM_CELL.match(cell):
         return "sram"
     if REGISTER_CELL.match(cell):
@@ -208,15 +211,17 @@ def main():
         elif TREE_NAME.match(instance):
             raise Failure(f"{instance} ({cell}) is named as a clock tree cell but drives no clock net")
 
-    cells = power["register"] + power["clock"] + power["logic"] + power["physical"]
+    spares = power["spare register"] + power["spare logic"]
+    cells = power["register"] + power["clock"] + power["logic"] + power["physical"] + spares
     assumed = figures["macro_power_mw"] - power["sram"]
     checks = [
         ("internal power", columns[0], figures["internal_power_mw"]),
         ("switching power", columns[1], figures["switching_power_mw"]),
         ("leakage power", columns[2], figures["leakage_power_mw"]),
-        ("registers", power["register"], figures["sequential_power_mw"]),
+        ("registers", power["register"] + power["spare register"], figures["sequential_power_mw"]),
         ("clock tree and clock gates", power["clock"], figures["clock_power_mw"]),
-        ("combinational logic", power["logic"] + power["physical"], figures["combinational_power_mw"]),
+        ("combinational logic", power["logic"] + power["physical"] + power["spare logic"],
+         figures["combinational_power_mw"]),
         ("standard cells", cells, figures["power_mw"] - figures["macro_power_mw"]),
         ("total", cells + power["sram"] + assumed, figures["power_mw"]),
     ]
@@ -235,8 +240,10 @@ def main():
         ["combinational logic", count["logic"], f"{power['logic']:.3f}",
          f"combinational_power_mw {figures['combinational_power_mw']:.3f}"],
         ["fillers and tap cells", count["physical"], f"{power['physical']:.3f}", ""],
-        ["standard cells", count["register"] + count["clock"] + count["logic"] + count["physical"], f"{cells:.3f}",
-         "power_mw - macro_power_mw"],
+        ["spare cells (spare_*)", count["spare register"] + count["spare logic"], f"{spares:.3f}",
+         "flops in sequential, the rest in combinational"],
+        ["standard cells", count["register"] + count["clock"] + count["logic"] + count["physical"]
+         + count["spare register"] + count["spare logic"], f"{cells:.3f}", "power_mw - macro_power_mw"],
         ["SRAMs, Liberty power", count["sram"], f"{power['sram']:.3f}", ""],
         ["SRAMs, assumed power", "", f"{assumed:.3f}", "macro_power_mw less Liberty power"],
         ["total", "", f"{cells + power['sram'] + assumed:.3f}", f"power_mw {figures['power_mw']:.3f}"],
@@ -280,7 +287,7 @@ def main():
     # register groups
     groups = defaultdict(lambda: [0, 0.0])
     for instance, cell, _, _, _, total in instances:
-        if REGISTER_CELL.match(cell):
+        if REGISTER_CELL.match(cell) and not SPARE_NAME.match(instance):
             groups[register_group(instance)][0] += 1
             groups[register_group(instance)][1] += total
     ranked = sorted(groups.items(), key=lambda item: -item[1][1])
