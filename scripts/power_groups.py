@@ -71,7 +71,7 @@ def read_figures(path):
 
 
 # The clock group is every clock gate cell and every other cell whose output Y drives a net that the layout
-# marks USE CLOCK. On release 1.2 those are the tree's buffers, named clkbuf_*, sram_clock_buffer* and
+# marks USE CLOCK or that a gate's output drives. On release 1.2 those are the tree's buffers, named clkbuf_*, sram_clock_buffer* and
 # load_clock_delay*, which drive every net with a register, gate or SRAM clock pin. The tree is also traced
 # from each buffer back to its clock port or to the clock gate above it.
 def read_clock_tree(path):
@@ -87,7 +87,7 @@ def read_clock_tree(path):
     input_net = {}
     for statement in text[start:end].split(";")[:-1]:
         head = statement.split("+ ROUTED")[0]
-        if not re.search(r"\+\s*USE\s+CLOCK\b", head):
+        if not re.search(r"\+\s*USE\s+CLOCK\b", head) and not re.search(r"\(\s*\S+\s+GCLK\s*\)", head):
             continue
         net = re.search(r"-\s+(\S+)", head)
         if net is None:
