@@ -158,9 +158,9 @@ check-clock-slew:
 	  echo "check-clock-slew FAIL: $$failed of 6 runs with a pin over 60 ps, without slew or unreached, or unfinished"; \
 	fi; exit $$status
 
-# One SRAM's clock gate sized down to ICGx1 must fail both modes at SS with that SRAM's pin over the limit,
-# so the damage is seen even where the layout already fails. The same gate's arc disabled in func must leave
-# the pin without slew and fail.
+# The driver of one SRAM's clock pin (its gate, or the buffer beside the pin) sized down to the smallest must
+# fail both modes at SS with that SRAM's pin over the limit, so the damage is seen even where the layout
+# already fails. The same driver's arcs disabled in func must leave the pin without slew and fail.
 check-clock-slew-selftest:
 	@mkdir -p $(CLOCK_SLEW_SELFTEST_OUT)/no_slew
 	@rm -f $(CLOCK_SLEW_SELFTEST_OUT)/*.txt $(CLOCK_SLEW_SELFTEST_OUT)/*.log $(CLOCK_SLEW_SELFTEST_OUT)/no_slew/*
@@ -185,7 +185,7 @@ check-clock-slew-selftest:
 	done; \
 	if [ $$status = 0 ]; then \
 	  { echo 'source constraints/func.sdc'; \
-	    echo "set_disable_timing -from CLK -to GCLK [get_cells -of_objects [get_pins -of_objects \
+	    echo "set_disable_timing [get_cells -of_objects [get_pins -of_objects \
 	      [get_nets -of_objects [get_pins {$$pin}]] -filter {direction == output}]]"; } > $$out/no_slew/func.sdc; \
 	  sdc=$$out/no_slew/func.sdc; \
 	  if $(call clock_slew_run,$(CLOCK_SLEW_NETLIST),$(CLOCK_SLEW_SPEF),SS,func,$$sdc,$$out/no_slew); then \
@@ -198,7 +198,7 @@ check-clock-slew-selftest:
 	    verdict="FAILED without $$pin listed as without slew, so the self-test FAILS"; status=1; \
 	  fi; \
 	  awk -v pin="$$pin" '$$1 == pin' $$out/no_slew/SS_func.txt; \
-	  echo "check-clock-slew SS func with the gate's arc disabled: $$verdict"; \
+	  echo "check-clock-slew SS func with the driver's arcs disabled: $$verdict"; \
 	fi; \
 	if [ $$status = 0 ]; then \
 	  echo "check-clock-slew-selftest PASS"; \

@@ -136,14 +136,16 @@ def sram_gate(source, target, sram):
     start = text.rfind(";", 0, drivers[0].start()) + 1
     statement = re.match(r"\s*(\w+)\s+(\\\S+|\w+)", text[start:])
     master, gate = statement.group(1), statement.group(2)
-    if not master.startswith("ICG"):
-        sys.exit(f"damage: the clock of {sram} comes from {master} {gate}, not from a clock gate")
-    if master == "ICGx1_ASAP7_75t_L":
-        sys.exit(f"damage: the clock gate {gate} of {sram} is already the smallest")
-    text = text[:start] + text[start:].replace(master, "ICGx1_ASAP7_75t_L", 1)
+    # the gate, or the buffer beside the pin that it feeds, goes down to the smallest size
+    smallest = {"ICG": "ICGx1_ASAP7_75t_L", "BUF": "BUFx2_ASAP7_75t_R"}.get(master[:3])
+    if smallest is None:
+        sys.exit(f"damage: the clock of {sram} comes from {master} {gate}, not from a clock gate or its buffer")
+    if master == smallest:
+        sys.exit(f"damage: the clock driver {gate} of {sram} is already the smallest")
+    text = text[:start] + text[start:].replace(master, smallest, 1)
     pathlib.Path(target).write_text(text)
-    print(f"damage: {target} has the clock gate {gate.lstrip(chr(92))} of {sram} sized from {master} "
-          f"to ICGx1_ASAP7_75t_L")
+    print(f"damage: {target} has the clock driver {gate.lstrip(chr(92))} of {sram} sized from {master} "
+          f"to {smallest}")
 
 
 def main():
