@@ -62,11 +62,10 @@ detailed_placement
 
 # One tree a clock from its port on the south edge. The clock pins' limit is 60 ps at the typical corner;
 # the tree is built under it at the slow one, and leaves of 32 pins keep wide gated clusters under it too.
-# The builder takes its slew aim from the bounds above. With the SDC's clock-path limit in force it built
-# another tree on the same placement, with 1,007 buffers for 646 and the port registers' insertion 25 ps earlier
-# at SS (layout route-37), so the limit is lifted for the build; the slew round below holds every pin of the
-# network to the aim, and the constraints are read again once the tree is done.
-set_max_transition 1000 -clock_path [all_clocks]
+# The builder takes its slew aim from the bounds above. The constraints' clock-path limit applies only once the
+# tree is built: with it, the builder built another tree on the same placement, with 1,007 buffers for 646 and
+# the port registers' insertion 25 ps earlier at SS (layout route-37). The slew round below holds every pin of
+# the network to the aim.
 clock_tree_synthesis -sink_clustering_size 32 {*}$::env(CLOCK_TREE_BOUNDS)
 estimate_parasitics -placement
 
