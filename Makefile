@@ -293,5 +293,90 @@ signoff: final
 	done; \
 	$(MAKE) checks || status=1; exit $$status
 
+# Metal-only ECO on a routed layout, which the stage only reads: spare cells take over gates or join nets as the
+# ECO list says, and only the nets that the list touches are routed again
+ECO_LIST ?= eco/trial.txt
+ECO_START ?= build/layout
+ECO_DIR ?= build/eco
+ECO_CONFIG ?= signoff/sdp_1g1_eco.toml
+ECO_SIGNOFF_OUT ?= build/signoff-eco/sdp_1g1_eco
+ECO_SIGNOFF_OPTIONS ?=
+.PHONY: metal-eco metal-eco-views metal-eco-signoff
+metal-eco: $(ECO_DIR)/final.gds
+
+$(ECO_DIR)/final.gds: $(ECO_LIST) $(ECO_START)/final.def flow/metal_eco.tcl scripts/def_splice.py flow/setup.tcl \
+  flow/stream.py
+	@test "$(abspath $(ECO_DIR))" != "$(abspath $(ECO_START))" || { echo "metal-eco: ECO_DIR is the start"; exit 1; }
+	mkdir -p $(ECO_DIR)
+	rm -f $(ECO_DIR)/final.* $(ECO_DIR)/metal_eco*
+	ECO_LIST=$(ECO_LIST) ECO_START=$(ECO_START) LAYOUT_DIR=$(CURDIR)/$(ECO_DIR) \
+	  $(LAYOUT_TOOL) $(LAYOUT_LOG_OPTION) $(ECO_DIR)/metal_eco.log flow/metal_eco.tcl
+	cd $(ECO_DIR) && $(KLAYOUT_PYTHON) $(CURDIR)/flow/stream.py final.def final.gds
+
+# the hand-off views of the ECO's layout, in a folder of its own
+metal-eco-views: $(ECO_DIR)/final.gds
+	$(MAKE) views LAYOUT_DIR=$(CURDIR)/$(ECO_DIR) VIEWS_DIR=$(CURDIR)/$(ECO_DIR)/views -o $(CURDIR)/$(ECO_DIR)/final.gds
+
+# The stage on bad input: lists that it must refuse, made from the first take of the ECO list, a held net moved
+# and a cell moved in copies of the patched layout, which the splice must fail, and a touched net's wire copied
+# onto another net in a copy of the final layout, which the design-rule step must fail.
+ECO_SELFTEST = $(ECO_DIR)/selftest
+ECO_RUN = ECO_START=$(ECO_START) LAYOUT_DIR=$(CURDIR)/$(ECO_SELFTEST) $(LAYOUT_TOOL) $(LAYOUT_LOG_OPTION)
+ECO_SPLICE = python3 scripts/def_splice.py $(ECO_START)/final.def
+.PHONY: metal-eco-selftest
+metal-eco-selftest: $(ECO_DIR)/final.gds
+	@rm -rf $(ECO_SELFTEST) && mkdir -p $(ECO_SELFTEST)
+	@set -- $$(awk '$$1 == "take" { print $$2, $$3; exit }' $(ECO_LIST)); \
+	test $$# = 2 || { echo "metal-eco-selftest FAIL: no take in $(ECO_LIST)"; exit 1; }; \
+	tie=$$(echo $$2 | sed -E 's/^(spare_[0-9]+)_.*/\1_tie_1/'); \
+	echo "take $$2 $$1" > $(ECO_SELFTEST)/swapped.txt; \
+	echo "take $$1 $$tie" > $(ECO_SELFTEST)/function.txt; \
+	printf 'take %s %s\ntake %s %s\n' $$1 $$2 $$1 $$2 > $(ECO_SELFTEST)/twice.txt; \
+	echo "connect $$1/Y $$(head -1 $(ECO_DIR)/metal_eco_touched.txt)" > $(ECO_SELFTEST)/other_cell.txt; \
+	echo "swap $$1 $$2" > $(ECO_SELFTEST)/command.txt
+	@status=0; \
+	for case in "swapped:is not a spare cell" "function:has another function" "twice:is in use" \
+	  "other_cell:only spare pins are connected" "command:unknown command"; do \
+	  name=$${case%%:*}; expected=$${case#*:}; \
+	  if ECO_LIST=$(ECO_SELFTEST)/$$name.txt $(ECO_RUN) $(ECO_SELFTEST)/$$name.log flow/metal_eco.tcl > /dev/null 2>&1; then \
+	    echo "list $$name: passed, so the self-test fails"; status=1; \
+	  elif grep -q "^Error: metal eco: .*$$expected" $(ECO_SELFTEST)/$$name.log; then \
+	    echo "list $$name refused: $$(grep '^Error: metal eco' $(ECO_SELFTEST)/$$name.log)"; \
+	  else echo "list $$name failed on another line (log $(ECO_SELFTEST)/$$name.log)"; status=1; fi; \
+	done; \
+	sed -E '0,/^( +\+ ROUTED M[0-9]+ \( )([0-9]+)/s//\1\29/' $(ECO_DIR)/metal_eco_patched.def > $(ECO_SELFTEST)/held.def; \
+	sed -E '0,/PLACED \( ([0-9]+) /s//PLACED ( 1\1 /' $(ECO_DIR)/metal_eco_patched.def > $(ECO_SELFTEST)/cell.def; \
+	for case in "held:nets with other wiring than the start are not the touched nets" \
+	  "cell:differs from the start outside its nets"; do \
+	  name=$${case%%:*}; expected=$${case#*:}; \
+	  if $(ECO_SPLICE) $(ECO_SELFTEST)/$$name.def $(ECO_DIR)/metal_eco_routed.def $(ECO_DIR)/metal_eco_touched.txt \
+	    $(ECO_SELFTEST)/$$name.out.def --report $(ECO_SELFTEST)/$$name.txt > $(ECO_SELFTEST)/$$name.log 2>&1; then \
+	    echo "splice $$name: passed, so the self-test fails"; status=1; \
+	  elif grep -q "$$expected" $(ECO_SELFTEST)/$$name.log; then \
+	    echo "splice $$name fails: $$(grep -m1 "$$expected" $(ECO_SELFTEST)/$$name.log)"; \
+	  else echo "splice $$name failed on another line (log $(ECO_SELFTEST)/$$name.log)"; status=1; fi; \
+	done; \
+	awk -v net=$$(head -1 $(ECO_DIR)/metal_eco_touched.txt) '$$1 == "-" { current = $$2 } \
+	  current == net && $$1 == "+" && $$2 == "ROUTED" && wire == "" { wire = $$0; sub(/^ *\+ ROUTED/, "      NEW", wire) } \
+	  { print } current != net && wire != "" && !done && $$1 == "+" && $$2 == "ROUTED" { print wire; done = 1 }' \
+	  $(ECO_DIR)/final.def > $(ECO_SELFTEST)/short.def; \
+	if ECO_CHECK_DEF=$(ECO_SELFTEST)/short.def $(ECO_RUN) $(ECO_SELFTEST)/short.log flow/metal_eco.tcl > /dev/null 2>&1; then \
+	  echo "rules short: passed, so the self-test fails"; status=1; \
+	elif grep -q "^metal eco: [1-9][0-9]* violations" $(ECO_SELFTEST)/short.log; then \
+	  echo "rules short fails: $$(grep '^metal eco: ' $(ECO_SELFTEST)/short.log)"; \
+	else echo "rules short failed on another line (log $(ECO_SELFTEST)/short.log)"; status=1; fi; \
+	if [ $$status = 0 ]; then echo "metal-eco-selftest PASS"; else echo "metal-eco-selftest FAIL"; exit 1; fi
+
+# Sign-off of the ECO's layout against its start, and the clock arrivals against release 1.4's table. The record
+# check wants the configuration's own rows in runs/signoff.csv, which a first run writes with
+# ECO_SIGNOFF_OPTIONS=--record.
+metal-eco-signoff: $(ECO_DIR)/final.gds
+	status=0; \
+	env -u CORE_PERIOD_PS signoff run $(ECO_CONFIG) -D start=$(ECO_START) -D eco=$(ECO_DIR) --out $(ECO_SIGNOFF_OUT) \
+	  -j 4 $(ECO_SIGNOFF_OPTIONS) || status=1; \
+	$(MAKE) check-clock-arrivals LAYOUT_DIR=$(CURDIR)/$(ECO_DIR) CLOCK_ARRIVALS_DIR=$(CURDIR)/$(ECO_DIR)/clock_arrivals \
+	  || status=1; \
+	exit $$status
+
 include checks/checks.mk
 include tools/checks.mk
