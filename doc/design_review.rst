@@ -7,8 +7,9 @@ R10 and R11 from a second review of the fixed plan, A1 to A4 from the
 review of the plan for release 1.1, which recovers area at four lanes, and
 B1 to B4 from the review of the plan for release 1.2, the 1.1 GHz grade,
 C1 to C4 from the review of the plan for release 1.3, the power recovery,
-and D1 to D5 from the review of the plan for release 1.4 (see Release 1.4
-review).
+D1 to D5 from the review of the plan for release 1.4 (see Release 1.4
+review), and E1 to E5 from the review of the plan for release 1.5, spare
+cells and clock edges (see Release 1.5 review).
 Every fix is part of
 Beihai-SDP specification and Beihai-SDP interface. Tests are runs of the
 top-level testbench, named by the plusargs with which the sign-off command
@@ -496,3 +497,117 @@ signoff-22 (``sdp_1g1``) and signoff-23 (``sdp``) on the layout of release
        21,750 um2 for releases 1.0 and 1.1, 18,777 um2 for 1.2 and 1.3),
        so the die-area miss appears only when the release is held to the
        current limits.
+
+Release 1.5 review
+------------------
+
+Release 1.5 adds spare cells and holds every clock-network pin to 60 ps on
+release 1.4's frozen RTL, outline, pins and insertion, as a drop-in for
+release 1.4. Its plan was reviewed in one reading of the requirements and
+the plan, with the released project's scripts, checks and records, the
+kit's views and the sign-off command's notes for the facts, and the review
+found E1 to E5. Unless a row says otherwise, a result is that of sign-off
+runs signoff-27 (``sdp_1g1``) and signoff-28 (``sdp``) on the layout of
+release 1.5 (run route-41), both of which gave SIGNOFF PASS.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 25 18 16
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - result
+   * - E1
+     - Route-27 had 11 clock pins over 60 ps at SS with 8 SRAMs, so at least
+       3 were register-side pins. The tree stage's slew round upsized tree
+       buffers only, the clock gates were sized by their registers alone,
+       and ICGx1 to ICGx4 at the top of their steps reach 60 ps at SS with a
+       few femtofarads of wire.
+     - high
+     - The slew round covers every driver of the network traced from the
+       clock ports (tree buffers, clock gates, the write-data delay buffers
+       and the buffers beside the SRAM pins) and reads the driver's output
+       as well as its loads, aiming at 50 ps at SS. A gate at its largest
+       size gets a buffer below it.
+     - ``make check-clock-slew`` on the final layout at SS, TT and FF in
+       both modes, with the worst gate and buffer named
+     - Pass. The round upsized 150 buffers and 8 gates and put no buffer
+       below a gate. The worst pin reads 57.4 ps at SS (a leaf buffer's
+       input below a reducer gate, driven by a BUFx24 at its largest size),
+       47.4 ps at TT and 44.4 ps at FF. The worst gate output reads 49.9 ps
+       at SS, 34.6 ps at TT and 29.2 ps at FF, and no pin is over 60 ps.
+       The 57.4 ps pin is over the 50 ps aim (run record Spare cells and
+       clock edges).
+   * - E2
+     - Mode ``shift`` holds ``scan_en`` at 1 and the timer passes no rising
+       edge through an ICG, so a reading that skips empty slews would pass
+       shift with every gated branch left out.
+     - medium
+     - The check traces the network through the netlist from each clock
+       port, lifts the case analysis on ``scan_en`` and ``test_mode`` in
+       shift, and fails a pin that has no slew.
+     - ``make check-clock-slew-selftest``: the driver of lane 0's value
+       SRAM pin sized down, in both modes, and that driver's arcs disabled
+       in func
+     - Pass. The damaged pin reads 145.8 ps in func and in shift and both
+       fail, and the disabled driver leaves the pin without slew, which
+       fails. With the timer used here the slews in shift equal those of
+       func even before the case analysis is lifted, because it computes
+       slews past a gate that passes no arrival, so the failing case was
+       not seen. The lift and the no-slew failure stay.
+   * - E3
+     - The ``load_index`` registers are port registers whose late clock
+       follows the index SRAMs. Re-fed SRAMs can land later within their
+       window, the write data's delay follows, and the latest port register
+       can pass release 1.4's latest plus the check's 5 ps.
+     - medium
+     - The tree stage holds the latest write-data register to release 1.4's
+       latest port register plus 5 ps less 2 ps, 22.4 ps after the mean in
+       its estimate, and each SRAM gate keeps release 1.4's feed unless
+       another comes more than 4 ps nearer its target.
+     - ``make check-clock-arrivals`` on every layout of release 1.5
+       (route-35 to route-41)
+     - Pass on route-40 and route-41. On route-41 the port registers of
+       ``clk`` arrive at 258.0, 281.0 and 301.4 ps at SS (least, mean,
+       latest; release 1.4 258.8, 281.5 and 300.9) and 133.0, 151.3 and
+       158.2 ps at FF, and every SRAM is in its window. Route-35 to
+       route-39 failed the check for other causes: the tree moved with the
+       spares and with the constraints' clock-path limit, and an SRAM gate
+       off release 1.4's feed unloaded the dispatcher's branch (run record
+       Spare cells and clock edges).
+   * - E4
+     - On a routed database the router also moves neighbouring nets and
+       clock trunks, and FIXED wiring and dont_touch do not stop it. A moved
+       trunk can take hold below its margin and the insertion past the
+       check, and a metal-only change cannot add a hold cell.
+     - medium
+     - The metal-only ECO stage routes the touched nets with every other
+       net held as special wiring, and splices their wiring back into the
+       patched layout.
+     - the ECO trial (run record Metal-only ECO trial): nets rerouted
+       against nets touched, the clock-arrival check and hold at FF on the
+       trial's layout, and its sign-off under its own configuration
+     - Pass in the stage and in sign-off's frozen check (run eco-1): the
+       list took the enable NAND2 of lane 2's multiplier operand gate with
+       the spare NAND2 of the nearest cluster, 4 nets were touched and the
+       same 4 rerouted, 38,780 of 38,784 nets kept their wiring, no cell
+       was added, moved or resized, and the router left no violation. The
+       clock-arrival check passed on the trial's layout and hold at FF
+       read +1.61 ps against route-41's +1.60 ps. Every other sign-off item
+       passed, and the record, which a configuration's first run cannot
+       pass, is written by a second run (run record Metal-only ECO trial).
+   * - E5
+     - The requirements ask that every cell serve the function, and about
+       400 spare cells serve none until an ECO uses them.
+     - low
+     - The specification gives their reason, a tied-off reserve for
+       metal-only repair, and the README counts them apart from the cells
+       of the function.
+     - Beihai-SDP specification, section Spare cells, and the README's cell
+       counts
+     - Stated. Route-41 places 38,090 cells, of which 442 are spares and
+       37,648 serve the function. The synthesized netlist has no spares.
+

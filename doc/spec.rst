@@ -589,11 +589,15 @@ and mode ``shift`` holds both at 1.
 
 Each clock has one tree from its pin on the south edge. The core tree drives
 the flops, the clock gates and the SRAMs' clock gates. Each SRAM's clock
-gate is placed beside the SRAM's clock pin and drives it alone. It is fed
-from the input net of a buffer of the core tree near the pin, or of that
-buffer's driver, and is sized, so that the SRAM reaches its target at both
-corners. A late SRAM clock is never used, since it adds to the hold
-requirement of every SRAM input.
+gate is placed beside the SRAM's clock pin and drives it alone, directly or
+through a buffer beside the pin. It is fed from the input net of a buffer of
+the core tree near the pin, or of that buffer's driver, and the gate and
+buffer are sized, so that the SRAM reaches its target at both corners with
+its clock edge under the aim given below. A late SRAM clock is never used,
+since it adds to the hold requirement of every SRAM input. A gate loads the
+tree net that feeds it, and moving it moves the registers below that net, so
+each gate keeps release 1.4's feed unless another comes more than 4 ps
+nearer its target.
 
 Each SRAM's clock is aimed at the mean arrival of its probe-loop and read
 registers alone, the registers of the lane that drive its address and
@@ -634,7 +638,11 @@ bound. On release 1.4's first layout (run route-28) the unbounded delay put
 ``load_index[10]`` 46.1 ps after the mean at sign-off. With the bound,
 route-34 delays 11 of the 16 leaf nets with 13 buffers, its worst hold at
 ``wd_in`` before repair goes from -22.7 ps to -11.8 ps, and the rest takes
-156 hold cells at the index SRAMs' write data.
+156 hold cells at the index SRAMs' write data. Release 1.5 holds the latest
+of them, in the stage's estimate, to release 1.4's latest port register plus
+the clock-arrival check's 5 ps less the 2 ps, 22.4 ps after the mean, so that
+re-fed index SRAMs cannot carry the write data past the table. On route-41
+that took 9 buffers, and the write data 186 hold cells.
 
 After the clock tree of the signed-off layout (run route-17) the index
 SRAMs lay within 10 ps of their loop and read registers (-9.6 to +8.9 ps at
@@ -669,7 +677,43 @@ run signoff-22 measured 35.7 ps at TT, a clock skew of 59.5 ps and a port
 register skew of at most 25.9 ps at 0.909 ns. The port registers' insertion of release
 1.4 is the reference that the project's clock-arrival check holds later
 layouts of release 1.4 to, within 5 ps at SS and FF on ``clk`` and on
-``cfg_clk``, since a top level balances to it.
+``cfg_clk``, since a top level balances to it. Release 1.5 is held to the
+same table.
+
+Clock-network slew
+~~~~~~~~~~~~~~~~~~
+
+Every pin of the clock network is held to 60 ps at SS, TT and FF in both
+modes: the clock ports, tree buffers, clock gates, the buffers beside the
+SRAM pins, the write-data delay buffers, and the register and SRAM clock
+pins. The SRAMs' Liberty allows 227 ps at their clock pins, so the limit is
+the specification's own. Both modes' constraints set it with
+``set_max_transition 60 -clock_path`` on every clock, so that sign-off's
+electrical check reads it, and the project's clock-slew check
+(``make check-clock-slew``) measures it on the final layout's extraction at
+each corner and mode. In mode ``shift`` the check lifts the case analysis on
+``scan_en`` and ``test_mode``, since the cells and loads are those of
+``func``, and it fails a pin that has no slew.
+
+The tree builder takes its slew bound from the flow (55 ps at the
+registers). The constraints set the clock-path limit only once the tree is
+built, because before it the limit on the ideal clock nets moved the
+timing-driven placement, and the builder took it for its own bound and made
+a different tree with 1,007 buffers for 646 and the port registers 25 ps
+earlier (run record Spare cells and clock edges). After the tree every driver of the network, traced from the clock
+ports, takes the next size up while its output or a pin that it drives is
+over 50 ps at SS in the stage's estimate, and a gate at its largest size
+would take a buffer below it. An SRAM clock pin loads about 25 fF, which
+ICGx5 drives in about 65 ps at SS, so each SRAM has a BUFx12f beside its pin
+where no gate size alone comes within 3 ps of its target.
+
+On release 1.5's layout (run route-41) the check read a worst pin of
+57.4 ps at SS, 47.4 ps at TT and 44.4 ps at FF, in both modes, with no pin
+over 60 ps. The worst is the input of a leaf buffer below a reducer gate,
+driven over 23 um by a BUFx24 at its largest size. The SRAM clock pins read
+at most 32.3 ps at SS and the clock gates' outputs 49.9 ps. On release 1.4's
+layout (run route-34) the same check read 158.5 ps at the lane 1 index
+SRAM's gate and 119.0 ps at its pin, with 16 pins over 60 ps at SS.
 
 Clock gates
 ~~~~~~~~~~~
@@ -928,6 +972,12 @@ chains that hold them on one of them. Each chain therefore starts on the
 latest leaf within 15 ps of the mean arrival, and the later leaves follow
 it.
 
+The spare flops (see Spare cells) join the chain of their nearest flop
+before the chains are reordered. Release 1.5's layout (run route-41) has
+12,122 flops, of which 12,116 are scan flops on 16 chains: 15 of 798 to 809
+flops on ``clk`` and one of 75 on ``cfg_clk``. A full shift takes 809 cycles
+of 10 ns.
+
 The signed-off layout of release 1.2 (run route-22) has 12,054 flops, of
 which 12,048 are scan flops on 16 chains: 15 of 798 or 799 flops on ``clk``
 and one of 75 on ``cfg_clk``. The six others are the reset synchronizers. A
@@ -952,6 +1002,68 @@ edge pin left the only markers of detailed routing in the trial layouts.
 The delay cells (HB) serve hold repair alone. The measurements behind the
 list are in the run record Small cell sizes admitted (run cells-1, in
 runs/).
+
+Spare cells
+-----------
+
+The block carries a tied-off reserve of spare cells for metal-only repair.
+A logic fault found after the masks are made can then be mended by new
+metal layers alone, where it would otherwise need new base layers under all
+sixteen engines. The spares serve no function until such a change connects
+them, and the project counts them apart from the cells of the function.
+
+The spares stand in clusters of one mix, about 1% of the placed cells, so
+that every row site lies within 25 um (Manhattan distance) of a cluster's
+centre, the SRAM channels and the probe-loop and query FIFO regions
+included. The mix is the most used master of each class in the fan-in cones
+of the control registers of release 1.4's final netlist (layout route-34),
+generated by ``make spare-mix``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - in a cluster
+   * - INVxp67_ASAP7_75t_R
+     - 2
+   * - BUFx3_ASAP7_75t_R
+     - 1
+   * - NAND2xp5_ASAP7_75t_R
+     - 2
+   * - NOR2xp33_ASAP7_75t_R
+     - 2
+   * - AOI21xp5_ASAP7_75t_R
+     - 1
+   * - OAI21xp5_ASAP7_75t_R
+     - 1
+   * - XOR2xp5_ASAP7_75t_R
+     - 1
+   * - SDFHx1_ASAP7_75t_R, the chains' flop
+     - 2
+   * - TIELOx1_ASAP7_75t_R, the tie
+     - 1
+
+Every gate input and each flop's data input is tied low through the
+cluster's tie cell, and the gate outputs are left open. The cells are named
+``spare_N_KIND_M`` and placed at fixed sites in the gaps of the placement
+once the clock tree is built, the rest of each cluster round its first cell.
+The gates and ties are dont_touch. A dont_touch flop would stop the tree
+builder, so the flops stay free: each takes the nearest leaf of the core
+tree and shifts after the chain flop nearest to it, since a flop without a
+clock fails sign-off's constrained check and one off the chains breaks full
+scan. Spares placed before the tree moved its insertion by 19 ps and more,
+which a drop-in cannot take (run record Spare cells and clock edges).
+
+The synthesized netlist and the spares must stay within the starting
+utilization of 56% within half a point. On release 1.5's layout (run
+route-41) 34 clusters of 13 cells take 442 cells and 49.6 um2, 1.17% of the
+37,648 other placed cells, and every row site lies within 24.1 um of a
+cluster. The start is 55.97% without them and 56.26% with them. The
+project's floorplan check holds the mix, the ties, the open outputs, the
+fixed places, the share and the reach on the final layout. The spares take
+0.090 mW at 1.1 GHz and 0.082 mW at 1.0 GHz, nearly all in their clocked
+flops (runs signoff-27 and signoff-28). How a metal-only change uses them is
+in Beihai-SDP integration, section Metal-only ECO.
 
 Vt
 --
@@ -1655,6 +1767,10 @@ on its signed-off layout (run route-34) every SRAM lay inside its window.
 On route-34 the index SRAMs sat -7.1 to +3.7 ps from their lane registers
 at SS and -2.4 to +1.8 ps at FF, and the value SRAMs 45.2 to 53.1 ps early
 at SS and 20.7 to 25.4 ps early at FF, with 8 hold cells at their inputs.
+On release 1.5's layout (run route-41), with a buffer beside each SRAM pin,
+the index SRAMs sat -7.1 to +4.1 ps from their lane registers at SS and
+-2.2 to +3.6 ps at FF, and the value SRAMs 39.7 to 52.3 ps early at SS and
+15.5 to 22.4 ps early at FF, with 8 hold cells at their inputs.
 
 Port budgets
 ~~~~~~~~~~~~

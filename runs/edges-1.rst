@@ -15,8 +15,8 @@ Changes
 -------
 
 * Both modes' constraints set ``set_max_transition 60 -clock_path`` on every
-  clock, so sign-off's electrical check reads the limit at every pin of the
-  network.
+  clock once the tree is built, so sign-off's electrical check reads the
+  limit at every pin of the network.
 * Each SRAM's gate is chosen for the edge as well as the arrival. ICGx5
   drives the 25 fF pin in about 65 ps at SS, and the larger gates no longer
   trim the arrival, so a BUFx12f beside the pin takes the edge and the gate's
@@ -87,8 +87,13 @@ Steps tried and dropped
 The tree builder takes ``set_max_transition -clock_path`` from the SDC in
 place of its own slew bound. With it, the same placement gave a tree of
 smaller fanouts, one level shallower and 25 ps earlier at the port
-registers. The tree stage therefore lifts that limit for the build alone,
-and its slew round and the own check hold the network to it. Placing the
+registers. The tree stage lifted that limit for the build (route-38 to
+route-41). A rebuild by ``make`` then showed that the limit on the ideal
+clock nets also moved the timing-driven placement, which route-37 to
+route-41 had taken from release 1.4's database. The constraints therefore
+set the limit only once the tree is built, and ``make`` rebuilds release
+1.4's placement and route-41's tree, DEF and netlist byte for byte. The
+slew round and the own check hold the network to the limit. Placing the
 spares before the tree moved the tree as well, by 19 ps or more, so they go
 in afterwards.
 
