@@ -1,5 +1,5 @@
-Metal-only ECO trial, run eco-1
-===============================
+Metal-only ECO trial
+====================
 
 The trial takes the enable gate of lane 2's multiplier operand clock gate
 (``_36760_``, NAND2xp5) and moves its function to the spare NAND2
@@ -104,9 +104,36 @@ spliced DEF with the supply pins last, the order in which the layout flow
 creates them. Read in the DEF's order, the abstract of an earlier trial
 listed ``VDD`` and ``VSS`` first.
 
+Second sign-off
+---------------
+
+The stage was run again from ``build/layout``, the rebuild of route-41, and
+``make metal-eco-signoff ECO_SIGNOFF_OPTIONS=--record`` signed the result
+off and wrote the configuration's rows in ``runs/signoff.csv`` (run eco-2,
+42 min beside other runs). The stage took 16.5 s, 4.0 s of it routing, and
+found the same four nets touched and rerouted.
+
+.. code-block:: text
+
+   PASS  frozen       12 of 12 items passed, 142 s
+   PASS  slack        36 of 36 items passed, 477 s
+   PASS  clocks       16 of 16 items passed, 1188 s
+   PASS  routing      6 of 6 items passed, 1686 s
+   PASS  drc          3 of 3 items passed, 2533 s
+   PASS  goals        4 of 4 items passed, 0 s
+   SIGNOFF PASS sdp_1g1_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   CLOCK ARRIVALS PASS: port insertion on clk and cfg_clk within 5 ps of release 1.4's, SRAM clocks in their windows
+
+   cells_added=0 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=4
+   setup_slack_ns=0.033096 hold_slack_ns=0.001611 power_mw=33.836
+
+The record check is not applicable in a run that writes the record. The
+trial's targets are met: SIGNOFF PASS, nets rerouted equal to the nets
+touched, the clock-arrival check, and hold at FF of +1.61 ps on the trial's
+layout.
+
 Not checked
 -----------
 
-The trial was signed off at the 1.1 GHz grade only. The record check stays
-failed until the configuration's rows are written with ``make
-metal-eco-signoff ECO_SIGNOFF_OPTIONS=--record``.
+The trial was signed off at the 1.1 GHz grade only. No later run has read
+the record rows that run eco-2 wrote.
