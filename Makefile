@@ -23,7 +23,7 @@ cts: $(LAYOUT_DIR)/cts.odb
 route: $(LAYOUT_DIR)/route.odb
 eco: $(LAYOUT_DIR)/eco.odb
 final: $(LAYOUT_DIR)/final.gds
-picture: runs/layout.png
+picture: runs/layout.png runs/clock_structure.png
 
 # a stage reruns when the content of its inputs changes, not their dates
 define checksum
@@ -35,11 +35,8 @@ endef
 SETUP := flow/setup.tcl flow/cells.tcl flow/reports.tcl tools/repair_options.tcl tools/layout.mk $(SDC) $(wildcard constraints/*.sdc)
 FLOORPLAN_INPUTS := $(NETLIST) $(SETUP) flow/floorplan.tcl flow/pin_places.tcl flow/scan_swap.tcl flow/power_grid.tcl
 PLACE_INPUTS := $(LAYOUT_DIR)/floorplan.odb $(SETUP) flow/place.tcl flow/query_regions.tcl flow/scan_stitch.tcl
-# The tree stage holds the write data's delay to release 1.4's table, and places the spares.
-CLOCK_ARRIVALS_REFERENCE ?= checks/release_1.4_clock_arrivals.txt
-export CLOCK_ARRIVALS_REFERENCE
-CTS_INPUTS := $(LAYOUT_DIR)/place.odb $(SETUP) flow/cts.tcl flow/scan_reorder.tcl flow/sram_feeds.tcl flow/spares.tcl \
-  flow/spare_mix.tcl $(CLOCK_ARRIVALS_REFERENCE)
+CTS_INPUTS := $(LAYOUT_DIR)/place.odb $(SETUP) flow/cts.tcl flow/clock_structure.tcl flow/scan_reorder.tcl \
+  flow/spares.tcl flow/spare_mix.tcl
 ROUTE_INPUTS := $(LAYOUT_DIR)/cts.odb $(SETUP) flow/route.tcl
 ECO_INPUTS := $(LAYOUT_DIR)/route.odb $(SETUP) flow/eco.tcl
 FINAL_INPUTS := $(LAYOUT_DIR)/eco.odb $(SETUP) flow/final.tcl flow/stream.py
@@ -76,6 +73,26 @@ spare-mix:
 	@test -n "$(LAYOUT_RUN)" || { echo "spare-mix: name the layout run, as in LAYOUT_RUN=route-34"; exit 1; }
 	python3 scripts/spare_mix.py $(LAYOUT_DIR)/final.v $(LAYOUT_RUN) flow/spare_mix.tcl
 
+# The map of the clock's sinks on the placement before the tree, for the run record (scripts/clock_map.tcl).
+.PHONY: clock-map
+clock-map: $(LAYOUT_DIR)/place.odb
+	@test -n "$(LAYOUT_RUN)" || { echo "clock-map: name the layout run, as in LAYOUT_RUN=route-41"; exit 1; }
+	@mkdir -p build/clock-map
+	CLOCK_MAP_OUT=$(CURDIR)/runs/clock_map.rst CLOCK_MAP_RUN="$(LAYOUT_RUN)'s placement" \
+	  $(LAYOUT_TOOL) $(LAYOUT_LOG_OPTION) build/clock-map/map.log scripts/clock_map.tcl
+
+# arrivals at the root and the taps of the clock structure on the final layout, one corner a session
+.PHONY: tap-arrivals
+tap-arrivals:
+	@mkdir -p build/clock-map
+	@rm -f build/clock-map/taps.txt
+	@for corner in slow fast; do \
+	  VIEW_CORNER=$$corner TAP_ARRIVALS_OUT=$(CURDIR)/build/clock-map/taps.txt $(LAYOUT_TOOL) $(LAYOUT_LOG_OPTION) \
+	    build/clock-map/taps_$$corner.log scripts/tap_arrivals.tcl > /dev/null \
+	    || { tail -3 build/clock-map/taps_$$corner.log; echo "tap-arrivals FAIL"; exit 1; }; \
+	done
+	@cat build/clock-map/taps.txt
+
 .PHONY: pins check-pins
 pins:
 	python3 scripts/pin_rule.py flow/pins_release_1.3.tcl flow/floorplan.tcl flow/pin_places.tcl
@@ -87,9 +104,11 @@ check-pins:
 	  && echo "check-pins PASS: $(PIN_TABLE) is the pin rule's" \
 	  || { echo "check-pins FAIL: $(PIN_TABLE) differs from the pin rule's"; exit 1; }
 
-# the README's picture, from the final layout
+# the README's pictures, from the final layout
 runs/layout.png: $(LAYOUT_DIR)/final.gds flow/picture.py
 	$(KLAYOUT_PYTHON) flow/picture.py $(LAYOUT_DIR)/final.def $@
+runs/clock_structure.png: $(LAYOUT_DIR)/final.gds flow/clock_picture.py
+	$(KLAYOUT_PYTHON) flow/clock_picture.py $(LAYOUT_DIR)/final.def $@
 
 # hand-off views for the top level: GDS, LEF, Liberty at the slow and fast corners, netlist, SPEF, and the SDC
 # of each mode
@@ -116,9 +135,9 @@ $(VIEWS_DIR)/sdp_top_shift.sdc: $(VIEWS_INPUTS)
 # The views read back as the top level reads them: abstract and stream at a small top, both timing models
 # against the port budgets with the top's registers at the block registers' arrival that the netlist gives at
 # each corner, and the netlist with its parasitics in each mode. Outside the landing checks.
-# A top level built for release 1.4 keeps its tree, so the models are also read with the top's registers at
-# release 1.4's arrivals, the tables checks/release_1.4_arrival_*.tsv that checks/views_arrival.tcl measured on
-# release 1.4's views and make views-arrival-reference copied.
+# A later layout is also read with the top's registers at release 1.6's arrivals, the tables
+# checks/release_1.6_arrival_*.tsv that checks/views_arrival.tcl measured on release 1.6's views and
+# make views-arrival-reference copied.
 CHECKED_VIEWS ?= $(VIEWS_DIR)
 VIEWS_CHECK_OUT ?= $(CURDIR)/build/views-check
 VIEWS_CHECK_ENV = PLATFORM_DIR=$(PLATFORM_DIR) VIEWS=$(CHECKED_VIEWS) TOP=$(CURDIR)/checks/views_top.v
@@ -143,9 +162,9 @@ views-check: $(if $(filter $(VIEWS_DIR),$(CHECKED_VIEWS)),views)
 	  $(call views_step,timing_$$corner.log,$(VIEWS_CHECK_ENV) CORNER=$$corner \
 	    ARRIVALS=$(VIEWS_CHECK_OUT)/arrival_$$corner.tsv \
 	    OUTPUT=$(VIEWS_CHECK_OUT)/timing_$$corner.tsv $(CHECK_STA) checks/views_timing.tcl) \
-	  $(call views_step,timing_release_1.4_$$corner.log,$(VIEWS_CHECK_ENV) CORNER=$$corner \
-	    ARRIVALS=$(CURDIR)/checks/release_1.4_arrival_$$corner.tsv \
-	    OUTPUT=$(VIEWS_CHECK_OUT)/timing_release_1.4_$$corner.tsv $(CHECK_STA) checks/views_timing.tcl) \
+	  $(call views_step,timing_release_1.6_$$corner.log,$(VIEWS_CHECK_ENV) CORNER=$$corner \
+	    ARRIVALS=$(CURDIR)/checks/release_1.6_arrival_$$corner.tsv \
+	    OUTPUT=$(VIEWS_CHECK_OUT)/timing_release_1.6_$$corner.tsv $(CHECK_STA) checks/views_timing.tcl) \
 	done; \
 	$(call views_step,corners.log,python3 checks/views_corners.py $(VIEWS_CHECK_OUT)/timing_slow.tsv \
 	  $(VIEWS_CHECK_OUT)/timing_fast.tsv) \
@@ -158,15 +177,15 @@ views-check: $(if $(filter $(VIEWS_DIR),$(CHECKED_VIEWS)),views)
 # Damaged copies in the check's own folder: a pin of the abstract, an arc of the slow model and a loaded net of
 # the parasitics taken out, then a cell of the netlist renamed, then the core clock of mode func left ideal.
 # Every step that reads a damaged view must fail.
-# release 1.4's top clocking, from a passing views-check of its views
+# release 1.6's top clocking, from a passing views-check of its views
 .PHONY: views-arrival-reference
 views-arrival-reference:
 	@for corner in slow fast; do \
 	  test -s $(VIEWS_CHECK_OUT)/arrival_$$corner.tsv || { echo "views-arrival-reference FAIL: run views-check first"; \
 	    exit 1; }; \
-	  cp $(VIEWS_CHECK_OUT)/arrival_$$corner.tsv checks/release_1.4_arrival_$$corner.tsv; \
+	  cp $(VIEWS_CHECK_OUT)/arrival_$$corner.tsv checks/release_1.6_arrival_$$corner.tsv; \
 	done
-	@echo "views-arrival-reference: checks/release_1.4_arrival_slow.tsv and _fast.tsv written"
+	@echo "views-arrival-reference: checks/release_1.6_arrival_slow.tsv and _fast.tsv written"
 
 VIEWS_SELFTEST = $(CURDIR)/build/views-check/selftest
 views-check-selftest: views
@@ -217,16 +236,20 @@ doc-tables: $(VIEWS_DIR)/sdp_top_slow.lib $(VIEWS_DIR)/sdp_top_fast.lib $(LAYOUT
 	python3 scripts/latency_table.py --run "$$run" --views $(VIEWS_DIR) \
 	  $(DOC_TABLES_DIR)/latency_slow.txt $(DOC_TABLES_DIR)/latency_fast.txt doc/clock_latency.rst
 
-# Port-register insertion on clk and cfg_clk against release 1.4's own table, and each SRAM's clock offset
-# against its window in the specification, one corner a session. A top level built for release 1.4 balances
+# Port-register insertion on clk and cfg_clk against release 1.6's own table, and each SRAM's clock offset
+# against its window in the specification, one corner a session. A top level built for release 1.6 balances
 # its trees to that insertion.
 CLOCK_ARRIVALS_DIR = $(CURDIR)/build/checks/clock_arrivals
+CLOCK_ARRIVALS_REFERENCE ?= checks/release_1.6_clock_arrivals.txt
+# final, or tree for the tree stage's database before repair
+CLOCK_ARRIVALS_STAGE ?= final
 .PHONY: check-clock-arrivals check-clock-arrivals-selftest clock-arrivals-reference
 define measure_clock_arrivals
 	@mkdir -p $(CLOCK_ARRIVALS_DIR)
 	@rm -f $(CLOCK_ARRIVALS_DIR)/slow.txt $(CLOCK_ARRIVALS_DIR)/fast.txt $(CLOCK_ARRIVALS_DIR)/arrivals.txt
 	@for corner in slow fast; do \
-	  VIEW_CORNER=$$corner ARRIVALS_OUT=$(CLOCK_ARRIVALS_DIR)/$$corner.txt $(LAYOUT_TOOL) $(LAYOUT_LOG_OPTION) \
+	  VIEW_CORNER=$$corner CLOCK_ARRIVALS_STAGE=$(CLOCK_ARRIVALS_STAGE) ARRIVALS_OUT=$(CLOCK_ARRIVALS_DIR)/$$corner.txt \
+	    $(LAYOUT_TOOL) $(LAYOUT_LOG_OPTION) \
 	    $(CLOCK_ARRIVALS_DIR)/$$corner.log checks/clock_arrivals.tcl > /dev/null \
 	    || { tail -3 $(CLOCK_ARRIVALS_DIR)/$$corner.log; echo "$@ FAIL"; exit 1; }; \
 	done
@@ -367,7 +390,7 @@ metal-eco-selftest: $(ECO_DIR)/final.gds
 	else echo "rules short failed on another line (log $(ECO_SELFTEST)/short.log)"; status=1; fi; \
 	if [ $$status = 0 ]; then echo "metal-eco-selftest PASS"; else echo "metal-eco-selftest FAIL"; exit 1; fi
 
-# Sign-off of the ECO's layout against its start, and the clock arrivals against release 1.4's table. The record
+# Sign-off of the ECO's layout against its start, and the clock arrivals against release 1.6's table. The record
 # check wants the configuration's own rows in runs/signoff.csv, which a first run writes with
 # ECO_SIGNOFF_OPTIONS=--record.
 metal-eco-signoff: $(ECO_DIR)/final.gds

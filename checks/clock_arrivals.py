@@ -1,7 +1,7 @@
 import sys
 
 # The top level balances its trees to the port registers' insertion, so each of least, mean and latest stays
-# within this much of release 1.4's own, on clk and on cfg_clk at either corner.
+# within this much of the reference table's, on clk and on cfg_clk at either corner.
 TOLERANCE_PS = 5.0
 
 # Beihai-SDP specification, section SRAM clock windows: ps from the mean of the lane registers
@@ -81,6 +81,6 @@ for (corner, name), (kind, offset) in sorted(srams.items()):
                                                        "ok" if ok else "FAIL"))
 
 if failures:
-    fail("%d figures outside release 1.4's insertion or the SRAM windows" % failures)
-print("CLOCK ARRIVALS PASS: port insertion on clk and cfg_clk within %.0f ps of release 1.4's, SRAM clocks in "
+    fail("%d figures outside the reference insertion or the SRAM windows" % failures)
+print("CLOCK ARRIVALS PASS: port insertion on clk and cfg_clk within %.0f ps of the reference, SRAM clocks in "
       "their windows" % TOLERANCE_PS)

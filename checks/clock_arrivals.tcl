@@ -1,10 +1,17 @@
 source [file join [file dirname [info script]] .. flow setup.tcl]
-read_stage final
+# the final layout's extraction, or the tree stage's database before repair on its own estimate
+set stage [expr {[info exists ::env(CLOCK_ARRIVALS_STAGE)] ? $::env(CLOCK_ARRIVALS_STAGE) : "final"}]
+read_stage $stage
 set ::clock_tree_built 1
 set ::writing_views 1
 read_constraints
 set corner $::env(VIEW_CORNER)
-read_spef -corner $corner $layout/final.spef
+if {$stage eq "final"} {
+  read_spef -corner $corner $layout/final.spef
+} else {
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+}
 
 # as in the views, the block's OCV derates are removed and the clock port sees an ideal edge
 unset_timing_derate

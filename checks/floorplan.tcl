@@ -195,7 +195,7 @@ foreach row [$block getRows] {
 }
 set tree_built 0
 foreach inst [$block getInsts] {
-  if {[string match clkbuf_* [$inst getName]]} {
+  if {[regexp {^(clkbuf_|clock_root)} [$inst getName]]} {
     set tree_built 1
     break
   }

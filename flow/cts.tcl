@@ -30,43 +30,65 @@ foreach inst [$block getInsts] {
 set sram_clock_gates_by_name [dict create {*}[concat {*}[lmap gate [dict values $sram_clock_gates] {list [$gate getName] 1}]]]
 set sram_names [lmap inst [dict keys $sram_clock_pins] {get_full_name [get_cells [$inst getName]]}]
 
-# The RTL instantiates every clock gate at the smallest size. A gate that drives a cluster of registers through
-# a buffer of its own takes its tap a level higher in the tree, and with some three hundred gates that loaded the
-# upper levels and made the whole tree later. Each gate is sized here by the registers behind it, so that most
-# gates drive their cluster directly.
-set clock_gate_steps {4 ICGx1_ASAP7_75t_L 10 ICGx2_ASAP7_75t_L 16 ICGx3_ASAP7_75t_L 24 ICGx4_ASAP7_75t_L
-                      1000000 ICGx5_ASAP7_75t_L}
-set sized_gates [dict create]
-foreach inst [$block getInsts] {
-  if {![string match ICG* [[$inst getMaster] getName]] || [dict exists $sram_clock_gates_by_name [$inst getName]]} {
-    continue
-  }
-  set sinks 0
-  foreach pin [[[$inst findITerm GCLK] getNet] getITerms] {
-    if {[$pin isInputSignal]} {
-      incr sinks
-    }
-  }
-  foreach {limit size} $clock_gate_steps {
-    if {$sinks <= $limit} {
+# cfg_clk keeps release 1.5's tree. The builder gives cfg_clk another tree when clk is left out of its run, so it
+# runs on both clocks with release 1.5's gate sizes, and its tree of clk is taken out again.
+set release_1_5_gate_steps {4 ICGx1_ASAP7_75t_L 10 ICGx2_ASAP7_75t_L 16 ICGx3_ASAP7_75t_L 24 ICGx4_ASAP7_75t_L
+                            1000000 ICGx5_ASAP7_75t_L}
+proc size_by_count {inst count steps} {
+  foreach {limit size} $steps {
+    if {$count <= $limit} {
       break
     }
   }
   if {$size ne [[$inst getMaster] getName]} {
     replace_cell $inst $size
-    dict incr sized_gates $size
   }
 }
-puts "clock gates sized by their registers: $sized_gates"
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]] && ![dict exists $sram_clock_gates_by_name [$inst getName]]} {
+    size_by_count $inst [llength [lsearch -all [lmap pin [[[$inst findITerm GCLK] getNet] getITerms] {$pin isInputSignal}] 1]] \
+      $release_1_5_gate_steps
+  }
+}
 detailed_placement
-
-# One tree a clock from its port on the south edge. The clock pins' limit is 60 ps at the typical corner;
-# the tree is built under it at the slow one, and leaves of 32 pins keep wide gated clusters under it too.
-# The builder takes its slew aim from the bounds above. The constraints' clock-path limit applies only once the
-# tree is built: with it, the builder built another tree on the same placement, with 1,007 buffers for 646 and
-# the port registers' insertion 25 ps earlier at SS (layout route-37). The slew round below holds every pin of
-# the network to the aim.
 clock_tree_synthesis -sink_clustering_size 32 {*}$::env(CLOCK_TREE_BOUNDS)
+set builder_buffers {}
+set queue [list [[$block findBTerm clk] getNet]]
+while {[llength $queue]} {
+  set net [lindex $queue 0]
+  set queue [lrange $queue 1 end]
+  foreach pin [$net getITerms] {
+    set inst [$pin getInst]
+    set master [[$inst getMaster] getName]
+    if {![$pin isInputSignal]} {
+      continue
+    } elseif {[string match BUF* $master]} {
+      lappend builder_buffers [$inst getName]
+      lappend queue [[$inst findITerm Y] getNet]
+    } elseif {[string match ICG* $master]} {
+      lappend queue [[$inst findITerm GCLK] getNet]
+    }
+  }
+}
+if {![llength $builder_buffers]} {
+  error "the builder made no tree of clk"
+}
+remove_buffers {*}$builder_buffers
+puts "builder's tree of clk taken out: [llength $builder_buffers] buffers"
+
+# clk: every level of the structure placed by query from the sinks. A gate that drives its registers directly
+# is sized by their count, and a gate with leaves by the number of its leaves.
+source [file join [file dirname [info script]] clock_structure.tcl]
+foreach pin $small_gate_pins {
+  set gate [$pin getInst]
+  size_by_count $gate [llength [register_pins [[$gate findITerm GCLK] getNet]]] \
+    {4 ICGx1_ASAP7_75t_L 10 ICGx2_ASAP7_75t_L 16 ICGx3_ASAP7_75t_L 1000000 ICGx4_ASAP7_75t_L}
+}
+foreach gate $large_gates {
+  size_by_count $gate [llength [[[$gate findITerm GCLK] getNet] getITerms]] {3 ICGx2_ASAP7_75t_L 5 ICGx3_ASAP7_75t_L \
+    1000000 ICGx4_ASAP7_75t_L}
+}
+detailed_placement
 estimate_parasitics -placement
 
 # arrivals at the slow corner are late ones, at the fast corner early ones
@@ -112,165 +134,223 @@ proc lane_register_clocks {inst} {
   }]
 }
 
-# nets of the core tree ahead of every clock gate, and their buffers
-set tree_nets {}
-set tree_buffers {}
-set leaf_buffers {}
-set queue [list [[$block findBTerm clk] getNet]]
-while {[llength $queue]} {
-  set net [lindex $queue 0]
-  set queue [lrange $queue 1 end]
-  dict set tree_nets $net 1
-  foreach pin [$net getITerms] {
-    if {![$pin isInputSignal]} {
-      continue
+# the cell of the structure above a pin of the clock network whose name matches the pattern
+proc structure_cell {iterm pattern} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
     }
-    set inst [$pin getInst]
-    set master [[$inst getMaster] getName]
-    if {[regexp {^(BUF|INV)} $master] && [$pin getMTerm] ne "NULL" && [[$pin getMTerm] getName] eq "A"} {
-      set output [[$inst findITerm Y] getNet]
-      if {$output ne "NULL" && ![dict exists $tree_nets $output]} {
-        lappend queue $output
-        dict set tree_buffers $inst $output
+    set inst [$driver getInst]
+    if {[string match $pattern [$inst getName]]} {
+      return $inst
+    }
+    set input [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]
+    set net [[$inst findITerm $input] getNet]
+  }
+  return ""
+}
+
+# Trim: each cell from the drivers down takes the size that brings its registers' mean arrival nearest the
+# mean of all the registers of clk at SS and FF, with every pin of its input and output nets under the slew aim.
+# Drivers and the gates on the taps go first, then the gates and fanout buffers below them, then the leaves and
+# the gates that drive their registers. The gates above ICGx5 load their driver nearly three times as much, so
+# the trim leaves them to the slew round. Registers behind the write data's delay buffers are not counted.
+proc registers_below {inst} {
+  set pins {}
+  set queue [list [[$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "GCLK" : "Y"}]] getNet]]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach pin [$net getITerms] {
+      if {![$pin isInputSignal]} {
+        continue
       }
-    } elseif {[regexp {^SDFH|^DFF} $master]} {
-      set driver [$net getFirstOutput]
-      if {$driver ne "NULL"} {
-        dict set leaf_buffers [$driver getInst] $net
+      set master [[[$pin getInst] getMaster] getName]
+      if {[regexp {^(SDFH|DFF)} $master]} {
+        lappend pins [get_pins [$pin getName]]
+      } elseif {[string match ICG* $master]} {
+        lappend queue [[[$pin getInst] findITerm GCLK] getNet]
+      } elseif {[regexp {^BUF} $master] && ![string match load_clock_delay* [[$pin getInst] getName]]} {
+        lappend queue [[[$pin getInst] findITerm Y] getNet]
       }
     }
   }
+  return $pins
 }
-puts "core tree: [dict size $tree_nets] nets ahead of the clock gates, [dict size $leaf_buffers] leaf buffers"
-
-# Each SRAM's clock gate is placed beside its clock pin and fed from the input of a buffer of the core tree near
-# it. The index SRAMs take the edge with their lane registers, since an early clock there comes off the probe
-# loop. The value SRAMs take it 24 ps early at the fast corner, the middle of their window (specification,
-# section SRAM clock windows): all their inputs need 50 ps of hold, and their input and read paths have
-# over 400 ps of setup slack to give. At 20 ps, the gates came 14 to 19 ps early and the inputs took 77 hold
-# cells (layout route-27).
-# An SRAM clock pin loads about 25 fF, which ICGx5 drives in about 65 ps at the slow corner, so each gate takes
-# the feed and size nearest its target among those that keep the edge under the aim. A gate loads its feed, and
-# moving it moves the registers below: with lane 0's index gate off release 1.4's feed, the dispatcher's entry
-# registers came 7 ps earlier (layout route-39). A feed other than release 1.4's therefore costs 4 ps.
-source [file join [file dirname [info script]] sram_feeds.tcl]
-set new_feed_cost 4.0
-set sram_early {fakeram_256x64 0.0 fakeram7_256x32 24.0}
-set clock_gate_sizes {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L
-                      ICGx5p33DC_ASAP7_75t_L ICGx6p67DC_ASAP7_75t_L ICGx8DC_ASAP7_75t_L}
-set clock_slew_aim 50.0
-# a first guess of a gate's delay from its clock input to the SRAM's pin, at the fast corner
-set gate_delay_fast 27.0
+proc trim_sizes {master} {
+  if {[string match ICG* $master]} {
+    return [lrange $::clock_gate_sizes 0 4]
+  }
+  regexp {_ASAP7_75t_(\w+)$} $master -> flavour
+  set sizes [lmap size {4 6f 8 10 12 12f 16f 24} {format BUFx%s_ASAP7_75t_%s $size $flavour}]
+  return [lmap size $sizes {expr {[[ord::get_db] findMaster $size] eq "NULL" ? [continue] : $size}}]
+}
+proc output_pins {inst} {
+  set output [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "GCLK" : "Y"}]]
+  return [lmap pin [[$output getNet] getITerms] {get_pins [$pin getName]}]
+}
+proc trim {cells target_slow target_fast} {
+  set changed 0
+  foreach inst $cells {
+    set registers [registers_below $inst]
+    if {![llength $registers]} {
+      continue
+    }
+    set input [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
+    set pins [concat [output_pins $inst] [lmap pin [[$input getNet] getITerms] {get_pins [$pin getName]}]]
+    set start [[$inst getMaster] getName]
+    set best ""
+    foreach size [trim_sizes $start] {
+      replace_cell $inst $size
+      set cost [expr {abs([mean_arrival $registers slow] - $target_slow) + abs([mean_arrival $registers fast] - $target_fast)}]
+      if {[edge $pins] > $::clock_slew_aim} {
+        set cost [expr {1000.0 + $cost}]
+      }
+      if {$best eq "" || $cost < [lindex $best 0]} {
+        set best [list $cost $size]
+      }
+    }
+    replace_cell $inst [lindex $best 1]
+    incr changed [expr {[lindex $best 1] ne $start}]
+  }
+  return $changed
+}
+proc trim_levels {} {
+  set levels {drivers {} gates {} leaves {}}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {[dict exists $::sram_clock_gates_by_name $name]} {
+      continue
+    }
+    if {[string match clock_driver_* $name] || $name in $::wide_gate_names} {
+      dict lappend levels drivers $inst
+    } elseif {[regexp {^clock_(fanout|gate_fanout)} $name] || $name in $::large_gate_names} {
+      dict lappend levels gates $inst
+    } elseif {[string match clock_leaf_* $name] || [string match ICG* $master]} {
+      dict lappend levels leaves $inst
+    }
+  }
+  set registers [registers_below $::clock_root]
+  set target_slow [mean_arrival $registers slow]
+  set target_fast [mean_arrival $registers fast]
+  set changed 0
+  foreach level {drivers gates leaves} {
+    incr changed [trim [dict get $levels $level] $target_slow $target_fast]
+  }
+  set spread_slow [lmap pin $registers {clock_arrival $pin slow}]
+  puts [format "clock trim: %d cells resized, registers %.1f ps mean at SS and %.1f ps at FF, %.1f to %.1f ps at SS" \
+    $changed $target_slow $target_fast [tcl::mathfunc::min {*}$spread_slow] [tcl::mathfunc::max {*}$spread_slow]]
+}
+set large_gate_names [lmap gate $large_gates {$gate getName}]
+set wide_gate_names [lmap gate $wide_gates {$gate getName}]
 proc edge {pins} {
   return [tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin slew_max}]]
 }
-proc sram_offset {pin target_slow target_fast} {
-  return [expr {abs([clock_arrival $pin slow] - $target_slow) + abs([clock_arrival $pin fast] - $target_fast)}]
+set clock_gate_sizes {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L
+                      ICGx5p33DC_ASAP7_75t_L ICGx6p67DC_ASAP7_75t_L ICGx8DC_ASAP7_75t_L}
+set clock_slew_aim 50.0
+trim_levels
+
+# loads and edges of the trunk, the taps and the drivers on the tree stage's estimate
+foreach inst [$block getInsts] {
+  if {[regexp {^clock_(root|tap|driver|fanout|gate_fanout)} [$inst getName]]} {
+    set net [get_nets [[[$inst findITerm Y] getNet] getName]]
+    puts [format "structure %-22s %s %3d loads, %5.1f fF, edge %4.1f ps slow" [$inst getName] \
+      [[$inst getMaster] getName] [expr {[llength [[[$inst findITerm Y] getNet] getITerms]] - 1}] \
+      [get_property $net capacitance] [get_property [get_pins [[$inst findITerm Y] getName]] slew_max]]
+  }
 }
+
+# Each SRAM's clock gate is placed beside its clock pin and fed from its own lane's branch. The index SRAM's
+# gate hangs on the driver that feeds most of its loop registers, beside their gates and fanout buffers, and
+# so takes the edge with them, since an early clock there comes off the probe loop. The value SRAM's gate
+# hangs a level above, on that driver's tap, for its window 30 to 60 ps early at SS (specification, section
+# SRAM clock windows). An SRAM clock pin loads about 25 fF, so a buffer beside the pin takes the edge, and the
+# gate and buffer sizes trim the arrival to the middle of the window at SS and at FF, each offset counted against
+# the window's half width, the gate in RVT too where LVT is early.
+set sram_aims {fakeram_256x64 {-1.2 3.2 13.2 7.6} fakeram7_256x32 {-46.0 -23.2 15.6 9.3}}
+# the offset from the target at each corner as a share of the window's half width
+proc sram_offset {pin target_slow target_fast half_slow half_fast} {
+  return [expr {abs([clock_arrival $pin slow] - $target_slow) / $half_slow + \
+    abs([clock_arrival $pin fast] - $target_fast) / $half_fast}]
+}
+# the sizes of an sram's gate and pin buffer that bring its clock nearest its target
+proc size_sram_clock {inst} {
+  set gate [dict get $::sram_clock_gates $inst]
+  set sram_buffer [dict get $::sram_buffers $inst]
+  set feed [dict get $::sram_feeds $inst]
+  set sram_pin [get_pins [[dict get $::sram_clock_pins $inst] getName]]
+  set lane_clocks [lane_register_clocks $inst]
+  set lane_slow [mean_arrival $lane_clocks slow]
+  set lane_fast [mean_arrival $lane_clocks fast]
+  lassign [dict get $::sram_aims [[$inst getMaster] getName]] aim_slow aim_fast half_slow half_fast
+  set target_slow [expr {$lane_slow + $aim_slow}]
+  set target_fast [expr {$lane_fast + $aim_fast}]
+  set gate_output [get_pins [[$gate findITerm GCLK] getName]]
+  set feed_pins [lmap term [[[$feed findITerm Y] getNet] getITerms] {get_pins [$term getName]}]
+  set buffer_output [get_pins -of_objects [get_cells [$sram_buffer getName]] -filter "direction == output"]
+  set best ""
+  foreach size [concat $::clock_gate_sizes {ICGx1_ASAP7_75t_R ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R
+                                             ICGx5_ASAP7_75t_R}] {
+    replace_cell $gate $size
+    foreach buffer_size {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx6f_ASAP7_75t_L
+                         BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} {
+      replace_cell $sram_buffer $buffer_size
+      set offset [sram_offset $sram_pin $target_slow $target_fast $half_slow $half_fast]
+      set slew [edge [concat [list $sram_pin $gate_output $buffer_output] $feed_pins]]
+      set cost [expr {$slew > $::clock_slew_aim ? 1000.0 + $slew : $offset}]
+      if {$best eq "" || $cost < [lindex $best 0]} {
+        set best [list $cost $size $buffer_size]
+      }
+    }
+  }
+  lassign $best cost size buffer_size
+  replace_cell $gate $size
+  replace_cell $sram_buffer $buffer_size
+  puts [format "%s: %d lane registers at %.1f ps fast, target %.1f ps, gate %s on %s, %s and %s beside the pin, offset %.1f and %.1f ps, edge %.1f ps slow" \
+    [$inst getName] [llength $lane_clocks] $lane_fast $target_fast [$gate getName] [$feed getName] $size $buffer_size \
+    [expr {[clock_arrival $sram_pin slow] - $target_slow}] [expr {[clock_arrival $sram_pin fast] - $target_fast}] \
+    [get_property $sram_pin slew_max]]
+}
+set sram_feeds {}
+set sram_buffers {}
 foreach inst [dict keys $sram_clock_pins] {
   set pin [dict get $sram_clock_pins $inst]
   set gate [dict get $sram_clock_gates $inst]
   set sram_pin [get_pins [$pin getName]]
   set lane_clocks [lane_register_clocks $inst]
-  set lane_slow [mean_arrival $lane_clocks slow]
-  set lane_fast [mean_arrival $lane_clocks fast]
-  set early [dict get $sram_early [[$inst getMaster] getName]]
-  set target_fast [expr {$lane_fast - $early}]
-  set target_slow [expr {$lane_slow - $early * $lane_slow / $lane_fast}]
+
+  set votes {}
+  foreach clock $lane_clocks {
+    set driver [structure_cell [$block findITerm [get_full_name $clock]] clock_driver_*]
+    if {$driver ne ""} {
+      dict incr votes $driver
+    }
+  }
+  if {![dict size $votes]} {
+    error "no driver of the clock structure feeds the loop registers of [$inst getName]"
+  }
+  set feed [lindex [lsort -integer -decreasing -stride 2 -index 1 $votes] 0]
+  if {[[$inst getMaster] getName] eq "fakeram7_256x32"} {
+    set feed [structure_cell [$feed findITerm A] clock_tap_*]
+  }
+
   set pin_box [$pin getBBox]
   set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
   set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
   $gate setLocation $pin_x [expr {$pin_y - [dbu 1.0]}]
   $gate setPlacementStatus PLACED
-
-  # Feeds: the input nets of the core tree's buffers near the pin and of their drivers, ranked by their
-  # arrival at the fast corner plus the gate's delay and by distance. The best few are tried with every size.
-  set candidates {}
-  dict for {tree_buffer tree_net} $tree_buffers {
-    set box [$tree_buffer getBBox]
-    set distance [microns [expr {abs([$box xMin] - $pin_x) + abs([$box yMin] - $pin_y)}]]
-    if {$distance > 40.0} {
-      continue
-    }
-    # the buffer's input net, and the net a level up, which also reaches the buffer
-    set feeds [list $tree_buffer]
-    set parent [[[$tree_buffer findITerm A] getNet] getFirstOutput]
-    if {$parent ne "NULL" && [dict exists $tree_buffers [$parent getInst]]} {
-      lappend feeds [$parent getInst]
-    }
-    foreach feed $feeds {
-      set feed_arrival [clock_arrival [get_pins [[$feed findITerm A] getName]] fast]
-      # half a picosecond a micron keeps the gate's clock wire short
-      set cost [expr {abs($feed_arrival + $gate_delay_fast - $target_fast) + 0.5 * $distance}]
-      lappend candidates [list $cost $feed]
-    }
-  }
-  set candidates [lsort -unique -index 1 $candidates]
-  if {![llength $candidates]} {
-    error "no buffer of the core tree within 40 um of [$inst getName]"
-  }
-  set gate_clock [$gate findITerm CLK]
-  set feeds [lmap candidate [lrange [lsort -real -index 0 $candidates] 0 7] {lindex $candidate 1}]
-  set old_feed [$block findInst [dict get $release_1_4_feeds [string map {\\ {}} [$inst getName]]]]
-  if {$old_feed eq "NULL"} {
-    error "release 1.4's feed of [$inst getName] is not in the tree"
-  }
-  set feeds [concat [list $old_feed] [lsearch -all -inline -not -exact $feeds $old_feed]]
-  set gate_output [get_pins [[$gate findITerm GCLK] getName]]
-  set best ""
-  foreach tree_buffer $feeds {
-    $gate_clock connect [[$tree_buffer findITerm A] getNet]
-    estimate_parasitics -placement
-    foreach size $clock_gate_sizes {
-      replace_cell $gate $size
-      set offset [sram_offset $sram_pin $target_slow $target_fast]
-      set slew [edge [list $sram_pin $gate_output]]
-      set cost [expr {($slew > $clock_slew_aim ? 1000.0 + $slew : $offset) + ($tree_buffer eq $old_feed ? 0.0 : $new_feed_cost)}]
-      if {$best eq "" || $cost < [lindex $best 0]} {
-        set best [list $cost $tree_buffer $size ""]
-      }
-    }
-    $gate_clock disconnect
-  }
-
-  # The larger gates no longer trim the arrival, so where none comes within 3 ps a buffer beside the pin
-  # takes the edge, and the gate and buffer sizes trim.
-  if {[lindex $best 0] > 3.0} {
-    set sram_buffer [insert_buffer -buffer_cell BUFx8_ASAP7_75t_R -load_pins [list $sram_pin] \
-      -location [list [microns $pin_x] [microns [expr {$pin_y + [dbu 1.0]}]]] -buffer_name sram_clock_buffer \
-      -net_name sram_clock]
-    set buffer_output [get_pins -of_objects [get_cells [$sram_buffer getName]] -filter "direction == output"]
-    foreach tree_buffer [lrange $feeds 0 5] {
-      $gate_clock connect [[$tree_buffer findITerm A] getNet]
-      foreach size [lrange $clock_gate_sizes 0 4] {
-        replace_cell $gate $size
-        foreach buffer_size {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R} {
-          replace_cell $sram_buffer $buffer_size
-          estimate_parasitics -placement
-          set offset [sram_offset $sram_pin $target_slow $target_fast]
-          set slew [edge [list $sram_pin $gate_output $buffer_output]]
-          set cost [expr {($slew > $clock_slew_aim ? 1000.0 + $slew : $offset) + ($tree_buffer eq $old_feed ? 0.0 : $new_feed_cost)}]
-          if {$cost < [lindex $best 0]} {
-            set best [list $cost $tree_buffer $size $buffer_size]
-          }
-        }
-      }
-      $gate_clock disconnect
-    }
-    if {[lindex $best 3] eq ""} {
-      remove_buffers $sram_buffer
-    } else {
-      replace_cell $sram_buffer [lindex $best 3]
-    }
-  }
-  lassign $best cost tree_buffer size buffer_size
-  $gate_clock connect [[$tree_buffer findITerm A] getNet]
-  replace_cell $gate $size
+  [$gate findITerm CLK] connect [[$feed findITerm Y] getNet]
+  set sram_buffer [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -load_pins [list $sram_pin] \
+    -location [list [microns $pin_x] [microns [expr {$pin_y + [dbu 1.0]}]]] -buffer_name sram_clock_buffer \
+    -net_name sram_clock]
+  dict set sram_feeds $inst $feed
+  dict set sram_buffers $inst $sram_buffer
   estimate_parasitics -placement
-  puts [format "%s: %d lane registers at %.1f ps fast, target %.1f ps, gate %s fed at the input of %s, %s%s, offset %.1f ps, edge %.1f ps slow" \
-    [$inst getName] [llength $lane_clocks] $lane_fast $target_fast [$gate getName] [$tree_buffer getName] $size \
-    [expr {$buffer_size eq "" ? "" : " and $buffer_size beside the pin"}] [sram_offset $sram_pin $target_slow $target_fast] \
-    [get_property $sram_pin slew_max]]
+  size_sram_clock $inst
 }
 detailed_placement
 estimate_parasitics -placement
@@ -297,11 +377,9 @@ set delay_steps {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4_
 set load_delay_buffers 0
 set worst_before ""
 
-# The write-data registers are port registers of the load bus, so their delay is also bounded at the slow
-# corner by the port-register skew that the specification allows, 30 ps from the mean, less 2 ps for
-# sign-off's extraction. Unbounded, one of them sat 46.1 ps after the mean at sign-off (layout route-28), and
-# with a first stage let past the bound 36.8 ps (route-31).
-set port_skew_aim 28.0
+# The write-data registers are port registers of the load bus, so their delay is bounded at the slow corner by
+# the port-register skew that the specification allows (section Write-data clock). Unbounded, one of them sat
+# 46.1 ps after the mean at sign-off (layout route-28).
 set port_clock_pins {}
 foreach path [find_timing_paths -from [get_ports {qry_* ld_* sc_tready}] -path_delay max -group_path_count 100000 \
                 -endpoint_path_count 1] {
@@ -313,22 +391,8 @@ foreach path [find_timing_paths -to [get_ports {qry_tready ld_tready sc_tvalid s
 }
 set port_mean_slow [mean_arrival [lsort -unique $port_clock_pins] slow]
 
-# The latest port register is also held to release 1.4's latest at the slow corner plus the 5 ps that the
-# clock-arrival check allows, less the 2 ps, since a drop-in's top balances to that table. Re-fed index SRAMs
-# can come later within their window, and the write data's delay would follow them past it. The tree's
-# estimate here reads later than sign-off's extraction, so the bound is taken from the table's mean.
-set reference [open $::env(CLOCK_ARRIVALS_REFERENCE)]
-set latest_after_mean ""
-foreach line [split [read $reference] "\n"] {
-  if {[lindex $line 0] eq "ports" && [lindex $line 1] eq "slow"} {
-    set latest_after_mean [expr {[lindex $line 5] - [lindex $line 4] + 5.0 - 2.0}]
-  }
-}
-close $reference
-if {$latest_after_mean eq ""} {
-  error "no port-register line at the slow corner in $::env(CLOCK_ARRIVALS_REFERENCE)"
-}
-set write_latest [expr {$port_mean_slow + min($port_skew_aim, $latest_after_mean)}]
+set write_data_after_mean 28.0
+set write_latest [expr {$port_mean_slow + $write_data_after_mean}]
 proc latest_arrival {pins corner} {
   set latest 0.0
   foreach pin $pins {
@@ -525,6 +589,15 @@ foreach round {1 2 3 4 5 6} {
   detailed_placement
   estimate_parasitics -placement
 }
+# The last trim: the write-data delays, the spares and the slew round moved the arrivals, so the structure and
+# the SRAM clocks are trimmed again. The write-data registers stay out of every mean, being late on purpose.
+trim_levels
+foreach inst [dict keys $sram_clock_pins] {
+  size_sram_clock $inst
+}
+detailed_placement
+estimate_parasitics -placement
+
 set worst_by_class {}
 dict for {inst net} [clock_network_drivers] {
   set class [expr {[string match ICG* [[$inst getMaster] getName]] ? "gate" : "buffer"}]
@@ -593,6 +666,7 @@ proc report_sram_input_hold {aim} {
   }
 }
 report_sram_input_hold 5.0
+write_db $layout/tree.odb
 
 # Setup and hold at both corners. Hold is repaired to just under zero, which keeps out the router's own
 # padding of narrowly met endpoints: the routed layout is repaired again on its extracted wires.

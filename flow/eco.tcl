@@ -23,13 +23,16 @@ report_worst_slack -min -digits 1
 
 # SLVT only where a path needs it. Synthesis and the repairs pick SLVT freely, and it leaks several times more
 # than LVT. A cell whose output keeps more than 40 ps of setup slack at SS becomes its LVT twin, which has the
-# same footprint and pins, so no wire moves. Where a path then falls below 10 ps (or below its slack before, if
-# less), its swapped cells go back to SLVT.
+# same footprint and pins, so no wire moves. Where a path then falls below the floor (or below its slack before,
+# if less), its swapped cells go back to SLVT.
 proc worst_setup_path {} {
   return [lindex [find_timing_paths -path_delay max -group_path_count 1] 0]
 }
 set slvt_keep 40.0
-set slvt_floor [expr {min(10.0, [get_property [worst_setup_path] slack])}]
+# The floor keeps the sign-off target of +33.2 ps at SS at 1.1 GHz. Sign-off has read the worst setup 4.7 to
+# 13.0 ps above the flow's extraction (layouts route-41 and route-43 to route-49), so the floor is the target
+# less the smallest of those, with 3.5 ps to spare.
+set slvt_floor [expr {min(32.0, [get_property [worst_setup_path] slack])}]
 set slvt_swapped {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
@@ -80,9 +83,10 @@ puts "eco: [expr {[dict size $slvt_swapped] + $slvt_restored}] SLVT cells above 
 report_vt_mix
 report_worst_slack -max -digits 1
 
-# The routed layout's hold is repaired to 5 ps above the limit. On layout route-3, sign-off's extraction
-# read hold at most 3.5 ps worse than the flow's at any endpoint. The 5 ps go on the hold uncertainty for
-# this repair alone, and the margin just under zero keeps out the router's own padding, as in earlier stages.
+# The routed layout's hold is repaired to 7 ps above the limit: the sign-off target of +3.1 ps at FF and the
+# 3.5 ps by which sign-off's extraction has read hold below the flow's at an endpoint (specification, section
+# Hold repair). The 7 ps go on the hold uncertainty for this repair alone, and the margin just under zero
+# keeps out the router's own padding, as in earlier stages.
 set locations {}
 foreach inst [$block getInsts] {
   set box [$inst getBBox]
@@ -100,19 +104,15 @@ repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # A top level may clock the registers that drive these inputs as early as the block's earliest register,
-# which is how make views-check reads the views. On layout route-16 it found the earliest register 21.1 ps
-# ahead of the mean arrival at FF, and the inputs of the core clock short of hold by up to 17.7 ps. They take
-# 25 ps more hold margin in this repair alone. On the gated tree of route-26 the earliest register sat 18.3 ps
-# ahead of the mean at FF and 36.1 ps at SS, and sc_tready, at 12 ps, missed hold at the top by 2.2 and 8.2 ps,
-# so it takes 20 ps. Its late path to the score stream's enables keeps 66 ps of setup at SS in the views.
-# The inputs on cfg_clk, the register port and scan_in[15], take that clock's spread at its port registers
-# (0.5 ps at FF, mean to earliest, on layout route-28) plus the 5 ps that the clock-arrival check lets a later
-# layout drift, rounded up to 6 ps. With release 1.2's top clocking, scan_in[15] kept 0.0 ps of hold.
-set_clock_uncertainty -hold 13 [all_clocks]
+# which is how make views-check reads the views. On the clock structure the earliest port register of clk sits
+# 8.5 ps ahead of the mean at SS and 5.9 ps at FF (layout route-45), so the core inputs, sc_tready among them,
+# take that spread plus the 5 ps that the clock-arrival check lets a later layout drift, rounded up to 14 ps,
+# in this repair alone. The inputs on cfg_clk, the register port and scan_in[15], take that clock's spread at
+# its port registers (0.5 ps at FF, mean to earliest, on layout route-28) plus the 5 ps, rounded up to 6 ps.
+set_clock_uncertainty -hold 15 [all_clocks]
 set core_data_inputs [get_ports {qry_tvalid qry_tdata* qry_tlast ld_tvalid ld_tdata* ld_tlast}]
 set core_chain_inputs [get_ports [lmap chain {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14} {format {scan_in[%d]} $chain}]]
-set_input_delay {*}[at_mean_arrival clk] -min -25 [concat $core_data_inputs $core_chain_inputs]
-set_input_delay {*}[at_mean_arrival clk] -min -20 [get_ports sc_tready]
+set_input_delay {*}[at_mean_arrival clk] -min -14 [concat $core_data_inputs $core_chain_inputs [get_ports sc_tready]]
 set_input_delay {*}[at_mean_arrival cfg_clk] -min -6 [get_ports {cfg_req cfg_write cfg_addr* cfg_wdata* scan_in[15]}]
 repair_hold -0.1
 read_sdc $::env(SDC)

@@ -22,7 +22,7 @@ unit_patterns = [
     ("score output", re.compile(r"^u_score_out\.")),
     ("register file and port", re.compile(r"^u_(regs|cfg_port|cfg_reset)\.")),
 ]
-clock_pattern = re.compile(r"^(clkbuf|sram_clock_buffer|load_clock_delay)")
+clock_pattern = re.compile(r"^(clkbuf|clock_|sram_clock_buffer|load_clock_delay)")
 spare_pattern = re.compile(r"^spare_(\d+)_")
 sram_names = {"u_index": "idx", "u_value": "val"}
 pin_units = [

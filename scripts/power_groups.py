@@ -12,7 +12,7 @@ REGISTER_CELL = re.compile(r"^(SDF|DFF)")
 GATE_CELL = re.compile(r"^ICG")
 SRAM_CELL = re.compile(r"^fakeram")
 PHYSICAL_CELL = re.compile(r"^(FILLER|TAPCELL|DECAP)")
-TREE_NAME = re.compile(r"^(clkbuf_|sram_clock_buffer|load_clock_delay|clock_gate_buffer)")
+TREE_NAME = re.compile(r"^(clkbuf_|clock_|sram_clock_buffer|load_clock_delay)")
 SPARE_NAME = re.compile(r"^spare_")
 UNITS = ["u_dispatch", "u_reduce", "u_score_out", "u_loader", "u_regs", "u_cfg_port"]
 
@@ -71,8 +71,9 @@ def read_figures(path):
 
 
 # The clock group is every clock gate cell and every other cell whose output Y drives a net that the layout
-# marks USE CLOCK or that a gate's output drives. On release 1.2 those are the tree's buffers, named clkbuf_*, sram_clock_buffer* and
-# load_clock_delay*, which drive every net with a register, gate or SRAM clock pin. The tree is also traced
+# marks USE CLOCK or that a gate's output drives. On release 1.6 those are the clock structure's buffers, named
+# clock_*, the builder's buffers of cfg_clk, named clkbuf_*, and sram_clock_buffer* and load_clock_delay*, which
+# drive every net with a register, gate or SRAM clock pin. The tree is also traced
 # from each buffer back to its clock port or to the clock gate above it.
 def read_clock_tree(path):
     try:
