@@ -16,7 +16,7 @@ CHECK_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 # every check on the final layout; each runs even when an earlier one fails
 checks:
 	@status=0; \
-	for check in xreset probe-loop vt floorplan scan wraps clock-arrivals pins clock-slew; do \
+	for check in xreset probe-loop vt floorplan scan wraps clock-arrivals pins clock-slew clock-structure; do \
 	  $(CHECK_MAKE) check-$$check XRESET_NETLIST=$(CHECK_LAYOUT_DIR)/final.v \
 	    LAYOUT=$(CHECK_LAYOUT_DIR)/final.def SCAN_NETLIST=$(CHECK_LAYOUT_DIR)/final.v \
 	    CLOCK_SLEW_NETLIST=$(CHECK_LAYOUT_DIR)/final.v CLOCK_SLEW_SPEF=$(CHECK_LAYOUT_DIR)/final.spef || status=1; \
@@ -25,7 +25,7 @@ checks:
 
 check-selftests:
 	@status=0; \
-	for check in xreset probe-loop vt floorplan spares scan wraps clock-arrivals pins regions clock-slew; do \
+	for check in xreset probe-loop vt floorplan spares scan wraps clock-arrivals pins regions clock-slew clock-structure; do \
 	  $(CHECK_MAKE) check-$$check-selftest || status=1; \
 	done; exit $$status
 
@@ -205,6 +205,59 @@ check-clock-slew-selftest:
 	else \
 	  echo "check-clock-slew-selftest FAIL (logs in $(CLOCK_SLEW_SELFTEST_OUT))"; \
 	fi; exit $$status
+
+# clock structure of a routed layout: cells from the clk port to each clock pin, and buffers that drive one
+# clock cell alone
+.PHONY: check-clock-structure check-clock-structure-selftest
+CLOCK_STRUCTURE_DEF ?= $(CHECK_LAYOUT_DIR)/final.def
+CLOCK_STRUCTURE_OUT ?= $(CHECK_DIR)/clock_structure
+CLOCK_STRUCTURE_LOG ?= $(CLOCK_STRUCTURE_OUT)/check.log
+
+check-clock-structure:
+	@mkdir -p $(dir $(CLOCK_STRUCTURE_LOG))
+	@python3 checks/clock_structure.py $(CLOCK_STRUCTURE_DEF) > $(CLOCK_STRUCTURE_LOG) 2>&1; \
+	status=$$?; \
+	cat $(CLOCK_STRUCTURE_LOG); \
+	if [ $$status = 0 ] && grep -q '^CLOCK STRUCTURE PASS' $(CLOCK_STRUCTURE_LOG); then \
+	  echo "check-clock-structure PASS ($(CLOCK_STRUCTURE_DEF))"; \
+	else \
+	  echo "check-clock-structure FAIL ($(CLOCK_STRUCTURE_DEF), log $(CLOCK_STRUCTURE_LOG))"; exit 1; \
+	fi
+
+# A clock_fanout_* buffer left with one clock-cell load must fail the fanout_one item, and three leaf buffers
+# chained must fail the depth item, each with a higher count on that line than the layout itself, which must
+# pass.
+check-clock-structure-selftest:
+	@mkdir -p $(CLOCK_STRUCTURE_OUT)/selftest
+	@status=0; \
+	out=$(CLOCK_STRUCTURE_OUT)/selftest; \
+	if $(CHECK_MAKE) check-clock-structure CLOCK_STRUCTURE_LOG=$$out/layout.log > $$out/layout.out 2>&1; then \
+	  echo "$(CLOCK_STRUCTURE_DEF): passes, as it must"; \
+	else \
+	  echo "$(CLOCK_STRUCTURE_DEF): FAILS, so the self-test FAILS"; grep -E '^FAIL|^Error' $$out/layout.log; status=1; \
+	fi; \
+	for case in fanout:fanout_one depth:depth; do \
+	  damage=$${case%%:*}; item=$${case#*:}; \
+	  rm -f $$out/$$damage.def $$out/$$damage.log; \
+	  python3 checks/damage.py clock_structure $(CLOCK_STRUCTURE_DEF) $$out/$$damage.def $$damage \
+	    || { status=1; continue; }; \
+	  before=$$(awk -v item=$$item '$$2 == item { print $$3 }' $$out/layout.log); \
+	  if $(CHECK_MAKE) check-clock-structure CLOCK_STRUCTURE_DEF=$$out/$$damage.def \
+	    CLOCK_STRUCTURE_LOG=$$out/$$damage.log > $$out/$$damage.out 2>&1; then \
+	    echo "$$damage damage: passed, so the self-test FAILS"; status=1; \
+	  elif awk -v item=$$item -v before=$${before:-0} '$$1 == "FAIL" && $$2 == item && $$3 > before { found = 1 } \
+	    END { exit !found }' $$out/$$damage.log; then \
+	    echo "$$damage damage fails: $$(grep "^FAIL $$item " $$out/$$damage.log)"; \
+	  else \
+	    echo "$$damage damage: failed without a higher count on $$item, so the self-test FAILS"; \
+	    grep -E '^FAIL|^Error' $$out/$$damage.log; status=1; \
+	  fi; \
+	done; \
+	if [ $$status = 0 ]; then \
+	  echo "check-clock-structure-selftest PASS"; \
+	else \
+	  echo "check-clock-structure-selftest FAIL (logs in $$out)"; exit 1; \
+	fi
 
 # threshold mix of the final netlist
 VT_NETLIST ?= $(CHECK_LAYOUT_DIR)/final.v

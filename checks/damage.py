@@ -2,6 +2,7 @@ import pathlib
 import re
 import shutil
 import sys
+from collections import Counter
 
 # Deliberately damaged copies of the checks' inputs, each made in the build folder. Every edit must find its
 # text exactly once, so a copy that is not damaged is never handed on.
@@ -148,12 +149,103 @@ def sram_gate(source, target, sram):
           f"to {smallest}")
 
 
+# A clock buffer left with one clock-cell load ("fanout"): every other load of a clock_fanout_* buffer moves
+# from its output net onto its input net. Three leaf buffers chained ("depth"): the second leaf's input moves
+# onto the first's output and the third's onto the second's, the first at the most common depth of the leaves.
+def clock_structure(source, target, kind):
+    if kind not in ("fanout", "depth"):
+        sys.exit(f"damage: clock_structure damage is fanout or depth, not {kind}")
+    text = pathlib.Path(source).read_text()
+    components = re.search(r"^COMPONENTS \d+ ;$(.*?)^END COMPONENTS$", text, re.M | re.S)
+    nets = re.search(r"^NETS \d+ ;$(.*?)^END NETS$", text, re.M | re.S)
+    if not components or not nets:
+        sys.exit("damage: no COMPONENTS or NETS section")
+    masters = dict(re.findall(r"^\s*- (\S+) (\S+)", components.group(1), re.M))
+
+    # connection list of every net, with its place in the text
+    connections = {}
+    spans = {}
+    net_of = {}
+    for match in re.finditer(r"^\s*- (\S+)((?:\s+\( \S+ \S+ \))*)", nets.group(1), re.M):
+        connections[match.group(1)] = re.findall(r"\( (\S+) (\S+) \)", match.group(2))
+        spans[match.group(1)] = (nets.start(1) + match.start(2), nets.start(1) + match.end(2))
+        for connection in connections[match.group(1)]:
+            net_of[connection] = match.group(1)
+
+    def clock_cell(instance, pin):
+        master = masters.get(instance, "")
+        return (pin == "A" and re.match(r"(BUF|INV|HB)", master)) or (pin == "CLK" and master.startswith("ICG"))
+
+    def loads(buffer):
+        return [connection for connection in connections[net_of[(buffer, "Y")]] if connection != (buffer, "Y")]
+
+    def cells_above(instance, pin):
+        count = 0
+        while True:
+            drivers = [(name, port) for name, port in connections[net_of[(instance, pin)]] if port in ("Y", "GCLK")]
+            if not drivers:
+                return count
+            instance, pin = drivers[0][0], "A" if drivers[0][1] == "Y" else "CLK"
+            count += not instance.startswith("load_clock_delay")
+
+    buffers = [name for name, master in masters.items() if re.match(r"(BUF|INV|HB)", master)
+               and (name, "A") in net_of and (name, "Y") in net_of]
+    if kind == "fanout":
+        for buffer in buffers:
+            if not buffer.startswith("clock_fanout_"):
+                continue
+            kept = [load for load in loads(buffer) if clock_cell(*load)]
+            if len(loads(buffer)) >= 2 and kept:
+                break
+        else:
+            sys.exit("damage: no clock_fanout_* buffer with several loads, one of them a clock cell")
+        moved = [load for load in loads(buffer) if load != kept[0]]
+        moves = [(load, net_of[(buffer, "A")]) for load in moved]
+        message = (f"{buffer} keeps {kept[0][0]} alone, {len(moved)} loads moved onto its input net "
+                   f"{net_of[(buffer, 'A')]}")
+    else:
+        leaves = [buffer for buffer in buffers if buffer.startswith("clock_leaf_")
+                  and all(masters.get(name, "").startswith(("SDFH", "DFF")) for name, _ in loads(buffer))]
+        above = {leaf: cells_above(leaf, "A") for leaf in leaves}
+        common = Counter(above.values()).most_common(1)
+        first = next((leaf for leaf in leaves if above[leaf] == common[0][0]), None) if common else None
+
+        # the second and third leaves come from nets that keep at least two loads
+        movable = [leaf for leaf in leaves if leaf != first and len(connections[net_of[(leaf, "A")]]) >= 4]
+        second = movable[0] if movable else None
+        third = next((leaf for leaf in movable if net_of[(leaf, "A")] != net_of[(second, "A")]), None)
+        if third is None:
+            sys.exit(f"damage: {len(leaves)} leaf buffers, too few to chain three")
+        moves = [((second, "A"), net_of[(first, "Y")]), ((third, "A"), net_of[(second, "Y")])]
+        depth = above[first] + 3
+        message = f"{first} > {second} > {third} chained, so registers sit {depth} cells from the port"
+
+    # each moved pin leaves its net's connection list and joins the other's
+    removed = {}
+    added = {}
+    for connection, net in moves:
+        removed.setdefault(net_of[connection], []).append(connection)
+        added.setdefault(net, []).append(connection)
+    for net in sorted(set(removed) | set(added), key=lambda net: -spans[net][0]):
+        begin, end = spans[net]
+        head = text[begin:end]
+        for instance, pin in removed.get(net, []):
+            head = replace_once(head, r" \( " + re.escape(instance) + " " + pin + r" \)", "",
+                                f"{instance} {pin} on net {net}")
+        head += "".join(f" ( {instance} {pin} )" for instance, pin in added.get(net, []))
+        text = text[:begin] + head + text[end:]
+    pathlib.Path(target).write_text(text)
+    print(f"damage: {target} has {message}")
+
+
 def main():
     commands = {"reset": (reset, 2), "slvt": (slvt, 2), "period": (period, 3), "layout": (layout, 2),
-                "scan": (scan, 2), "spares": (spares, 3), "sram_gate": (sram_gate, 3)}
+                "scan": (scan, 2), "spares": (spares, 3), "sram_gate": (sram_gate, 3),
+                "clock_structure": (clock_structure, 3)}
     if len(sys.argv) < 2 or sys.argv[1] not in commands or len(sys.argv) != commands[sys.argv[1]][1] + 2:
         sys.exit("usage: damage.py reset RTL_DIR OUT_DIR | slvt NETLIST OUT | period SDC_DIR OUT_DIR PS | "
-                 "layout DEF OUT | scan NETLIST OUT | spares DEF OUT CLUSTER | sram_gate NETLIST OUT SRAM")
+                 "layout DEF OUT | scan NETLIST OUT | spares DEF OUT CLUSTER | sram_gate NETLIST OUT SRAM | "
+                 "clock_structure DEF OUT fanout|depth")
     function, _ = commands[sys.argv[1]]
     function(*sys.argv[2:])
 
