@@ -8,8 +8,10 @@ review of the plan for release 1.1, which recovers area at four lanes, and
 B1 to B4 from the review of the plan for release 1.2, the 1.1 GHz grade,
 C1 to C4 from the review of the plan for release 1.3, the power recovery,
 D1 to D5 from the review of the plan for release 1.4 (see Release 1.4
-review), and E1 to E5 from the review of the plan for release 1.5, spare
-cells and clock edges (see Release 1.5 review).
+review), E1 to E5 from the review of the plan for release 1.5, spare cells
+and clock edges (see Release 1.5 review), and F1 to F6 from the review of the
+plan for release 1.6, a clock structure designed from the data flow (see
+Release 1.6 review).
 Every fix is part of
 Beihai-SDP specification and Beihai-SDP interface. Tests are runs of the
 top-level testbench, named by the plusargs with which the sign-off command
@@ -611,3 +613,109 @@ release 1.5 (run route-41), both of which gave SIGNOFF PASS.
      - Stated. Route-41 places 38,090 cells, of which 442 are spares and
        37,648 serve the function. The synthesized netlist has no spares.
 
+
+Release 1.6 review
+------------------
+
+Release 1.6 replaces the tree builder's tree of ``clk`` with a clock
+structure designed from the data flow, on release 1.5's frozen RTL,
+outline, pins, SRAM places and placement, as a footprint drop-in for
+release 1.5. Its plan was reviewed in three readings of the requirements
+and the plan, with the released project's scripts, checks and records, the
+kit's views and the sign-off command's notes for the facts, and the review
+found F1 to F6. Unless a row says otherwise, a result is that of sign-off
+runs signoff-30 (``sdp_1g1``) and signoff-31 (``sdp``) on the layout of release 1.6
+(run route-50), and the comparison before repair is that of the run record
+Clock structure, against release 1.5's tree rebuilt on the same placement.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 25 18 16
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - test or run
+     - result
+   * - F1
+     - Under an own trunk the builder, given its nets, does not balance gated
+       against free branches, and 136 small gates drive their registers
+       directly, a stage early, so the port spread, hold and setup fail.
+     - high
+     - Equal stages by design: a fanout buffer stands where a gate stands
+       on the free side, small gates hang below fanout buffers, wide gates
+       stand a level higher with fanout buffers beside them, every register
+       passes five cells, and the sizes are trimmed to the registers' mean
+       before and after the slew round. The builder builds no part of
+       ``clk``.
+     - ``scripts/tree_report.tcl`` on the tree stage's database and at
+       global route: gated against free under each tap and the port spread
+       (run record Clock structure)
+     - Pass. Gated less free under a tap at most -4.4 ps at SS and -2.2 ps
+       at FF at the tree stage (release 1.5's tree +19.7 and +11.8 ps); port
+       registers 223.6 to 242.6 ps at SS about a mean of 230.4 ps in the
+       estimate, and 183.2 to 202.1 ps about 189.9 ps on the final layout.
+   * - F2
+     - A few taps cannot drive some 60 gate clock pins each within 60 ps.
+     - high
+     - A level of drivers below each tap, each loaded to at most 50 fF in
+       the estimate, 21 of them on route-50, counted within the six cells.
+     - the tree stage's load and edge of every tap and driver net before the
+       trim, and ``make check-clock-slew`` on the final layout
+     - Pass. Before the trim the tree stage's log gives tap nets of 24.7 to
+       33.9 fF and driver and fanout nets of at most 47.6 fF, with edges of
+       at most 45.2 ps at SS; the slew check read at most 51.8 ps at SS on the
+       final layout, with no pin over 60 ps.
+   * - F3
+     - SRAM gates fed from taps of their own miss the value SRAMs' early
+       window and lose common path with the probe-loop registers.
+     - high
+     - Each SRAM gate on its own lane's branch: the index gate on the driver
+       that feeds most of its loop registers, the value gate on that
+       driver's tap, as the one exception to equal paths.
+     - the clock-arrival check and SRAM-input hold with derates on the tree
+       stage's database, against release 1.5's tree
+     - Pass. Every SRAM in its window at the tree stage and on the final
+       layout; index SRAM inputs -3.6 ps worst at FF with 21 pins below 0,
+       against -18.2 ps and 131, and value SRAM inputs +12.1 ps against
+       -3.0 ps.
+   * - F4
+     - The write data's delay bound read the clock-arrival reference table,
+       which the release also writes, so a clean build after writing the
+       table could give another tree.
+     - medium
+     - The bound is a number in the tree stage, 28 ps after the port
+       registers' mean in its estimate, derived in the specification
+       (section Write-data clock), and the table
+       ``checks/release_1.6_clock_arrivals.txt`` is a check input only.
+     - a clean rebuild after the table was written, and the check against it
+     - Run from a clean checkout of the release, with the table committed
+       (run record Release 1.6). On route-50 the table was written after
+       the layout, and the rebuild by make reproduced route-50's DEF byte
+       for byte.
+   * - F5
+     - Hold and setup after repair follow the repair aims, so a better tree
+       meets or misses +3.1 ps by chance, and a raised margin hides the
+       tree's gain in hold cells.
+     - medium
+     - The trees are judged before repair, the hold aim is the target plus
+       the largest measured gap, 7 ps, and release 1.5's tree is rebuilt on
+       the same placement at that aim (route-41b) as the reference.
+     - the run record Clock structure: before repair at the tree stage and
+       global route, and the hold cells by class
+     - Pass. Hold at FF +5.5 ps at sign-off. Hold cells 433 against
+       route-41b's 689: functional 143 against 263, port 62 against 98, scan
+       95 against 125, SRAM 133 against 203.
+   * - F6
+     - Taps balanced on an M5 estimate drift apart when the router uses M4
+       to M7.
+     - low
+     - The taps stand on an H of equal paths about the root, and the router
+       puts the trunk on M6 and M7. No trim of the taps on the global
+       route's parasitics was made, since the router offers no layer range
+       for one net and the taps are BUFx24 already.
+     - the taps' arrivals on the final layout (``make tap-arrivals``)
+     - Pass with a note. The four taps arrive 92.3 to 95.2 ps at SS and
+       54.1 to 55.5 ps at FF, 2.9 and 1.4 ps apart. The trunk is not held to
+       its layers by a rule.

@@ -587,98 +587,155 @@ generated clocks. The setup uncertainty is 30 ps and the hold uncertainty
 8 ps on every clock. Mode ``func`` holds ``scan_en`` and ``test_mode`` at 0,
 and mode ``shift`` holds both at 1.
 
-Each clock has one tree from its pin on the south edge. The core tree drives
-the flops, the clock gates and the SRAMs' clock gates. Each SRAM's clock
-gate is placed beside the SRAM's clock pin and drives it alone, directly or
-through a buffer beside the pin. It is fed from the input net of a buffer of
-the core tree near the pin, or of that buffer's driver, and the gate and
-buffer are sized, so that the SRAM reaches its target at both corners with
-its clock edge under the aim given below. A late SRAM clock is never used,
-since it adds to the hold requirement of every SRAM input. A gate loads the
-tree net that feeds it, and moving it moves the registers below that net, so
-each gate keeps release 1.4's feed unless another comes more than 4 ps
-nearer its target.
+Each clock has one tree from its pin on the south edge. The tree of ``clk``
+is the clock structure below, and that of ``cfg_clk`` the tree builder's.
+
+Clock structure
+~~~~~~~~~~~~~~~
+
+The tree of ``clk`` is built by the tree stage's own script
+(``flow/clock_structure.tcl``) on the placement, and every place in it is
+computed from the sinks. About 12,000 registers and 304 clock gates hang on
+``clk``. A register passes five cells from the pin, whether it is gated or
+free-running, and no cell of the tree drives only one other cell of the
+tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - cells
+     - place and load
+   * - root
+     - one BUFx24
+     - at the mean place of all the registers, fed over the pin's own wire
+   * - taps
+     - four BUFx24
+     - on an H about the root, at the registers' mean distance from it on
+       each axis, one for each quarter, so that the four paths from the root
+       have equal length
+   * - drivers
+     - 21 BUFx16f to BUFx24 on route-50
+     - below each tap, at the centre of their loads, each loaded to at most
+       50 fF at SS in the estimate
+   * - gates and fanout buffers
+     - the gates with leaves, and BUFx12f fanout buffers
+     - a fanout buffer stands where a gate stands, for free-running leaves
+       and for the gates that drive their registers directly, each loaded to
+       at most 35 fF
+   * - leaves and small gates
+     - BUFx8 to BUFx24 leaves, and the gates of at most 24 registers
+     - a leaf at the centre of its registers, loaded to at most 34 fF
+   * - registers
+     -
+     -
+
+A group of loads is split into as few parts of equal size as keep each
+part's estimated load (pin capacitance and 0.17 fF per um over a Steiner
+estimate) under its limit. Each cut is taken across either axis near the
+equal share, where the two boxes are smallest. A gate drives far less than a
+buffer of its size, so a gate whose leaves would load it over 20 fF, such as
+the loader's gate whose registers run along the channels, stands a level
+higher on its tap and drives fanout buffers beside it. Every register then
+still passes five cells. The buffers are LVT. At SS a BUFx24 takes 35 to
+50 ps a stage, and LVT took 54 ps off the registers' mean arrival in the
+stage's estimate (record Clock structure, in runs/), for about 2 uW more
+leakage at TT.
+
+The cells' sizes then trim the arrival. The drivers and the gates on the
+taps, then the gates with leaves and the fanout buffers, then the leaves
+and the small gates each take the size whose registers' mean arrival at SS
+and FF comes nearest the mean of all the registers of ``clk``, with every
+pin of their input and output nets under the 50 ps slew aim. A gate is
+trimmed up to ICGx5 only, because the larger ones load their driver nearly
+three times as much. The slew round of Clock-network slew runs after the
+SRAM clocks, the write-data delays and the spare cells.
+
+The structure's limits hold at sign-off: at most six cells from the pin to
+any register or SRAM clock pin, gates included and the write data's delay
+buffers aside, and no buffer whose only load is one other cell of the clock
+network, apart from the buffers beside the SRAM pins and the write data's
+delay buffers, with the leaf whose registers a delay buffer takes over
+whole. ``make check-clock-structure`` holds both on the final layout.
+
+The router puts the trunk (the pin's net, the root's net and the taps'
+nets) on M6 and M7, with stubs on M2 to M5 at the pins. The router has no
+layer range for one net, so the clock layers of every clock net stay M4 to
+M7. The taps' arrivals are measured on the final layout's extraction
+(record Clock structure).
+
+``cfg_clk`` keeps release 1.5's tree: a root and five leaves from the tree
+builder, over 78 registers beside its pin.
+
+SRAM clocks
+~~~~~~~~~~~
+
+Each SRAM is clocked through a clock gate of its own, placed beside the
+SRAM's clock pin and driving a buffer beside the pin, which takes the edge
+(an SRAM clock pin loads about 25 fF, which ICGx5 drives in about 65 ps at
+SS). Each gate is fed from its own lane's branch, so that the SRAM clock
+shares its path with the probe-loop registers. The index SRAM's gate hangs
+on the driver that feeds most of its loop and read registers, beside their
+gates and fanout buffers, so that the SRAM clock passes as many cells as
+those registers. The value SRAM's gate hangs a level higher, on that
+driver's tap, for its early window; this is the one exception to equal
+paths. Gate and buffer then take the sizes that bring the SRAM nearest its
+target at SS and FF with every pin of the feed's net, the gate's and the
+buffer's under the 50 ps aim.
 
 Each SRAM's clock is aimed at the mean arrival of its probe-loop and read
 registers alone, the registers of the lane that drive its address and
 control pins or take its read data. The load's write registers
 (``load_index``, ``load_address``, ``load_active`` and ``load_value``) are
 left out of that mean, so that their own clocking does not move the SRAM
-clock. The index SRAMs are balanced with those registers, because an early
-clock there would come off the probe loop. The value SRAMs are clocked
-early, aimed at 24 ps at FF, the middle of their window (see SRAM clock
-windows). Every SRAM input needs 50 ps of hold, and the value
-SRAMs' input and read paths have over 400 ps of setup slack to give. The
-first clock trees had balanced every SRAM and counted few hold buffers at
-SRAM inputs, but that count followed only chains of new buffers. Counted by
-the pins that each buffer delays, route-3 had 609 hold buffers at SRAM
-inputs (Hold buffers by class, in runs/), which led to the early value
-SRAM clock.
+clock. Each SRAM is aimed at the middle of its window at SS and at FF (see
+SRAM clock windows), each corner's offset counted against the window's half
+width, and the gate may take an RVT size where every LVT size is early. The
+value SRAMs are aimed 46.0 ps early at SS and 23.2 ps early at FF: every
+SRAM input needs 50 ps of hold, and the value SRAMs' input and read paths
+have over 400 ps of setup slack to give. The index SRAMs are aimed 1.2 ps
+early at SS and 3.2 ps late at FF, since an early clock there comes off the
+probe loop. The gates and buffers are sized twice, once beside the
+structure's first trim and again after the slew round, because the
+write-data delays, the spares and the slew round move the lane registers.
+Sized once, lane 0's index SRAM came 4.5 and 4.6 ps early at FF at
+sign-off, just outside its window (layouts route-47 and route-48b).
+
+Write-data clock
+~~~~~~~~~~~~~~~~
 
 The index SRAMs' write data cannot take an early clock, so the registers
-that drive it (``load_index``) are clocked late instead. They are not in
-the probe loop, and they keep over 400 ps of setup slack. After the SRAM
-clocks are joined to the tree, every leaf net that clocks ``load_index``
-registers gets a buffer in front of their clock pins, or two or three
-where one is not enough. The delay aims at the worst hold miss of the
-leaf's registers at ``wd_in`` plus 10 ps. It is bounded by the hold slack
-of the load bus into the same registers less 10 ps, so that no miss moves
-upstream, and each buffer is sized to keep the registers' clock slew under
-the tree's 50 ps aim. On route-17 this took 38 buffers on 28 of the 31
-leaf nets, and the worst hold at the index SRAMs' ``wd_in`` before repair
-went from -23.7 ps to -10.3 ps. Where the load bus had less slack than the
-miss, the rest is left to hold repair (Hold at its cause, in runs/).
+that drive it (``load_index``) are clocked late instead. They are not in the
+probe loop, and they keep over 400 ps of setup slack. After the SRAM clocks
+are joined to the tree, every leaf net that clocks ``load_index`` registers
+gets a buffer in front of their clock pins, or two or three where one is not
+enough. The delay aims at the worst hold miss of the leaf's registers at
+``wd_in`` plus 10 ps. It is bounded by the hold slack of the load bus into
+the same registers less 10 ps, so that no miss moves upstream, and each
+buffer is sized to keep the registers' clock slew under the 50 ps aim.
 
 The ``load_index`` registers are also port registers of the list load, so
-the delay is bounded as well at SS by the port-register skew of 30 ps from
-the mean. The stage keeps each leaf's latest register within 28 ps of the
-port registers' mean in its own estimate, 2 ps under the limit for
-sign-off's extraction, and takes a buffer out again when no size keeps the
-bound. On release 1.4's first layout (run route-28) the unbounded delay put
-``load_index[10]`` 46.1 ps after the mean at sign-off. With the bound,
-route-34 delays 11 of the 16 leaf nets with 13 buffers, its worst hold at
-``wd_in`` before repair goes from -22.7 ps to -11.8 ps, and the rest takes
-156 hold cells at the index SRAMs' write data. Release 1.5 holds the latest
-of them, in the stage's estimate, to release 1.4's latest port register plus
-the clock-arrival check's 5 ps less the 2 ps, 22.4 ps after the mean, so that
-re-fed index SRAMs cannot carry the write data past the table. On route-41
-that took 9 buffers, and the write data 186 hold cells.
-
-After the clock tree of the signed-off layout (run route-17) the index
-SRAMs lay within 10 ps of their loop and read registers (-9.6 to +8.9 ps at
-the slow corner, -7.7 to +6.0 ps at the fast corner), and the value SRAMs
-were 62.4 to 37.9 ps early at SS and 25.9 to 15.9 ps early at FF. On the
-layout of release 1.2 (run route-22) the index SRAMs lay -8.4 to +8.7 ps from
-them at SS and +1.4 to +5.9 ps at FF, and the value SRAMs were 61.9 to
-42.8 ps early at SS and 26.4 to 20.7 ps early at FF. With each SRAM behind
-its clock gate on the layout of release 1.3 (run route-27), the final
-layout's extraction without OCV derates put the index SRAMs -8.0 to +2.7 ps
-from them at SS and -3.2 to +1.3 ps at FF, and the value SRAMs 43.3 to
-33.5 ps early at SS and 19.0 to 14.0 ps early at FF, inside release 1.2's
-range widened by 5 ps (``make check-clock-arrivals``).
+their delay is bounded as well by the port-register skew of 30 ps from the
+mean. The bound is set once for the clock structure as a number in the tree
+stage: the latest of them stays within 28 ps of the port registers' mean at
+SS in the stage's estimate. On layout route-45, with a bound of 22 ps, the
+stage's estimate put the latest 21.9 ps after the mean and sign-off's
+extraction without derates 16.2 ps, so the estimate reads about a quarter
+wider than sign-off. A bound of 28 ps therefore lands about 21 ps after the
+mean at sign-off, and a later layout that drifts by the clock-arrival
+check's 5 ps stays under 30 ps. The bound no longer reads the clock-arrival
+reference table, which is a check input only, so that writing the table
+cannot change the next build's tree. On layout route-50 the delay took
+9 buffers, and the write data 128 hold cells.
 
 The clock-pin slew limit is 60 ps at TT, and the port registers sit within
-30 ps of the mean clock arrival. The tree builder aims at 55 ps at the
-registers, and clock buffers whose slowest pin is over 50 ps at the slow
-corner are then upsized. On the signed-off layout (run route-17) the final
-stage of the flow measured a worst clock-pin slew of 54.4 ps at the slow
-corner, with no pin over 60 ps. Sign-off run 12, on the same layout,
-measured 37.5 ps at TT, a clock skew of 90.8 ps, and a port register skew
-of at most 23.9 ps, at a write-data register of lane 1 (``load_index[27]``)
-at SS. The skew figure counts the late write-data registers, which are
-late on purpose. On the layout of release 1.2 (run route-22) sign-off run
-signoff-14 measured 33.0 ps at TT, a clock skew of 94.3 ps and a port
-register skew of at most 24.2 ps, again at a write-data register of lane 1
-(``load_index[62]``). On the layout of release 1.3 (run route-27) sign-off
-run signoff-17 measured 37.9 ps at TT, a clock skew of 60.9 ps and a port
-register skew of at most 28.3 ps, at a write-data register of lane 0
-(``load_index[33]``). On the layout of release 1.4 (run route-34) sign-off
-run signoff-22 measured 35.7 ps at TT, a clock skew of 59.5 ps and a port
-register skew of at most 25.9 ps at 0.909 ns. The port registers' insertion of release
-1.4 is the reference that the project's clock-arrival check holds later
-layouts of release 1.4 to, within 5 ps at SS and FF on ``clk`` and on
-``cfg_clk``, since a top level balances to it. Release 1.5 is held to the
-same table.
+30 ps of the mean clock arrival. The port registers' insertion of release
+1.6 is the reference that the project's clock-arrival check holds later
+layouts to, within 5 ps at SS and FF on ``clk`` and on ``cfg_clk``, since a
+top level balances to it (``checks/release_1.6_clock_arrivals.txt``,
+written by ``make clock-arrivals-reference`` from layout route-50). On layout
+route-50 sign-off run signoff-30 measured 35.1 ps at TT, a clock skew of
+38.1 ps and a port register skew of at most 27.9 ps at 0.909 ns.
 
 Clock-network slew
 ~~~~~~~~~~~~~~~~~~
@@ -695,18 +752,19 @@ each corner and mode. In mode ``shift`` the check lifts the case analysis on
 ``scan_en`` and ``test_mode``, since the cells and loads are those of
 ``func``, and it fails a pin that has no slew.
 
-The tree builder takes its slew bound from the flow (55 ps at the
-registers). The constraints set the clock-path limit only once the tree is
-built, because before it the limit on the ideal clock nets moved the
-timing-driven placement, and the builder took it for its own bound and made
-a different tree with 1,007 buffers for 646 and the port registers 25 ps
-earlier (run record Spare cells and clock edges). After the tree every driver of the network, traced from the clock
-ports, takes the next size up while its output or a pin that it drives is
-over 50 ps at SS in the stage's estimate, and a gate at its largest size
-would take a buffer below it. An SRAM clock pin loads about 25 fF, which
-ICGx5 drives in about 65 ps at SS, so each SRAM has a BUFx12f beside its pin
-where no gate size alone comes within 3 ps of its target.
+The constraints set the clock-path limit only once the tree is built,
+because before it the limit on the ideal clock nets moved the
+timing-driven placement, and the tree builder took it for its own bound
+(run record Spare cells and clock edges). After the tree every driver of the
+network, traced from the clock ports, takes the next size up while its
+output or a pin that it drives is over 50 ps at SS in the stage's estimate,
+and a gate at its largest size would take a buffer below it. The clock
+structure's limits and the trim keep every net under the aim before that
+round, so on layout route-50 the round upsized three buffers and put no buffer below a gate.
 
+On release 1.6's layout (run route-50) the check read a worst pin of
+51.8 ps at SS, 39.5 ps at TT and 36.4 ps at FF, in both
+modes, with no pin over 60 ps.
 On release 1.5's layout (run route-41) the check read a worst pin of
 57.4 ps at SS, 47.4 ps at TT and 44.4 ps at FF, in both modes, with no pin
 over 60 ps. The worst is the input of a leaf buffer below a reducer gate,
@@ -725,9 +783,10 @@ and each SRAM has a clock gate enabled by the condition that drives its
 Every caller ORs its synchronized reset into the enable and connects
 ``scan_en`` to ``test_enable``, so that scan shift clocks every register and
 SRAM, while ``ce_in`` and ``we_in`` stay low in shift. The RTL instantiates
-each gate at the smallest size, and the clock-tree stage sizes it by the
-registers behind it (up to 4, 10, 16 and 24 registers for ICGx1 to ICGx4,
-ICGx5 above), so that most gates drive their cluster directly. The SRAMs'
+each gate at the smallest size. The tree stage sizes a gate that drives its
+registers directly by their count (up to 4, 10 and 16 registers for ICGx1 to
+ICGx3, ICGx4 above) and a gate with leaves by their number, and the clock
+structure's trim then sizes both to the arrival (see Clock structure). The SRAMs'
 gates are sized to their targets, as above. A gate changes no cycle of any
 unit, and the query depth Q stays 22.
 
@@ -1672,27 +1731,42 @@ clocked late instead (see Clocks and modes). Release 1.0, whose index write
 data took delay cells, had 347 of its 821 hold cells on SRAM inputs (run
 route-14).
 
-Hold is repaired to zero after the tree and at global route, and to 5 ps on
-the extracted layout, which covers the largest difference of 3.5 ps that was
-measured between the flow's extraction and sign-off's (Hold buffers by
-class, in runs/). The repair pads only the ends that miss that margin, and
-ends that meet it are left alone. The ECO and final stages read the
-constraints again after extraction, so that the port budgets count from
-the register that sign-off takes for the mean arrival. The ECO stage also
-repairs the core clock's data inputs (the query and list streams and
-``scan_in[14:0]``) with 25 ps more hold margin, and ``sc_tready`` with
-20 ps, so that a top level that clocks their drivers as early as the
-block's earliest register still meets hold (see Beihai-SDP integration,
-section Hand-off views). The inputs on ``cfg_clk`` (the register port and
-``scan_in[15]``) take 6 ps, that clock's spread at its port registers
-(0.5 ps at FF) and the 5 ps that the clock-arrival check lets a later
-layout drift. The hold repair keeps 25 ps of setup in hand, so that it
-puts its delay on the branch that needs it and not on an input that also
-reaches early registers.
+Hold repair
+~~~~~~~~~~~
 
-The signed-off layouts of releases 1.1 to 1.4 (runs route-17, route-22,
-route-27 and route-34) have these hold buffers, counted by the pins that
-each one delays, in the final stage of the flow:
+Hold is repaired to zero after the tree and at global route, and to 7 ps on
+the extracted layout. The aim is the sign-off target of +3.1 ps at FF plus
+the largest difference between the flow's extraction and sign-off's that
+was measured at an endpoint, 3.5 ps (Hold buffers by class, in runs/),
+rounded up. Release 1.5's repair aimed at 5 ps and signed off at +1.6 ps.
+The repair pads only the ends that miss that margin, and ends that meet it
+are left alone. The ECO and final stages read the constraints again after
+extraction, so that the port budgets count from the register that sign-off
+takes for the mean arrival. The ECO stage also repairs the core clock's
+inputs (the query and list streams, ``sc_tready`` and ``scan_in[14:0]``)
+with 14 ps more hold margin, so that a top level that clocks their drivers
+as early as the block's earliest register still meets hold (see Beihai-SDP
+integration, section Hand-off views). That is the clock structure's spread
+from the earliest port register to the mean, 8.5 ps at SS and 5.9 ps at FF
+on layout route-45 (6.7 and 2.9 ps on route-50), plus the 5 ps that the
+clock-arrival check lets a later layout drift, rounded up. On release 1.5's
+tree the spread was 18.3 ps at FF and 36.1 ps at SS, and those inputs took
+25 and 20 ps. The inputs on ``cfg_clk`` (the register port and
+``scan_in[15]``) take 6 ps, that clock's spread at its port registers
+(0.5 ps at FF) and the 5 ps. The hold repair keeps 25 ps of setup in hand,
+so that it puts its delay on the branch that needs it and not on an input
+that also reaches early registers.
+
+The ECO stage's swap of SLVT cells to LVT stops where the worst setup path
+would fall below 32 ps in the flow's extraction: sign-off has read the worst
+setup 4.7 to 13.0 ps above the flow's (route-41 and route-43 to route-49), so
+the floor keeps the target of +33.2 ps at SS at 1.1 GHz with 3.5 ps to spare.
+
+The signed-off layouts of releases 1.1 to 1.6 (runs route-17, route-22,
+route-27, route-34, route-41 and route-50) have these hold buffers, counted by
+the pins that each one delays, in the final stage of the flow. Route-41b is
+release 1.5's tree rebuilt on the same placement with release 1.6's hold aim
+and its own input margins, the reference for release 1.6's hold cells.
 
 .. list-table::
    :header-rows: 1
@@ -1702,31 +1776,49 @@ each one delays, in the final stage of the flow:
      - route-22
      - route-27
      - route-34
+     - route-41
+     - route-41b
+     - route-50
    * - scan shift
      - 87
      - 78
      - 73
      - 96
+     - 92
+     - 125
+     - 95
    * - SRAM inputs
      - 45 (index ``wd_in`` 29, value ``wd_in`` 10, value ``addr_in`` 6)
      - 21 (index ``wd_in`` 19, value ``wd_in`` 2)
      - 77 (index ``wd_in`` 38, value ``wd_in`` 26, value ``addr_in`` 13)
      - 164 (index ``wd_in`` 156, value ``wd_in`` 5, value ``addr_in`` 3)
+     - 194 (index ``wd_in`` 186, value ``wd_in`` 5, value ``addr_in`` 3)
+     - 203 (index ``wd_in`` 195, value ``wd_in`` 5, value ``addr_in`` 3)
+     - 133 (index ``wd_in`` 128, value ``wd_in`` 5)
    * - port inputs
      - 106
      - 97
      - 52
      - 82
+     - 103
+     - 98
+     - 62
    * - functional
      - 163
      - 164
      - 140
      - 164
+     - 238
+     - 263
+     - 143
    * - total
      - 401
      - 360
      - 342
      - 506
+     - 627
+     - 689
+     - 433
 
 On route-34 the value SRAMs, aimed at the middle of their window, take 8
 cells against 39 on route-27. The index SRAMs' write data takes 156, since
@@ -1759,8 +1851,10 @@ on the last.
 
 The index SRAMs take the edge with their lane registers, since an early
 clock there comes off the probe loop. The value SRAMs' place in the window
-is chosen for hold: the tree stage aims at 24 ps early at FF, the middle of
-the window. At 20 ps (release 1.3, layout route-27) they came 14.0 to
+is chosen for hold. Since release 1.6 the tree stage aims every SRAM at the
+middle of its window at SS and at FF (the index SRAMs 1.2 ps early at SS and
+3.2 ps late at FF, the value SRAMs 46.0 and 23.2 ps early), weighing each
+corner's offset by the window's half width. At 20 ps (release 1.3, layout route-27) they came 14.0 to
 19.0 ps early, at the window's edge, and their inputs took 77 hold cells
 against 21 in release 1.2. On release 1.4's first layout (run route-28) and
 on its signed-off layout (run route-34) every SRAM lay inside its window.
@@ -1770,7 +1864,11 @@ at SS and 20.7 to 25.4 ps early at FF, with 8 hold cells at their inputs.
 On release 1.5's layout (run route-41), with a buffer beside each SRAM pin,
 the index SRAMs sat -7.1 to +4.1 ps from their lane registers at SS and
 -2.2 to +3.6 ps at FF, and the value SRAMs 39.7 to 52.3 ps early at SS and
-15.5 to 22.4 ps early at FF, with 8 hold cells at their inputs.
+15.5 to 22.4 ps early at FF, with 8 hold cells at their inputs. On release
+1.6's layout (run route-50), on the clock structure, the index SRAMs sat
+-1.9 to +3.8 ps from their lane registers at SS and -0.0 to +3.6 ps at FF,
+and the value SRAMs 40.1 to 46.1 ps early at SS and 21.4 to 26.6 ps early at
+FF, with 5 hold cells at their inputs.
 
 Port budgets
 ~~~~~~~~~~~~
