@@ -690,10 +690,9 @@ Clock structure, against release 1.5's tree rebuilt on the same placement.
        (section Write-data clock), and the table
        ``checks/release_1.6_clock_arrivals.txt`` is a check input only.
      - a clean rebuild after the table was written, and the check against it
-     - Run from a clean checkout of the release, with the table committed
-       (run record Release 1.6). On route-50 the table was written after
-       the layout, and the rebuild by make reproduced route-50's DEF byte
-       for byte.
+     - Pass. From a clean checkout of c68613c, with the table committed,
+       ``make signoff`` rebuilt route-50's DEF byte for byte and the check
+       passed against the table (run signoff-32).
    * - F5
      - Hold and setup after repair follow the repair aims, so a better tree
        meets or misses +3.1 ps by chance, and a raised margin hides the

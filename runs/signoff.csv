@@ -38,18 +38,18 @@ sdp_1g1,wire_length_um,250173
 sdp_1g1_eco,bench_cycles,7985
 sdp_1g1_eco,bench_elements,4000
 sdp_1g1_eco,bench_lanes,4
-sdp_1g1_eco,cell_area_um2,6663.5
-sdp_1g1_eco,cell_power_mw,9.61047
+sdp_1g1_eco,cell_area_um2,6644.32
+sdp_1g1_eco,cell_power_mw,9.4913
 sdp_1g1_eco,core_area_um2,17060.8
 sdp_1g1_eco,die_area_um2,18223.9
 sdp_1g1_eco,excepted_endpoints,5854
 sdp_1g1_eco,exceptions,9
-sdp_1g1_eco,hold_slack_ns,0.001611
+sdp_1g1_eco,hold_slack_ns,0.005477
 sdp_1g1_eco,max_delays_ns,40.727
 sdp_1g1_eco,period_ns,0.909
-sdp_1g1_eco,power_mw,33.8359
-sdp_1g1_eco,setup_slack_ns,0.033096
+sdp_1g1_eco,power_mw,33.7169
+sdp_1g1_eco,setup_slack_ns,0.03906
 sdp_1g1_eco,synth_cells,33917
 sdp_1g1_eco,throughput_per_peak,1.00188
 sdp_1g1_eco,timed_endpoints,50032
-sdp_1g1_eco,wire_length_um,247765
+sdp_1g1_eco,wire_length_um,250177
