@@ -286,7 +286,11 @@ which ``cfg_req`` is high, and performs it at the fourth rising edge of
 returns the value that the register holds just before it, which ``cfg_rdata``
 then holds. The request level reaches ``clk`` through a synchronizer, so a
 level that changes close to a ``clk`` edge can be taken one edge later, and
-the access is then performed one edge later.
+the access is then performed one edge later. ``cfg_ack`` rises at the third
+rising edge of ``cfg_clk`` after the ``clk`` edge that performs the access,
+and falls at the third ``cfg_clk`` edge after the one at which ``cfg_req``
+is first seen low, each one edge later where a level changes close to an
+edge.
 
 Registers are 32 bits wide and addressed by register number on ``cfg_addr``.
 A read of an unlisted number returns 0, and a write to it has no effect.
@@ -350,6 +354,10 @@ Fields not listed read 0 and ignore writes.
 
 LOADING is 1 from the first beat of a load until its last write. BUSY is 1
 while a query is open, a lane is searching or a score has not yet been sent.
+LOADING rises at the edge that accepts a load's first beat and falls at the
+edge of its last write. BUSY rises at the edge that accepts a query's first
+element and falls at the edge that transfers the last score, once no query
+is open and no lane is searching.
 ACTIVE_LEN is the length of the list in use. Counters wrap at 2^32.
 
 Each counter counts an event at one edge of ``clk``, given below. LOAD_ERROR
@@ -366,13 +374,15 @@ Load and query).
      - the edge after the one that accepts the element
    * - ``MATCHES``
      - the 19th edge after the one that accepts the element when its lane is
-       otherwise idle, and later while the lane is busy
+       otherwise idle, and later while the lane is busy, but before the
+       query's score is first offered
    * - ``QUERIES``
      - the edge after the one that transfers the score
    * - ``LOADS``
      - the edge after the load ends, which is the later of the edge that
        accepts ``ld_tlast`` and the load's last write; that write comes
        256 - n edges after the last of the n beats that the load writes
+       (at LIST_LEN 0 the one beat counts, n = 1)
    * - ``STALLS``
      - the edge after the one at which ``qry_tvalid`` is high and
        ``qry_tready`` low
@@ -382,19 +392,22 @@ Load and query
 
 Queries and loads share the lane memories, so the block accepts from only
 one stream at a time. ``qry_tready`` and ``ld_tready`` are never high in the
-same cycle, and both are low while ENABLE is 0.
+same cycle. Both are low from the edge after the one at which a write of
+ENABLE = 0 takes effect, so a transfer can still take place at that edge.
 
 * While no load is waiting, ``qry_tready`` is high whenever there is room,
   from the edge after the one at which a write of ENABLE = 1 takes effect.
-* When ``ld_tvalid`` is seen high while no query is open, ``qry_tready`` is
-  low from the next cycle. An element accepted in the cycle in which
-  ``ld_tvalid`` rose opens its query, and the load then waits until that
-  query's last element has been accepted.
-* When ``ld_tvalid`` rises while a query is open, ``qry_tready`` stays as it
-  is until that query's last element has been accepted, and is low from the
-  next cycle.
+* When ``ld_tvalid`` is high at an edge after which no query is open,
+  ``qry_tready`` is low from that edge until the load ends.
+* A query that is open, or that the element accepted at that edge opens,
+  keeps ``qry_tready`` as it is until the edge that accepts its last
+  element.
 * ``ld_tready`` rises once no query is open and every lane has finished its
   searches. Scores of earlier queries can still be in the block.
+* At an idle engine ``ld_tready`` rises at the second edge after the first
+  one at which ``ld_tvalid`` is high, and ``qry_tready`` rises at the edge
+  after the load ends, each one edge later where a level changes close to
+  an edge.
 * At the first beat, LIST_LEN is copied into ACTIVE_LEN. Writes to LIST_LEN
   during a load do not change the list in use. A LIST_LEN write in the cycle
   of the first beat leaves the old value in ACTIVE_LEN.
@@ -410,9 +423,11 @@ same cycle, and both are low while ENABLE is 0.
 * ``ld_tready`` is low from the cycle after ``ld_tlast`` is accepted.
   ``qry_tready`` can rise once ``ld_tlast`` has been accepted and all 256
   writes are done.
-* Clearing ENABLE stops both streams at once. Elements already accepted are
-  processed, and an open query stays open until ENABLE is set again. A load
-  stopped this way goes on from where it stopped.
+* Clearing ENABLE stops both input streams from the edge after the write's.
+  Elements already accepted are processed, and an open query stays open
+  until ENABLE is set again. Scores still leave while ENABLE is 0. A load
+  stopped this way goes on from where it stopped. The padding writes of a
+  load whose data beats have all been taken go on while ENABLE is 0.
 
 Requests that meet
 ------------------
@@ -442,7 +457,11 @@ Resets
 ------
 
 ``rst_n`` and ``cfg_rst_n`` are asynchronous and active low. Both clocks must
-run during a reset. Each reset is brought into its own clock through a
+run during a reset. Either clock can stop outside a reset, and the block
+goes on where it stopped when the clock runs again. Pull ``rst_n`` and
+``cfg_rst_n`` low in any order, hold each low for at least 16 ns, and
+release ``rst_n`` only after ``cfg_rst_n`` has been low for at least 16 ns.
+Each reset is brought into its own clock through a
 synchronizer on both edges, and its assertion forces its port's handshake
 outputs low at once.
 
@@ -475,7 +494,8 @@ runs on behind the forced-low outputs, and acts on every transfer that would
 take place if they were not forced low. It takes the element or beat, or
 sends the score, and counts it, although the port transfers nothing. A
 register read performed at one of those edges sees that state, and the reset
-then clears it.
+then clears it. A core reset drops a query or list packet that it cuts, and
+the elements or beats that follow the reset start a new one.
 
 A core reset alone does not lose a register request. A request that the
 core has not performed by the third edge after ``rst_n`` falls is performed

@@ -532,8 +532,9 @@ Load and query. The implementation follows them as described below.
 * ``qry_tready`` stays low until ``ld_tlast`` has been accepted and the 256
   writes are done, so an excess beat, or the first beat of the next packet,
   can never change the list while a search runs.
-* Clearing CTRL.ENABLE drops both readies. Elements already accepted finish,
-  and an open query stays open until ENABLE is set again.
+* Clearing CTRL.ENABLE drops both readies from the edge after the write's.
+  Elements already accepted finish, and an open query stays open until
+  ENABLE is set again.
 
 Register port
 -------------
