@@ -93,6 +93,18 @@ tap-arrivals:
 	done
 	@cat build/clock-map/taps.txt
 
+# The figures of the power-up order (specification, section Power-up) on the final layout, at both corners and
+# both core periods: the reset paths, the request level's path, the clock arrivals and the margin left.
+.PHONY: reset-paths
+reset-paths:
+	@mkdir -p build/reset-paths
+	@for period in 909 1000; do for corner in slow fast; do \
+	  CORE_PERIOD_PS=$$period VIEW_CORNER=$$corner $(LAYOUT_TOOL) $(LAYOUT_LOG_OPTION) \
+	    build/reset-paths/$${corner}_$$period.log scripts/reset_paths.tcl > /dev/null \
+	    || { tail -3 build/reset-paths/$${corner}_$$period.log; echo "reset-paths FAIL"; exit 1; }; \
+	  grep -h -E '^(reset_paths|clock_arrivals) ' build/reset-paths/$${corner}_$$period.log; \
+	done; done
+
 .PHONY: pins check-pins
 pins:
 	python3 scripts/pin_rule.py flow/pins_release_1.3.tcl flow/floorplan.tcl flow/pin_places.tcl

@@ -16,5 +16,15 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks cfg_clk]
 set_max_delay -ignore_clock_latency -from [get_ports rst_n] [expr {2 * $core_period}]
 # The configuration reset is bounded in the same way, by its own clock.
 set_max_delay -ignore_clock_latency -from [get_ports cfg_rst_n] [expr {2 * $config_period}]
+# At power-up the configuration reset must clear the request level before the core's synchronizer, released
+# by rst_n, samples it for the core's first take. So its path into its synchronizer's first stage, setup
+# included, is bounded to half a core period after the port's input delay (specification, section Power-up).
+# The bound stands once the tree is built, as the clock-path slew limit does: the path is the port's buffer and
+# one flop, and before the tree the bound moved the timing-driven placement and the synthesis of the whole
+# design for it (runs route-51 and sx-1).
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_max_delay -ignore_clock_latency -from [get_ports cfg_rst_n] -to [get_cells {u_cfg_reset.stages[0]*}] \
+    [expr {0.4 * $config_period + 0.5 * $core_period}]
+}
 # An asynchronous input has no hold relation to its clock.
 set_false_path -hold -from [get_ports {rst_n cfg_rst_n}]

@@ -64,27 +64,64 @@ scheme = "qualified"
 from = ["u_cfg_port.hold_write", "u_cfg_port.hold_addr", "u_cfg_port.hold_wdata", "u_cfg_port.core_read_data"]
 reason = "held from before the request level rises until the acknowledge is seen low, and the read data from before the acknowledge rises until the request falls"
 
-# reset ports into their synchronizers
+# reset ports into their synchronizers' first stages
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-to = ["u_core_reset.stages"]
+to = ["u_core_reset.stages[0]"]
 modes = ["func"]
 reason = "an outside pin, synchronized on both edges by three flops of clk"
 
 [[crossing]]
 scheme = "reset"
 from = ["cfg_rst_n"]
-to = ["u_cfg_reset.stages"]
+to = ["u_cfg_reset.stages[0]"]
 modes = ["func"]
 reason = "an outside pin, synchronized on both edges by three flops of cfg_clk"
 
-# raw reset gating of the handshake outputs
+# The raw core reset through the test bypass of its synchronizer: every register that the synchronized reset
+# clears or loads, and every clock gate, since the reset is ORed into each gate's enable. The raw gating of
+# qry_tready, ld_tready and sc_tvalid, and that of cfg_ack by cfg_rst_n, reach no register, so the search
+# finds no crossing there. The configuration reset's bypass is cut by the case analysis.
 [[crossing]]
 scheme = "other"
 from = ["rst_n"]
+to = [
+  "g_lane[*].u_lane.addend", "g_lane[*].u_lane.addend_zero", "g_lane[*].u_lane.adding",
+  "g_lane[*].u_lane.elem_ready", "g_lane[*].u_lane.element_count", "g_lane[*].u_lane.element_read_pointer",
+  "g_lane[*].u_lane.element_write_pointer", "g_lane[*].u_lane.finished", "g_lane[*].u_lane.idle",
+  "g_lane[*].u_lane.load_active", "g_lane[*].u_lane.match_count", "g_lane[*].u_lane.operand_match",
+  "g_lane[*].u_lane.operand_valid", "g_lane[*].u_lane.part_valid", "g_lane[*].u_lane.partial",
+  "g_lane[*].u_lane.partial_count", "g_lane[*].u_lane.partial_read_pointer",
+  "g_lane[*].u_lane.partial_write_pointer", "g_lane[*].u_lane.product_count", "g_lane[*].u_lane.product_match",
+  "g_lane[*].u_lane.product_read_pointer", "g_lane[*].u_lane.product_valid",
+  "g_lane[*].u_lane.product_write_pointer", "g_lane[*].u_lane.query_count", "g_lane[*].u_lane.query_read_pointer",
+  "g_lane[*].u_lane.query_write_pointer", "g_lane[*].u_lane.read_match", "g_lane[*].u_lane.read_valid",
+  "g_lane[*].u_lane.u_search.current_searching", "g_lane[*].u_lane.u_search.decide_match",
+  "g_lane[*].u_lane.u_search.decide_valid", "g_lane[*].u_lane.u_search.g_slot[0].slot_searching",
+  "g_lane[*].u_lane.u_search.g_slot[1].slot_searching", "g_lane[*].u_lane.u_search.phase",
+  "g_lane[*].u_lane.u_search.read_issued",
+  "u_dispatch.at_boundary", "u_dispatch.count", "u_dispatch.desc_valid", "u_dispatch.dispatch_first",
+  "u_dispatch.element_accepted", "u_dispatch.first_lane", "u_dispatch.lane_count", "u_dispatch.lane_next",
+  "u_dispatch.lane_select", "u_dispatch.load_grant", "u_dispatch.load_wait", "u_dispatch.open_count",
+  "u_dispatch.read_pointer", "u_dispatch.ready", "u_dispatch.recent_push", "u_dispatch.stall_cycle",
+  "u_dispatch.write_pointer",
+  "u_loader.active", "u_loader.active_len", "u_loader.beat_count", "u_loader.data_done", "u_loader.load_error",
+  "u_loader.load_write", "u_loader.ready", "u_loader.tlast_seen", "u_loader.word0_index", "u_loader.write_count",
+  "u_reduce.chain_valid", "u_reduce.credit_return", "u_reduce.desc_count", "u_reduce.meta_valid",
+  "u_reduce.read_pointer", "u_reduce.write_pointer",
+  "u_score_out.available", "u_score_out.meta_pointer", "u_score_out.out_valid", "u_score_out.out_valid_copy",
+  "u_score_out.read_pointer", "u_score_out.reserved", "u_score_out.score_pointer", "u_score_out.score_sent",
+  "u_score_out.taken",
+  "u_regs.element_count", "u_regs.element_wrap", "u_regs.enable", "u_regs.list_len", "u_regs.load_count",
+  "u_regs.load_error_flag", "u_regs.load_wrap", "u_regs.match_count", "u_regs.match_wrap", "u_regs.query_count",
+  "u_regs.query_wrap", "u_regs.stall_count", "u_regs.stall_wrap",
+  "u_cfg_port.access_addr", "u_cfg_port.access_valid", "u_cfg_port.access_wdata", "u_cfg_port.access_write",
+  "u_cfg_port.core_ack", "u_cfg_port.started",
+  "*.u_cell.ENA"
+]
 modes = ["func"]
-reason = "the raw core reset forces qry_tready, ld_tready and sc_tvalid low at once, and so also masks the transfer that the score FIFO counts; every flop it reaches is held by the synchronized reset from the third clk edge after either edge of rst_n, and a transfer that the core takes in the edges before is cleared there, seen only by a register read performed in those edges as the interface states under Resets"
+reason = "the test bypass of the core reset synchronizer, rst = test_mode ? !rst_n : !stages[2], which mode func holds at test_mode = 0: the synthesized multiplexer keeps a term of rst_n and the last stage that the case analysis does not cut, and the last stage's own term covers it, so no edge of rst_n passes while test_mode is 0"
 
 
 # open-query depth: a stream of one-element queries that all match, the credit limit, and wrap past the depth
