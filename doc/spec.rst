@@ -947,7 +947,9 @@ receiving clock, so the paths between the clocks are bounded in both directions 
 of the faster clock (1.0 ns) instead of being timed as synchronous paths,
 which keeps each held bus well ahead of the level that qualifies it. They
 have no hold check, because the first synchronizer stage takes any phase.
-Each reset port is bounded to two periods of its own clock.
+Each reset port is bounded to two periods of its own clock, and the path of
+``cfg_rst_n`` into the first stage of its synchronizer to half a core period
+after its input delay (section Power-up).
 
 Resets
 ------
@@ -991,23 +993,55 @@ Power-up
 ~~~~~~~~
 
 At power-up every flop holds an unknown value, among them the request level
-of the front end and both stages of its synchronizer in the core. Take both
-resets asserted together for the minimum of 16 ns. The configuration reset
-clears the request level at the fourth ``cfg_clk`` edge after assertion,
-which can be as late as the release of ``rst_n``. The cleared level then
-needs two ``clk`` edges to pass the synchronizer, while the core leaves its
-reset at the third ``clk`` edge after ``rst_n`` rises. The synchronized
-request is therefore known to be low only about one core cycle before the
-core releases, and an earlier sample is unknown.
+of the front end, its holding registers and both stages of the request
+synchronizer in the core. The resets come in the order that Beihai-SDP
+interface, section Resets, gives: each is low for at least 16 ns, and
+``rst_n`` is released only after ``cfg_rst_n`` has been low for at least
+16 ns. Both asserted together for 16 ns is the shortest case of that order.
 
-For that reason the core takes no request at its first edge after a reset.
-The first level that it can take was sampled after the release, so an
+The core takes no request at its first edge after a reset. The first level
+that it can take is the one that the request synchronizer samples at the
+edge at which the core's synchronizer releases, the third ``clk`` edge
+after ``rst_n`` rises, and the core takes it two edges later. So an earlier,
 unknown sample never starts an access with holding registers that were
-never written, nor clears or steps the counters. The project's four-state
-reset check (``make check-xreset``) applies both resets at 16 ns from an
-unknown start. On the frozen RTL and on the netlist of the signed-off layout
-(run route-17, and run route-22 of release 1.2) it found no unknown control
-output in 257 core and 64 configuration samples.
+never written, nor clears or steps the counters.
+
+That first sample must find the level that the configuration reset has
+cleared. Let ``cfg_rst_n`` fall at 0 ns and ``rst_n`` rise at t of 16 ns or
+later, at the ports, and let T be the ``clk`` period. D_cfg is the delay of
+``cfg_rst_n`` to the first stage of its synchronizer, R that of the request
+level from its ``cfg_clk`` edge to the first stage of the request
+synchronizer, each with the flop's setup, and D_core the delay of ``rst_n``
+to the first stage of the core's synchronizer.
+
+* The first stage takes the fall at the first ``cfg_clk`` edge after D_cfg,
+  at most D_cfg + 4 ns, and the configuration reset clears the request level
+  at the fourth edge, at most D_cfg + 16 ns. The cleared level is at the
+  request synchronizer by D_cfg + 16 ns + R.
+* The core's first stage takes the rise no earlier than t + D_core, and the
+  core is released at the third edge, no earlier than t + D_core + 2T. The
+  request synchronizer samples at that edge.
+* The cleared level is therefore sampled if D_cfg + R < t - 16 ns + D_core +
+  2T, and in the shortest case, t = 16 ns, if D_cfg - D_core < 2T - R.
+
+The constraints bound R to one core period (section Clock domain crossings)
+and D_cfg to half a core period after the port's input delay, which counts
+from the registers' mean ``cfg_clk`` arrival. D_core needs no lower bound,
+since a later release only adds margin, and counts as 0. That leaves half a
+core period, 454.5 ps at 1.1 GHz and 500 ps at 1.0 GHz, less the skew of the
+edges involved: the ``cfg_clk`` arrival at the request flop after that at
+the first stage, and the ``clk`` arrival at the core's first stage after
+that at the request synchronizer, each with the corner's derates.
+``make reset-paths`` measures them on the final layout. On route-52 (run
+rst-1) the skew is 55.8 ps at SS and 31.9 ps at FF, which leaves at least
+398.7 ps at 1.1 GHz and 444.2 ps at 1.0 GHz on the bounds alone. The
+layout's own paths, D_cfg of 44.8 ps and R of 170.8 ps at SS, leave
+1,546.6 ps at 1.1 GHz.
+
+The project's four-state reset check (``make check-xreset``) applies both
+resets at 16 ns from an unknown start. On the frozen RTL and on the netlist
+of the signed-off layout (run route-17, and run route-22 of release 1.2) it
+found no unknown control output in 257 core and 64 configuration samples.
 
 Scan
 ----
